@@ -1,0 +1,48 @@
+{
+  "top": "gienah_efc",
+  "files": [
+    "rtl/efc_pkg.sv",
+    "rtl/efc_sync.sv",
+    "rtl/efc_reset_sync.sv",
+    "rtl/efc_clock_gate.sv",
+    "rtl/efc_sram_256x48.sv",
+    "rtl/efc_sram_256x32.sv",
+    "rtl/efc_secded_encode.sv",
+    "rtl/efc_secded_decode.sv",
+    "rtl/efc_lane.sv",
+    "rtl/efc_bucket_store.sv",
+    "rtl/efc_merge.sv",
+    "rtl/efc_throttle.sv",
+    "rtl/efc_packer.sv",
+    "rtl/efc_out_queue.sv",
+    "rtl/efc_regs.sv",
+    "rtl/efc_frame.sv",
+    "rtl/gienah_efc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 7.142, "target_ns": 7.142},
+    {"port": "clk_fab", "period_ns": 15.151, "target_ns": 15.151},
+    {"port": "clk_dl", "period_ns": 25.0, "target_ns": 25.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_fab_n", "active": "low", "sync": false},
+    {"port": "rst_dl_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "efc_tb",
+    "files": ["tb/efc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/efc_model.py",
+  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/gienah_efc_func.sdc"]},
+  "goal": {"figure": "bench_drain_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,121 @@
+Gienah-EFC design review record
+===============================
+
+The plan was reviewed before any design work by readers who took concrete cases through it step by step and reported only the faults that they could show with a failing case. The table keeps each finding, the fix now in the specification, and the test or run that covers it. Findings DR1 to DR15 come from the first review of the plan. RC1 to RC5 come from a second review of the plan. EFC1 was found while the specification was written.
+
+Test names refer to the runs of the top-level testbench (``+test=NAME``) and to the directed cases of tests/cases/cases.hex, which the ``cases`` run executes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR1
+     - high
+     - A configuration write during drain n was applied at drain n+1 while the packer still held frame n's last events, and frame n+1's first reads overtook frame n's last heads, giving a negative row difference.
+     - A start-of-frame token carries the frame's number, time code and code parameters down the path. The drain of frame n+1 starts only after the last event of frame n has left the merge selection.
+     - Case of two frames back to back (row 1,000 then row 0) with a configuration write between them; bench run ``frames``.
+   * - DR2
+     - high
+     - The throttle budgeted events while the queue limit is in bits, so a busy frame was cut in raster order by the truncation guard.
+     - Each bin holds the summed length bound of its events, and the threshold is chosen in bits.
+     - Spread and compact frame cases; bench run ``throttle``.
+   * - DR3
+     - high
+     - Lanes aligned by counting markers fell a frame behind for good after a reset between markers or a lost or extra marker.
+     - Frames are numbered by the strobe, early markers are dropped, late frames are closed by force, and lanes wait for the first strobe after a core reset.
+     - Lost, extra and late marker cases; bench run ``markers``.
+   * - DR4
+     - high
+     - Time codes paired with frames by order of arrival were wrong after a missing or doubled strobe or a reset.
+     - Strobe n writes the time code slot of frame n, and the header reads the slot of its own frame.
+     - Bench run ``timecode`` (missing and doubled strobe, core reset, three-frame stall).
+   * - DR5
+     - high
+     - With one level per bank, a core reset during a downlink stall let the core overwrite the bank being sent, and a downlink reset sent frames out of order.
+     - Handed and held levels per bank, the core's held synchronizers reset to held, a copied count, an older-bank level, and a started frame always finished.
+     - Bench run ``queue_reset`` (core reset in each cycle of the handoff, downlink reset with both banks handed).
+   * - DR6
+     - medium
+     - After a core reset alone the core ran on defaults while the registers showed the written values, a fabric reset mid-handshake gave mixed bits, and a write during ``rst_fab_n`` was lost.
+     - The whole configuration is sent after either reset, the held copy changes only while request and acknowledge are low, and ``ahb_hreadyout`` is low during ``rst_fab_n``.
+     - Bench run ``regs``.
+   * - DR7
+     - medium
+     - An uncorrectable first, last or only word stopped the merge, and a lost credit per drop starved a lane.
+     - A drop lowers the remaining count and returns the credit in the same cycle.
+     - Bench run ``ecc`` (injected double errors in those positions, head FIFO depth + 2 drops).
+   * - DR8
+     - medium
+     - A head FIFO sized one entry over a 4-stage pipeline ran a single-lane frame at 5 events in 6 cycles.
+     - The head FIFO has 8 entries, over the 6-cycle refill loop.
+     - Case of one lane supplying 256 consecutive events; bench run ``throttle``.
+   * - DR9
+     - medium
+     - The drain figure was counted while the previous drain still ran, and closing took ``LANE_FIFO_DEPTH`` + 6 cycles with a full FIFO.
+     - The figure run spaces frames after the previous drain, and a separate run covers back-to-back frames.
+     - Bench runs ``workload`` (prints ``FIGURE drain_cycles``) and ``random``.
+   * - DR10
+     - medium
+     - Configuration written on consecutive fabric cycles was lost or changed while the core sampled it.
+     - A working copy, and a held copy loaded whole while the handshake is idle.
+     - Bench run ``regs`` (four writes on consecutive cycles, then a frame coded with all four).
+   * - DR11
+     - medium
+     - An event of over 32 bits takes two accumulator cycles, and the event behind it was overwritten.
+     - A chunk FIFO ahead of the accumulator whose registered almost-full joins the stall.
+     - Case of a frame in which every event needs two chunks.
+   * - DR12
+     - high
+     - A designed macro clock lead came to about 0.7 ns with buffering, over the 0.6 ns skew.
+     - Macros are clocked at leaf level with no lead, capture flops sit at the DOUT pins, and input hold is closed with delay cells in the pin channels.
+     - Routed timing of the macro read and input-hold paths at both corners, and the skew script with macro pins as sinks (first full layout run).
+   * - DR13
+     - medium
+     - The output queue flush with the east edge blocked the clock spine and left the write pins 1.3 mm from the packer.
+     - The queue pair sits at least 40 um off the east edge with a corridor for the write bus and the clock.
+     - Floorplan check of macro positions and channels; clock-trunk report.
+   * - DR14
+     - medium
+     - At a depth of 16 the west strip reached about 100% density once the histograms were placed there.
+     - The depth is fixed at the first synthesis, the strip width follows from it, and the histograms sit beside the throttle.
+     - Floorplan check of density region by region.
+   * - DR15
+     - low
+     - A stall copy driving 64 enables broke the fanout limit of 8, and a clock gate driving 16 flops broke the 0.4 ns clock slew.
+     - A buffer tree for each stall copy, and a buffer after each clock gate.
+     - Placed timing of the stall path; clock slew script at every gate output.
+   * - RC1
+     - high
+     - 1,024 events in one bin with bounds of 8 bits each (8,192 bits) put the threshold above that bin, so every event was dropped although about 1,000 fitted.
+     - The first bin that does not fit whole is a partial bin, whose events are kept in merge order while their exact code length fits the bits left.
+     - Case of a frame with all events in one bin, and of 20 strong events above a crowded bin.
+   * - RC2
+     - high
+     - A lost marker let a lane's next frame be closed by the next marker, so the lane stayed a frame behind and the watchdog never acted.
+     - A late frame is closed by force after a grace of ``LANE_GRACE`` ready-high cycles from the next strobe, and the lane then opens the latest strobe's frame.
+     - Case of a lost marker on lane 0 followed by normal frames; bench run ``markers``.
+   * - RC3
+     - high
+     - With two time code slots, a forced close or a delayed drain sent frame n with the time code of strobe n+2.
+     - Four slots, a slot freed only when its frame's drain starts, and a strobe skipped and counted when its slot is in use.
+     - Bench run ``timecode`` (dead lane, downlink stall past two strobes).
+   * - RC4
+     - medium
+     - A core reset that cleared the word count while the downlink side was taking the bank sent a frame of the wrong length.
+     - The count and the older-bank level are held in flops without reset, and every reset lasts at least 250 ns.
+     - Bench run ``queue_reset`` (core reset in each cycle of the handoff).
+   * - RC5
+     - medium
+     - A write whose address phase completed during ``rst_fab_n`` was reported as successful after the reset but never written.
+     - If ``ahb_hready`` is low when ``rst_fab_n`` ends, the slave gives the two-cycle ERROR response first.
+     - Bench run ``regs`` (write during a fabric reset).
+   * - EFC1
+     - high
+     - The plan's length bound took only the row or column difference against the previous event of an equal or higher bin. With that event on an earlier row (bound 13 bits for a row difference of 1 and the column in full) and a kept event of the same row at column 0 in between, the actual code was a column difference of about 1,000 on the same row, 22 bits with ``K_COL`` = 0, so the bound failed and the truncation guard could cut the frame.
+     - The bound on a row change also covers a same-row predecessor: ``max(EG(K_ROW, dr) + 10, EG(K_ROW, 0) + EG(K_COL, column))``.
+     - Lane scratch test of the bound against the actual length at every threshold; bench frame checks that the truncated count stays zero without uncorrectable words.

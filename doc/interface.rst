@@ -1,0 +1,253 @@
+Gienah-EFC interface
+====================
+
+This is what Gienah-EFC shows at its ports and registers. It is written so that you can verify the block from it. The function behind it is given in the specification (doc/plan.rst).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 140 MHz
+   * - ``clk_fab``
+     - in
+     - 1
+     -
+     - fabric clock, 66 MHz
+   * - ``clk_dl``
+     - in
+     - 1
+     -
+     - downlink clock, 40 MHz
+   * - ``rst_core_n``, ``rst_fab_n``, ``rst_dl_n``
+     - in
+     - 1 each
+     - asynchronous
+     - active-low resets of the three domains, at least 250 ns long
+   * - ``laneK_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - lane K (0 to 3) offers a transfer
+   * - ``laneK_data``
+     - in
+     - 40
+     - ``clk_core``
+     - row [39:30], column [29:20], intensity [19:8], background [7:0]
+   * - ``laneK_eof``
+     - in
+     - 1
+     - ``clk_core``
+     - the transfer is an end-of-frame marker; its data is ignored
+   * - ``laneK_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - lane K accepts a transfer; driven by a flop
+   * - ``tc_time``
+     - in
+     - 32
+     - ``clk_core``
+     - time code, sampled in the strobe's cycle
+   * - ``tc_strobe``
+     - in
+     - 1
+     - ``clk_core``
+     - frame strobe; a rising edge is one strobe
+   * - ``ahb_*``
+     - in and out
+     -
+     - ``clk_fab``
+     - AHB-Lite slave (``hsel``, ``haddr[11:0]``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``, ``hprot``, ``hwdata``, ``hready`` in; ``hrdata``, ``hreadyout``, ``hresp`` out)
+   * - ``dl_valid``, ``dl_data``, ``dl_last``
+     - out
+     - 1, 32, 1
+     - ``clk_dl``
+     - downlink word stream; ``dl_last`` marks a frame's final word; driven by flops
+   * - ``dl_ready``
+     - in
+     - 1
+     - ``clk_dl``
+     - downlink accepts the word
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - static in function
+     - scan shift enable and test mode; both low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``SCAN_CHAINS`` each
+     - any, in shift
+     - scan chain ends; ``scan_out`` is low in functional operation
+
+Every output is driven by a flop, except ``scan_out`` in shift. The block accepts nothing while the logic behind a port is in reset: ``laneK_ready`` and ``dl_valid`` are low, and ``ahb_hreadyout`` is low.
+
+Event lanes
+-----------
+
+A transfer takes place at a rising edge of ``clk_core`` where ``laneK_valid`` and ``laneK_ready`` are both high. The source may raise valid at any time and must hold valid and data until the transfer. ``laneK_ready`` can fall in the cycle after a transfer and can stay low for as long as the lane's writer waits for a bank. It is low while the core is in reset and for two cycles after.
+
+The frame of a transfer is decided by the strobes taken at or before the edge at which it is accepted:
+
+* a strobe taken at edge E (``tc_strobe`` sampled high at E and low at the edge before) opens the new frame for transfers accepted at E and later, in every lane that is closed;
+* a marker accepted at the same edge as a strobe closes the lane's open frame first, and the lane then opens the new frame;
+* events accepted while the lane is closed are discarded, and markers accepted then are early markers.
+
+Strobes are taken only after the core holds a configuration, which is at most 2 us after the last reset ends while ``clk_fab`` runs. A strobe is skipped, with no frame opened, when four frames are already waiting for their drain to start. Strobes must be at least 16 ``clk_core`` cycles apart.
+
+Merge order across lanes is row first, then column. Two events with equal row and column from different lanes leave in lane order, lane 0 first.
+
+Downlink
+--------
+
+A word is transferred at a rising edge of ``clk_dl`` where ``dl_valid`` and ``dl_ready`` are both high. ``dl_valid`` stays high with the same word until it is taken. Frames leave whole and in frame order, except around a reset as described below. A frame is 6 to 256 words, and ``dl_last`` is high on its final word.
+
+Frame format and event code
+---------------------------
+
+Each frame starts with the sync word 0x1ACFFC1D and carries three header words, the event words and three trailer words, as given in the specification under Frame format. To decode the events, read the code parameters from H1 and decode exactly the number of kept events given in T0. The rest of the last event word is zero padding.
+
+Registers
+---------
+
+The registers are 32 bits wide at word addresses. Only 32-bit transfers (``hsize`` = 2) to mapped addresses are accepted. ``hburst`` and ``hprot`` are ignored, so a burst is taken as single transfers. IDLE and BUSY transfers get a zero-wait OKAY response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - read
+     - 0xEFC00001
+     - block identifier
+   * - 0x004
+     - ``CODE``
+     - read and write
+     - 0x00004321
+     - [2:0] ``K_ROW``, [6:4] ``K_COL``, [11:8] ``K_RICE``, [15:12] ``BIN_SHIFT``; other bits read as zero
+   * - 0x008
+     - ``BUDGET``
+     - read and write
+     - 0x00000400
+     - [10:0] ``EVENT_BUDGET``, the most events a frame keeps
+   * - 0x00C
+     - ``GRACE``
+     - read and write
+     - 0x00000040
+     - [15:0] ``LANE_GRACE``, ready-high cycles a late marker is waited for
+   * - 0x010
+     - ``INJECT``
+     - read and write
+     - 0x00000000
+     - [1:0] lane, [13:8] first bit, [21:16] second bit, [24] flip the second bit too; writing bit 31 as 1 arms one injection (bit 31 reads as zero)
+   * - 0x014
+     - ``STATE``
+     - read
+     - 0x00000000
+     - [0] a configuration transfer to the core is pending, [1] the core is out of reset
+   * - 0x040
+     - ``FRAMES``
+     - read, core
+     - 0
+     - [15:0] frames sent to the queue, [31:16] strobes skipped
+   * - 0x044
+     - ``ECC``
+     - read, core
+     - 0
+     - [15:0] corrected words, [31:16] uncorrectable words
+   * - 0x048
+     - ``LOSS``
+     - read, core
+     - 0
+     - [15:0] events dropped by the throttle, [31:16] events dropped by truncation
+   * - 0x04C
+     - ``MARKERS``
+     - read, core
+     - 0
+     - [15:0] forced closes, [31:16] early markers
+   * - 0x050
+     - ``INGRESS``
+     - read, core
+     - 0
+     - [15:0] order errors, [31:16] overflow drops (257th and later events)
+   * - 0x054
+     - ``DISCARDED``
+     - read, core
+     - 0
+     - [15:0] events discarded while their lane was closed
+   * - 0x058
+     - ``PROGRESS``
+     - read, core
+     - 0
+     - [15:0] number of the latest frame opened, [31:16] number of the next frame to drain
+
+``K_RICE`` and ``BIN_SHIFT`` written above 11 are stored as 11. ``EVENT_BUDGET`` written above 1,024 is stored as 1,024. In ``INJECT`` a bit number of 48 or more flips nothing. Bits 39:0 of a bucket word are the event and bits 47:40 its check bits, so one flipped bit is corrected and two are uncorrectable.
+
+The counters behind the ``read, core`` registers are 16 bits, saturate at 0xFFFF and are cleared only by a core reset. Counts of several lanes in one cycle are all added.
+
+Responses
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Response
+   * - read or write of ``ID`` to ``STATE`` (write of a writable register)
+     - OKAY, no wait state
+   * - read of 0x040 to 0x058 with the core out of reset
+     - ``ahb_hreadyout`` low for the snapshot (about 10 ``clk_fab`` cycles), then OKAY with the word
+   * - read of 0x040 to 0x058 with the core in reset, or a core reset during the snapshot
+     - ERROR
+   * - write to a read-only register, unmapped address, ``hsize`` other than 2
+     - ERROR, no write
+   * - first transfer after ``rst_fab_n`` ends, if ``ahb_hready`` was low at that moment
+     - ERROR for the transfer in its data phase, given before any new transfer is taken
+
+An ERROR response is the usual two cycles, ``ahb_hresp`` high with ``ahb_hreadyout`` low and then high. Write data is taken in the data phase. A read returns the register's value at the end of its address phase, except the core registers, which return the core's value at the snapshot.
+
+A configuration write is in effect for every frame whose strobe comes at least 2 us after the write's data phase. ``STATE`` bit 0 shows whether a transfer is still pending. An armed injection acts on the first event that the chosen lane stores after the configuration has reached the core.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - events with equal (row, column) on two lanes
+     - both are kept or dropped by their own bins and leave in lane order, lower lane first; the second has a column difference of zero
+   * - a marker and a strobe at the same edge on one lane
+     - the marker closes the open frame, then the strobe opens the new one
+   * - a configuration write while a frame opens
+     - the frame uses the configuration that the core held at the strobe's edge; the write applies from the first strobe after it reaches the core
+   * - an AHB read of a core register while its snapshot is in flight
+     - cannot happen, because the bus waits on ``ahb_hreadyout``; the next transfer's address phase is held by the master
+   * - the queue full and the chunk FIFO almost full together
+     - one stall, released when both have cleared
+   * - a lane transfer in the first cycle after ``rst_core_n`` ends
+     - not accepted, because ready is low for two cycles after the reset
+   * - an AHB access in the first cycle after ``rst_fab_n`` ends
+     - extended with ``ahb_hreadyout`` low for two cycles, then handled normally
+   * - ``dl_ready`` in the first cycle after ``rst_dl_n`` ends
+     - no word is offered until the downlink side has taken a handed bank
+   * - a core reset while a bank is handed but not yet taken
+     - the frame is dropped, or sent whole if the downlink side had sampled the handover
+   * - a downlink reset with both banks handed
+     - the frame being read is dropped, and the other banks are sent older first

@@ -1,0 +1,305 @@
+Gienah-EFC specification
+========================
+
+Gienah-EFC is the event formatter and compressor of a lightning imager's processing ASIC. It takes events from four quadrant event detectors, stores each lane's frame in SRAM, merges the four lanes of a finished frame into raster order, drops the weakest events when the frame would not fit the output queue, codes the rest and hands framed 32-bit words to the downlink. It is one flat block, ``gienah_efc``, in IHP SG13G2, closed at 140 MHz for a 15-year life with aging derates. It contains ten SRAM macros and about 32,000 placed cells.
+
+This document is the specification. The ports and registers are given in full in the interface description (doc/interface.rst), and the findings that shaped the design are kept in the design review record (doc/design_review.rst).
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - SDC period
+     - Logic
+   * - ``clk_core``
+     - 140 MHz
+     - 7.142 ns
+     - lanes, bucket store, merge, throttle, packer, queue write side, frame control, core registers
+   * - ``clk_fab``
+     - 66 MHz
+     - 15.151 ns
+     - AHB-Lite slave and register file
+   * - ``clk_dl``
+     - 40 MHz
+     - 25.0 ns
+     - queue read side and downlink port
+
+The three clocks are asynchronous to each other. In mode ``func`` they run at these periods. In mode ``shift`` the scan enable and ``test_mode`` are high and every clock port is timed at 50 ns (20 MHz). Both modes are timed at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners. Cell delays carry 5% on-chip variation plus 5% end-of-life aging, so the late cell derate is 1.10 and the early one 0.95. Net delays carry 5% early and late. The aging derate stays on at both corners and in both modes, because an aged die must also meet hold. Setup uncertainty is 3% of each period (0.215, 0.455, 0.75 and 1.5 ns) and hold uncertainty is 50 ps.
+
+Each domain has its own active-low reset (``rst_core_n``, ``rst_fab_n``, ``rst_dl_n``). A reset is asserted asynchronously and released through a two-flop reset synchronizer of its domain, so the logic leaves reset on the second rising clock edge after the pin rises. With ``test_mode`` high the synchronizers are bypassed and the tester drives every reset directly.
+
+Every reset must be held low for at least 250 ns, which is ten periods of ``clk_dl``, the slowest clock. That covers the two-stage synchronizers of every domain that the reset must reach and the downlink side's copy of a handed bank (see `Output queue`_). A reset of one domain alone has the effects listed in `Resets`_.
+
+Events and frames
+-----------------
+
+Each lane delivers 40-bit events on ``laneK_valid``, ``laneK_data`` and ``laneK_ready`` (K = 0 to 3). A transfer takes place on a rising edge of ``clk_core`` where valid and ready are both high. Event data is row [39:30], column [29:20], intensity [19:8] and background [7:0]. A transfer with ``laneK_eof`` high is an end-of-frame marker and carries no event. Each lane's events arrive in raster order, that is, with (row, column) rising. A lane can deliver one transfer per cycle.
+
+The excess of an event is its intensity above background, clipped at zero (12 bits). It is the only intensity figure that leaves the block.
+
+Frame numbering
+~~~~~~~~~~~~~~~
+
+Frames are numbered by the frame strobe. A strobe is a rising edge of ``tc_strobe`` as sampled by ``clk_core``, that is, a cycle in which it is high after a cycle in which it was low. The first strobe after the core holds a configuration (see `Registers`_) is frame 0, and each later strobe adds one (modulo 2^16). Strobe n latches ``tc_time`` of the same cycle into the time code slot of frame n, together with a snapshot of the code parameters. There are four slots, selected by the two low bits of the frame number. A slot is free once the drain of its frame has started. A strobe that finds its slot still in use is skipped: it opens no frame in any lane and is counted (status ``STROBES_SKIPPED``). Because of that, a frame never leaves with another frame's time code or parameters.
+
+Lane frames
+~~~~~~~~~~~
+
+A lane is either open on one frame or closed. After a core reset every lane is closed. When a strobe is taken, every closed lane opens the new frame. A marker closes the open frame. A lane whose frame is still open when the next strobe is taken stays open on its frame for a grace period of ``LANE_GRACE`` cycles in which its ``laneK_ready`` is high (default 64), so that a slightly late marker still closes the right frame. If the marker has not arrived by then, the frame is closed by force and the lane opens the frame of the latest strobe at once, so that the lane's following input belongs to that frame. A marker that arrives during the grace period closes the old frame and the lane then opens the latest strobe's frame in the next cycle. A lane always opens the frame of the latest strobe, so the frames that it skipped hold no events of it.
+
+A lane that is open on frame n when strobe n+2 is taken (for example while its FIFO is full and its ready is low) is also closed by force. A marker that arrives while the lane is closed is an early marker. It is dropped, counted and flagged in the trailer of the next frame that the lane opens. Events that arrive while the lane is closed are discarded and counted (status ``DISCARDED``). This is also how the lanes treat input between a core reset and the first strobe.
+
+A lost marker therefore costs one frame its last events at most, and a lane can never fall a frame behind the others for good. A marker and a strobe that reach the lane in the same cycle are taken in that order: the marker closes the open frame, then the strobe opens the new one. An event that is accepted in the cycle of the strobe that opens its lane's frame belongs to that frame. The port timing of these rules is given in the interface description.
+
+Ingress checks
+~~~~~~~~~~~~~~
+
+An event whose (row, column) is not above the previous event of its lane's frame is dropped and counted as an order error, so each bank holds a strictly sorted list. The first event of a frame is always in order. The 257th and later events of a lane's frame are dropped and counted as overflow, because stalling them would block the marker behind them. Order errors and overflow of each lane and frame are added up (saturating at 255) and reported in the frame's trailer as ingress errors.
+
+Lane FIFO and bucket store
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has a FIFO of ``LANE_FIFO_DEPTH`` entries (8) between its ingress checks and its bank writer. The FIFO depth sets only the burst that a lane can absorb while its writer waits. ``laneK_ready`` is a flop, computed one cycle ahead from the FIFO occupancy, so that a transfer accepted in the cycle when ready falls still has a slot.
+
+The bucket store is eight 256 x 48 single-port macros, two for each lane. Frame n of lane K is written to lane K's bank n mod 2. The writer stores one word per cycle. Each word is the 40-bit event with 8 check bits of a (48,40) single-error-correcting, double-error-detecting code. While the bank of the next frame still holds an older frame that has not been read out, the writer waits, the FIFO absorbs the burst, and ready falls when it is full.
+
+Length bound
+~~~~~~~~~~~~
+
+For each event that it stores, the lane computes an upper bound on the event's code length in the merged stream, at any throttle threshold that keeps the event. The bound is the event's Rice length plus a position bound against p, the previous stored event of the same lane and frame whose bin (see `Throttle`_) is at least as high, or the point (0, 0) if there is none:
+
+* if the event is on p's row, ``EG(k_row, 0) + EG(k_col, column - p.column)``;
+* otherwise ``max(EG(k_row, row - p.row) + 10, EG(k_row, 0) + EG(k_col, column))``.
+
+EG(k, n) is the length of the exponential-Golomb code of order k (see `Event code`_). The lane keeps 16 positions for this, one for each bin, and updates every position up to the event's bin when it stores the event. At any threshold that keeps the event, p is kept too, and the event's actual predecessor in the merged stream lies between p and the event in raster order. A row predecessor gives at most ``EG(k_row, row - p.row) + 10`` and a predecessor on the same row gives at most ``EG(k_row, 0) + EG(k_col, column)``, so the bound holds. The second term of the second case is needed because a column difference of up to 1023 on the same row can cost more than a row change with the column in full. The bound is at most 58 bits (6 bits wide). An uncorrectable word dropped in the merge can remove p, and the bound may then fail for the next event of that lane. That is the only case in which the packer's truncation guard is expected to act.
+
+Each stored event is also sent to the throttle as a (bank, bin, bound) triple, which the throttle adds to that bank's histogram.
+
+Drain
+-----
+
+Frame control drains the frames in number order. The drain of frame n starts when:
+
+* every lane has finished frame n, that is, has closed it (by marker or by force) and written its last event to the bank, or has moved past it without opening it;
+* the previous drain has passed its last event through the merge selection;
+* a configuration is held by the core.
+
+A frame in which no lane stored an event is still drained, and leaves as a frame with no events. At the start, frame control sends a start-of-frame token down the data path. The token carries the frame number, the time code and code parameters of the frame's slot, the event budget, and for each lane the number of events stored, whether its bank holds this frame, and its forced-close and early-marker flags, plus the frame's ingress error count. Each stage switches its per-frame state when the token reaches it, so a configuration write during a drain never changes a frame that has started.
+
+Merge
+~~~~~
+
+Each lane has a read pipeline: address register, macro, capture flops at the DOUT pins, SEC-DED decoder and a transport register, into a head FIFO. A lane's reads are limited by credits equal to its head FIFO depth, so the FIFO never overflows. The selection takes the smallest (row, column) among the heads of the lanes that still hold events of the frame, and the lowest lane on equal keys. It waits while such a lane has an empty head. Because it starts only after the previous drain's last event has passed, every head entry belongs to the frame being drained.
+
+A word with a single-bit error is corrected and counted (status ``CORRECTED``). A word that cannot be corrected is dropped and counted (status ``UNCORRECTABLE`` and the trailer's error count). Its drop lowers the lane's remaining count and returns its credit in the same cycle, so a bad first, last or only word never stops the merge. The merge releases a lane's bank for the frame after the bank's last read has been issued and the throttle holds the frame's threshold. The merge emits the start-of-frame item, the events and an end-of-frame item, one item per cycle.
+
+Throttle
+~~~~~~~~
+
+The bin of an event is ``min(15, excess >> BIN_SHIFT)``. Each of the eight banks has a 16-bin histogram holding the event count and the summed length bound of each bin. At drain start the throttle adds up the histograms of the banks that hold the frame, clears them, and searches for the threshold bin T, the lowest bin t (0 to 16) for which the events of bins t to 15 fit both limits:
+
+* their summed bounds are at most 8,000 bits, the 250 event words of a queue bank (256 words less 3 header and 3 trailer words);
+* their count is at most ``EVENT_BUDGET``.
+
+The search takes at most 8 cycles and overlaps the first reads. Events of bins T and above are kept. Bin T-1, the first bin that does not fit whole, is the partial bin. Its events are kept in merge order while the exact code length of each, taken against the previous kept event, fits the bits left over after bins T and above, and the count left over fits the event budget. The first event of the partial bin that does not fit closes the partial bin, and it and the rest of that bin are dropped. Events below bin T-1 are dropped. Every dropped event is counted (trailer and status ``DROPPED``). With T = 0 every event is kept and there is no partial bin.
+
+With this rule a frame whose events all fall in one bin keeps as many of them as fit, instead of losing them all.
+
+Packer
+------
+
+Event code
+~~~~~~~~~~
+
+Row and column are coded against the previous kept event of the frame, or against (0, 0) for the first. The row difference is coded in exponential-Golomb of order ``K_ROW``. If the row difference is zero, the column difference is coded in exponential-Golomb of order ``K_COL``. Otherwise the column is coded in full, in 10 bits. The excess is coded in a Rice code with parameter ``K_RICE`` and an escape. All codes are written most significant bit first.
+
+The exponential-Golomb code of order k of n is v = n + 2^k written in b bits, where b is the bit length of v, preceded by b - k - 1 zeros. Its length is EG(k, n) = 2b - k - 1.
+
+The Rice code of the excess e with parameter k has the quotient q = e >> k. If q is below 15 it is q ones, a zero and the k low bits of e, that is, q + 1 + k bits. Otherwise it is the escape, 15 ones followed by e in 12 bits (27 bits). ``K_ROW`` and ``K_COL`` range from 0 to 7, ``K_RICE`` and ``BIN_SHIFT`` from 0 to 11.
+
+The worst case of one event is 58 bits. The position code is longest for a row difference of 1023 with ``K_ROW`` = 0 (21 bits) followed by the 10-bit column, 31 bits. On the same row it is at most 8 + 21 = 29 bits. The Rice code is longest in the escape, 27 bits, since q + 1 + k is at most 14 + 1 + 11 = 26. 31 + 27 = 58 bits, inside the 64-bit accumulator window.
+
+Chunks and accumulator
+~~~~~~~~~~~~~~~~~~~~~~
+
+An event's code is one chunk if it is at most 32 bits long. Otherwise it is two chunks, the position code (at most 31 bits) and the Rice code (at most 27 bits). Chunks enter a chunk FIFO of four entries. The accumulator is the one loop of the design. In one cycle it adds the chunk length to the fill (0 to 31 bits), shifts the chunk into a 64-bit window and emits a word when 32 bits are ready. Everything ahead of it is pipelined. One event a cycle is sustained for events of one chunk, and an event of two chunks takes two cycles.
+
+Frame format
+~~~~~~~~~~~~
+
+A frame is three header words, the event words, and three trailer words. The event bit stream is padded with zeros to a whole word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Content
+   * - H0
+     - 31:0
+     - sync word 0x1ACFFC1D
+   * - H1
+     - 31:16
+     - frame number
+   * -
+     - 15:12
+     - ``K_RICE``
+   * -
+     - 11:9
+     - ``K_ROW``
+   * -
+     - 8:6
+     - ``K_COL``
+   * -
+     - 5:1
+     - threshold bin T (0 to 16)
+   * -
+     - 0
+     - zero
+   * - H2
+     - 31:0
+     - time code latched by the frame's strobe
+   * - T0
+     - 31:16
+     - events kept (coded)
+   * -
+     - 15:0
+     - events dropped by the throttle
+   * - T1
+     - 31:24
+     - events dropped by truncation (saturating)
+   * -
+     - 23:16
+     - error count: ingress errors plus uncorrectable words (saturating)
+   * -
+     - 15:12
+     - forced-close lanes (bit K for lane K)
+   * -
+     - 11:8
+     - early-marker lanes
+   * -
+     - 7:4
+     - ``BIN_SHIFT``
+   * -
+     - 3:0
+     - zero
+   * - T2
+     - 31:16
+     - number of event words
+   * -
+     - 15:0
+     - CRC-16 of H0 to T1
+
+The CRC is CRC-16/CCITT-FALSE: polynomial 0x1021, initial value 0xFFFF, no reflection and no final XOR, over every earlier word of the frame, each word taken most significant bit first. A frame is at most 256 words, so it fits one queue bank. Because each frame is written whole into one bank, its number of event words is at most 250.
+
+Truncation guard
+~~~~~~~~~~~~~~~~
+
+The packer counts the event bits of the frame. An event whose code would take the count past 8,000 bits is dropped, with every later event of the frame, and counted as truncated. With the length bound above this guard should not act, except after an uncorrectable word (see `Length bound`_).
+
+Stall
+~~~~~
+
+One registered stall stops the merge, the throttle and the packer ahead of the chunk FIFO in the next cycle. It is set when the output queue has no free bank for writing or when the chunk FIFO is almost full, which leaves room for the chunks still arriving. The stall register is replicated in each unit, and groups of 16 registers or more that it holds are clock-gated.
+
+Output queue
+------------
+
+The output queue is two 256 x 32 two-port macros, written on ``clk_core`` and read on ``clk_dl``. A frame goes whole into one bank, and the banks alternate. When the packer writes a frame's last word, the core hands the bank to the downlink side with its word count (9 bits) and a level naming the older handed bank. The downlink side takes the older handed bank first, copies the count into its own register, reads the bank out on ``dl_valid`` and ``dl_ready`` with ``dl_last`` on the final word, and always finishes a frame that it has started.
+
+Each side drives a level for each bank: handed, from the core, and held, from the downlink side from taking the bank until its last word is accepted. Each level is synchronized into the other domain. The core reuses a bank only when both levels are low. The word count and the older-bank level are held in flops without reset, which change only at a handover. The core's synchronizer flops for the held levels reset to held, so after a core reset the core waits until the downlink side shows that it holds neither bank.
+
+A core reset drops a frame that was handed but not yet taken, or, if the downlink side had already sampled the handover, lets it be sent whole, because the count is not reset. A downlink reset drops the frame being read, and the downlink side then takes the remaining handed banks, older first.
+
+Registers
+---------
+
+The registers are read and written over AHB-Lite on ``clk_fab``. The configuration registers are written without wait states into a working copy. When the configuration handshake to the core is idle, the whole working copy is loaded into a held copy, which changes only while request and acknowledge are both low, and carried to the core by a four-phase request and acknowledge handshake. A write therefore reaches the core within about ten core cycles, and the frame opened by the next strobe after that uses it. After either reset ends the core requests the whole configuration once, and it opens no frame until it holds one. The error-injection register flips chosen bits of the next bucket write of a chosen lane.
+
+Core status is read through a snapshot handshake, with ``ahb_hreadyout`` low until the core returns the word. The register map and the bus responses are given in the interface description.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Its own domain
+     - Effect on the other domains
+   * - ``rst_core_n``
+     - Lanes close and hold ready low, buckets, histograms, frames and core status counters are cleared, and the configuration returns to its defaults until the configuration handshake has run again. Frame numbers restart at 0 with the first strobe after that.
+     - A core status read ends with an ERROR response while the core is in reset, and configuration registers keep their values. A handed frame not yet taken by the downlink side is dropped, or sent whole if the handover had already been sampled. A frame being sent is finished.
+   * - ``rst_fab_n``
+     - Registers return to their defaults and ``ahb_hreadyout`` is held low, so no transfer completes. If ``ahb_hready`` is low when the reset ends, the slave gives a two-cycle ERROR response first, because a transfer's address phase may have been lost during the reset.
+     - The core receives the default configuration through the handshake and applies it to frames opened after that. Frames in flight are not disturbed.
+   * - ``rst_dl_n``
+     - ``dl_valid`` is held low and the frame being read is dropped.
+     - The core sees the bank as free once the held level falls. Handed frames are sent after the reset, older first.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - Lane FIFO
+     - 8 entries (4 to 16 accepted)
+     - the burst a lane absorbs while its writer waits; fixed at the first synthesis to bring the placed count nearest 32,000
+   * - Head FIFO
+     - 8 entries a lane
+     - the refill loop is 6 cycles (pop, credit, address register, macro, capture, decode and transport into the FIFO), so 8 credits keep a lane that is chosen in every cycle from running dry
+   * - Chunk FIFO
+     - 4 entries
+     - almost full at 2 free entries, one for the chunk in the cycle when the stall is set and one for the cycle in which the stall register takes effect
+   * - Queue bank
+     - 256 words
+     - 3 header, at most 250 event and 3 trailer words
+   * - Drain of a full frame
+     - 1,076 cycles planned, under 1,100 required
+     - 6 to close the banks, 8 for the threshold (overlapping the first reads), 1,024 events at one a cycle, 6 header and trailer words, 16 for the packer pipeline and 16 for the handoff and the first read
+
+The drain figure is counted in ``clk_core`` cycles from the acceptance of the last lane's end-of-frame marker to the first ``dl_valid`` of that frame, for frames whose codes fit the bank with the downlink always ready, and with each frame's last marker arriving after the previous drain has ended. With back-to-back frames the closing takes up to ``LANE_FIFO_DEPTH`` + 6 cycles more.
+
+Floorplan
+---------
+
+The outline is a rectangle about 1.4 times as tall as wide, sized for 52% utilization (cells and macros over the core) and fixed at RTL freeze. The lanes' pins are on the west edge in lane order, lane 0 to the north, the downlink on the east, and AHB-Lite, the time code, ``clk_fab``, ``clk_core`` (west of the queue) and the resets on the north. Scan ports and ``test_mode`` are on the south edge.
+
+::
+
+   north: ahb_*, tc_*, clk_fab, clk_core, resets
+   +-------------------------------------------------------+
+   | registers, frame control  |  queue bank 1 (N)     |   |
+   |                           |  == downlink channel  | > |  east:
+   |                           |  queue bank 0 (FS)    |   |  dl_*, clk_dl
+   |-----+---------------------+---------------------------|
+   | L0  | bucket 0.1 (N)      |                           |
+   |     | == lane 0 channel   |  packer                   |
+   |     | bucket 0.0 (FS)     |  throttle, histograms     |
+   | L1  | bucket 1.1 / 1.0    |  merge                    |
+   | L2  | bucket 2.1 / 2.0    |                           |
+   | L3  | bucket 3.1 / 3.0    |                           |
+   +-------------------------------------------------------+
+   west: lane 0 (north) to lane 3 (south)   south: scan_*, test_mode
+
+Each lane owns a horizontal band. Its pins, input registers and FIFO sit in a west strip whose width follows from the FIFO depth at about 60% local density. Its two macros face each other across a pin channel of about 80 um (the upper one in N, the lower one in FS, as all macro pins are on the bottom edge), which holds the write launch flops, the capture flops, the hold delay cells and the decoders. The pairs sit back to back about 30 um apart. The merge sits east of the bucket column at its mid-height, and the throttle with the histograms and the packer run north from it. The output queue's macros face a shared channel in the north-east, at least 40 um off the east edge, and that corridor carries the write bus and the clock into the channel. Channels outside the pin channels carry soft blockages.
+
+Clock tree and power grid
+-------------------------
+
+``clk_core`` enters the north edge west of the output queue, drops to the gap between the queue and lane 0's pair, and runs east on Metal5 to a spine on Metal4 in the gap between the bucket column and the east logic. Ribs on Metal5 run along each lane channel and into the east logic. No trunk crosses a macro on Metal4. Every trunk net above the leaf buffers is routed on Metal4 or Metal5 with a non-default rule of 0.40 um width (twice the minimum) and double spacing. The macros are clocked at leaf level beside their own flops, with no designed lead. Insertion delay is at most 3.0 ns and skew at most 0.6 ns in each domain, with the macro clock pins counted as sinks, and clock slew is at most 0.4 ns at every pin of each tree. ``clk_fab`` and ``clk_dl`` get small trees in their corners under the same rules.
+
+The grid has Metal1 rails, TopMetal1 stripes as the block's supply pins, and Metal5 stripes over the macros to reach their supply straps on Metal4. Metal5 elsewhere is kept for clock ribs and signals, and no shape of the block lies on TopMetal2. Static IR drop is at most 2% on each rail.
+
+Scan and clock gating
+---------------------
+
+Flip-flops are mux-D scan flops, stitched by location into chains of one clock domain each, of at most about 600 flops. No chain ends on a synchronizer's first stage. Clock gates take the scan enable on their test input, so every gated register shifts. The scan ports stand in the RTL from the first synthesis with their outputs tied low, and the flow connects them.
