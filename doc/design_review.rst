@@ -116,6 +116,6 @@ Test names refer to the runs of the top-level testbench (``+test=NAME``) and to 
      - Bench run ``regs`` (write during a fabric reset).
    * - EFC1
      - high
-     - The plan's length bound took only the row or column difference against the previous event of an equal or higher bin. With that event on an earlier row (bound 13 bits for a row difference of 1 and the column in full) and a kept event of the same row at column 0 in between, the actual code was a column difference of about 1,000 on the same row, 22 bits with ``K_COL`` = 0, so the bound failed and the truncation guard could cut the frame.
+     - The plan's length bound took only the row or column difference against the previous event of an equal or higher bin. With that event on an earlier row (bound 13 bits for a row difference of 1 and the column in full) and a kept event of the same row at column 0 in between, the actual code was a column difference of 1,000 on the same row, 20 bits with ``K_ROW`` = ``K_COL`` = 0, so the bound failed and the truncation guard could cut the frame.
      - The bound on a row change also covers a same-row predecessor: ``max(EG(K_ROW, dr) + 10, EG(K_ROW, 0) + EG(K_COL, column))``.
      - Lane scratch test of the bound against the actual length at every threshold; bench frame checks that the truncated count stays zero without uncorrectable words.

@@ -44,7 +44,7 @@ The excess of an event is its intensity above background, clipped at zero (12 bi
 Frame numbering
 ~~~~~~~~~~~~~~~
 
-Frames are numbered by the frame strobe. A strobe is a rising edge of ``tc_strobe`` as sampled by ``clk_core``, that is, a cycle in which it is high after a cycle in which it was low. The first strobe after the core holds a configuration (see `Registers`_) is frame 0, and each later strobe adds one (modulo 2^16). Strobe n latches ``tc_time`` of the same cycle into the time code slot of frame n, together with a snapshot of the code parameters. There are four slots, selected by the two low bits of the frame number. A slot is free once the drain of its frame has started. A strobe that finds its slot still in use is skipped: it opens no frame in any lane and is counted (status ``STROBES_SKIPPED``). Because of that, a frame never leaves with another frame's time code or parameters.
+Frames are numbered by the frame strobe. A strobe is a rising edge of ``tc_strobe`` as sampled by ``clk_core``, that is, a cycle in which it is high after a cycle in which it was low. The first strobe after the core holds a configuration (see `Registers`_) is frame 0, and each later strobe adds one (modulo 2^16). Strobe n latches ``tc_time`` of the same cycle into the time code slot of frame n, together with a snapshot of the code parameters and ``EVENT_BUDGET``. There are four slots, selected by the two low bits of the frame number. A slot is free once the drain of its frame has started. A strobe that finds its slot still in use is skipped: it opens no frame in any lane and is counted (status ``STROBES_SKIPPED``). Because of that, a frame never leaves with another frame's time code or parameters.
 
 Lane frames
 ~~~~~~~~~~~
@@ -58,7 +58,7 @@ A lost marker therefore costs one frame its last events at most, and a lane can 
 Ingress checks
 ~~~~~~~~~~~~~~
 
-An event whose (row, column) is not above the previous event of its lane's frame is dropped and counted as an order error, so each bank holds a strictly sorted list. The first event of a frame is always in order. The 257th and later events of a lane's frame are dropped and counted as overflow, because stalling them would block the marker behind them. Order errors and overflow of each lane and frame are added up (saturating at 255) and reported in the frame's trailer as ingress errors.
+Once 256 events of a lane's frame are stored, every further event of that frame is dropped and counted as overflow, because stalling it would block the marker behind it. Otherwise an event whose (row, column) is not above the last stored event of its lane's frame is dropped and counted as an order error, so each bank holds a strictly sorted list. The first event of a frame is always in order. Order errors and overflow of each lane and frame are added up (saturating at 255) and reported in the frame's trailer as ingress errors.
 
 Lane FIFO and bucket store
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -88,7 +88,7 @@ Frame control drains the frames in number order. The drain of frame n starts whe
 * the previous drain has passed its last event through the merge selection;
 * a configuration is held by the core.
 
-A frame in which no lane stored an event is still drained, and leaves as a frame with no events. At the start, frame control sends a start-of-frame token down the data path. The token carries the frame number, the time code and code parameters of the frame's slot, the event budget, and for each lane the number of events stored, whether its bank holds this frame, and its forced-close and early-marker flags, plus the frame's ingress error count. Each stage switches its per-frame state when the token reaches it, so a configuration write during a drain never changes a frame that has started.
+A frame in which no lane stored an event is still drained, and leaves as a frame with no events. At the start, frame control sends a start-of-frame token down the data path. The token carries the frame number and the time code, code parameters and event budget of the frame's slot, and for each lane the number of events stored, whether its bank holds this frame, and its forced-close and early-marker flags, plus the frame's ingress error count. Each stage switches its per-frame state when the token reaches it, so a configuration write during a drain never changes a frame that has started.
 
 Merge
 ~~~~~

@@ -1,0 +1,624 @@
+# Gienah-EFC reference model
+
+from dataclasses import dataclass, field
+
+LANES = 4
+BINS = 16
+LANE_EVENTS = 256
+EVENT_BITS = 8000
+SYNC_WORD = 0x1ACFFC1D
+RICE_ESCAPE = 15
+MAX_PARAMETER = 11
+MAX_BUDGET = 1024
+
+ADDRESS_ID = 0x000
+ADDRESS_CODE = 0x004
+ADDRESS_BUDGET = 0x008
+ADDRESS_GRACE = 0x00C
+ADDRESS_INJECT = 0x010
+ADDRESS_STATE = 0x014
+
+DEFAULT_CODE = 0x00004321
+DEFAULT_BUDGET = 0x00000400
+DEFAULT_GRACE = 0x00000040
+
+# A grace this long outlasts any gap between records other than a long WAIT,
+# so events and strobes during the grace period have one outcome.
+LONG_GRACE = 4096
+
+
+class TimingDependent(Exception):
+    """The record order leaves the outcome to cycle timing."""
+
+
+# Codes
+
+def exp_golomb(order, value):
+    shifted = value + (1 << order)
+    width = shifted.bit_length()
+    return shifted, 2 * width - order - 1
+
+
+def exp_golomb_length(order, value):
+    return exp_golomb(order, value)[1]
+
+
+def rice(parameter, excess):
+    quotient = excess >> parameter
+    if quotient < RICE_ESCAPE:
+        ones = (1 << quotient) - 1
+        low = excess & ((1 << parameter) - 1)
+        return ((ones << 1) << parameter) | low, quotient + 1 + parameter
+    return (((1 << RICE_ESCAPE) - 1) << 12) | excess, RICE_ESCAPE + 12
+
+
+def rice_length(parameter, excess):
+    return rice(parameter, excess)[1]
+
+
+def position_code(previous, row, column, parameters):
+    row_difference = row - previous[0]
+    if row_difference < 0 or (row_difference == 0 and column < previous[1]):
+        raise ValueError("event is not after its predecessor in raster order")
+    if row_difference == 0:
+        row_bits, row_length = exp_golomb(parameters.k_row, 0)
+        column_bits, column_length = exp_golomb(parameters.k_col, column - previous[1])
+    else:
+        row_bits, row_length = exp_golomb(parameters.k_row, row_difference)
+        column_bits, column_length = column, 10
+    return (row_bits << column_length) | column_bits, row_length + column_length
+
+
+def event_code(previous, row, column, excess, parameters):
+    position_bits, position_length = position_code(previous, row, column, parameters)
+    rice_bits, rice_bits_length = rice(parameters.k_rice, excess)
+    return (position_bits << rice_bits_length) | rice_bits, position_length + rice_bits_length
+
+
+def length_bound(reference, row, column, excess, parameters):
+    k_row = parameters.k_row
+    k_col = parameters.k_col
+    if row == reference[0]:
+        position = exp_golomb_length(k_row, 0) + exp_golomb_length(k_col, column - reference[1])
+    else:
+        position = max(exp_golomb_length(k_row, row - reference[0]) + 10,
+                       exp_golomb_length(k_row, 0) + exp_golomb_length(k_col, column))
+    return position + rice_length(parameters.k_rice, excess)
+
+
+def crc16_ccitt_false(data, crc=0xFFFF):
+    for byte in data:
+        crc ^= byte << 8
+        for _ in range(8):
+            if crc & 0x8000:
+                crc = ((crc << 1) ^ 0x1021) & 0xFFFF
+            else:
+                crc = (crc << 1) & 0xFFFF
+    return crc
+
+
+def crc_of_words(words):
+    return crc16_ccitt_false(b"".join(word.to_bytes(4, "big") for word in words))
+
+
+# Bit streams
+
+class BitWriter:
+    def __init__(self):
+        self.value = 0
+        self.length = 0
+
+    def put(self, bits, length):
+        self.value = (self.value << length) | bits
+        self.length += length
+
+    def words(self):
+        count = (self.length + 31) // 32
+        padded = self.value << (count * 32 - self.length)
+        return [(padded >> (32 * (count - 1 - index))) & 0xFFFFFFFF for index in range(count)]
+
+
+class BitReader:
+    def __init__(self, words):
+        self.words = words
+        self.position = 0
+
+    def bit(self):
+        word = self.words[self.position // 32]
+        value = (word >> (31 - self.position % 32)) & 1
+        self.position += 1
+        return value
+
+    def take(self, length):
+        value = 0
+        for _ in range(length):
+            value = (value << 1) | self.bit()
+        return value
+
+    def exp_golomb(self, order):
+        zeros = 0
+        while self.bit() == 0:
+            zeros += 1
+        width = zeros + order + 1
+        shifted = (1 << (width - 1)) | self.take(width - 1)
+        return shifted - (1 << order)
+
+    def rice(self, parameter):
+        quotient = 0
+        while quotient < RICE_ESCAPE and self.bit() == 1:
+            quotient += 1
+        if quotient == RICE_ESCAPE:
+            return self.take(12)
+        return (quotient << parameter) | self.take(parameter)
+
+
+# Configuration
+
+@dataclass(frozen=True)
+class CodeParameters:
+    k_row: int = 1
+    k_col: int = 2
+    k_rice: int = 3
+    bin_shift: int = 4
+    budget: int = 1024
+
+
+@dataclass
+class Configuration:
+    code: int = DEFAULT_CODE
+    budget: int = DEFAULT_BUDGET
+    grace: int = DEFAULT_GRACE
+    inject: int = 0
+
+    def write(self, address, data):
+        if address == ADDRESS_CODE:
+            k_row = data & 0x7
+            k_col = (data >> 4) & 0x7
+            k_rice = min(MAX_PARAMETER, (data >> 8) & 0xF)
+            bin_shift = min(MAX_PARAMETER, (data >> 12) & 0xF)
+            self.code = k_row | (k_col << 4) | (k_rice << 8) | (bin_shift << 12)
+        elif address == ADDRESS_BUDGET:
+            self.budget = min(MAX_BUDGET, data & 0x7FF)
+        elif address == ADDRESS_GRACE:
+            self.grace = data & 0xFFFF
+        elif address == ADDRESS_INJECT:
+            self.inject = data & 0x013F3F03
+            return bool(data >> 31)
+        return False
+
+    def parameters(self):
+        return CodeParameters(k_row=self.code & 0x7,
+                              k_col=(self.code >> 4) & 0x7,
+                              k_rice=(self.code >> 8) & 0xF,
+                              bin_shift=(self.code >> 12) & 0xF,
+                              budget=self.budget)
+
+    def injection(self):
+        lane = self.inject & 0x3
+        first = (self.inject >> 8) & 0x3F
+        second = (self.inject >> 16) & 0x3F
+        flipped = {first} if first < 48 else set()
+        if self.inject >> 24 & 1 and second < 48:
+            flipped ^= {second}
+        return lane, frozenset(flipped)
+
+
+# Frames
+
+@dataclass
+class Event:
+    lane: int
+    row: int
+    column: int
+    excess: int
+    bin: int
+    bound: int
+    flipped: frozenset = frozenset()
+
+    @property
+    def key(self):
+        return (self.row, self.column, self.lane)
+
+
+@dataclass
+class LaneFrame:
+    events: list = field(default_factory=list)
+    finished: bool = False
+    forced: bool = False
+    early: bool = False
+    order_errors: int = 0
+    overflow: int = 0
+    last_key: tuple = None
+    positions: list = field(default_factory=lambda: [(0, 0)] * BINS)
+
+
+@dataclass
+class Frame:
+    index: int
+    time_code: int
+    parameters: CodeParameters
+    lanes: list = field(default_factory=lambda: [LaneFrame() for _ in range(LANES)])
+
+    @property
+    def number(self):
+        return self.index & 0xFFFF
+
+    def complete(self):
+        return all(lane.finished for lane in self.lanes)
+
+
+@dataclass
+class FrameResult:
+    number: int
+    time_code: int
+    parameters: CodeParameters
+    threshold: int
+    kept: list
+    dropped: int
+    truncated: int
+    uncorrectable: int
+    corrected: int
+    ingress_errors: int
+    forced: int
+    early: int
+    event_words: int
+    words: list
+
+
+@dataclass
+class LaneState:
+    frame: int = None
+    last_opened: int = -1
+    pending: bool = False
+    early: bool = False
+
+
+@dataclass
+class Status:
+    frames_sent: int = 0
+    corrected: int = 0
+    uncorrectable: int = 0
+    dropped: int = 0
+    truncated: int = 0
+    forced_closes: int = 0
+    early_markers: int = 0
+    order_errors: int = 0
+    overflow: int = 0
+    discarded: int = 0
+
+
+def saturate(value, limit):
+    return min(value, limit)
+
+
+# Model
+
+class EfcModel:
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.configuration = Configuration()
+        self.inject_armed = False
+        self.frames = []
+        self.lanes = [LaneState() for _ in range(LANES)]
+        self.next_drain = 0
+        self.status = Status()
+
+    # Register writes
+
+    def write(self, address, data):
+        grace = self.configuration.grace
+        if self.configuration.write(address, data):
+            self.inject_armed = True
+        if min(grace, self.configuration.grace) < LONG_GRACE:
+            for lane, state in enumerate(self.lanes):
+                if state.pending:
+                    raise TimingDependent(f"lane {lane} in grace during a configuration write")
+        return []
+
+    def read(self, address):
+        status = self.status
+        counters = {
+            0x040: (status.frames_sent, 0),
+            0x044: (status.corrected, status.uncorrectable),
+            0x048: (status.dropped, status.truncated),
+            0x04C: (status.forced_closes, status.early_markers),
+            0x050: (status.order_errors, status.overflow),
+            0x054: (status.discarded, 0),
+            0x058: ((len(self.frames) - 1) & 0xFFFF if self.frames else 0, self.next_drain & 0xFFFF),
+        }
+        if address in counters:
+            low, high = counters[address]
+            return (saturate(high, 0xFFFF) << 16) | saturate(low, 0xFFFF)
+        registers = {
+            ADDRESS_ID: 0xEFC00001,
+            ADDRESS_CODE: self.configuration.code,
+            ADDRESS_BUDGET: self.configuration.budget,
+            ADDRESS_GRACE: self.configuration.grace,
+            ADDRESS_INJECT: self.configuration.inject,
+            ADDRESS_STATE: 0x2,
+        }
+        return registers[address]
+
+    # Strobes
+
+    def strobe(self, time_code):
+        frame = Frame(index=len(self.frames), time_code=time_code & 0xFFFFFFFF,
+                      parameters=self.configuration.parameters())
+        self.frames.append(frame)
+
+        for lane, state in enumerate(self.lanes):
+            if state.pending:
+                if self.configuration.grace < LONG_GRACE:
+                    raise TimingDependent(f"lane {lane} still in grace at a strobe")
+                self._close(lane, forced=True)
+                self._open(lane)
+            elif state.frame is None:
+                self._open(lane)
+            else:
+                state.pending = True
+        return self._drain_ready()
+
+    # Lane transfers
+
+    def transfer(self, lane, data, eof):
+        state = self.lanes[lane]
+        if state.pending:
+            if eof:
+                self._close(lane, forced=False)
+                self._open(lane)
+                return self._drain_ready()
+            if self.configuration.grace < LONG_GRACE:
+                raise TimingDependent(f"lane {lane} sends an event during its grace period")
+            self._store(lane, data)
+            return []
+
+        if state.frame is None:
+            if eof:
+                state.early = True
+                self.status.early_markers += 1
+            else:
+                self.status.discarded += 1
+            return []
+
+        if eof:
+            self._close(lane, forced=False)
+            return self._drain_ready()
+        self._store(lane, data)
+        return []
+
+    def wait(self, cycles):
+        grace = self.configuration.grace
+        for lane, state in enumerate(self.lanes):
+            if not state.pending:
+                continue
+            if cycles >= 2 * grace:
+                self._close(lane, forced=True)
+                self._open(lane)
+            elif grace < LONG_GRACE or cycles > grace // 2:
+                raise TimingDependent(f"lane {lane} grace may or may not end in a wait of {cycles}")
+        return self._drain_ready()
+
+    def drain(self):
+        for lane, state in enumerate(self.lanes):
+            if state.pending:
+                self._close(lane, forced=True)
+                self._open(lane)
+        return self._drain_ready()
+
+    # Lane frame state
+
+    def _open(self, lane):
+        state = self.lanes[lane]
+        latest = len(self.frames) - 1
+
+        # Finish the frames that the lane moved past, so that their drain can start
+        for frame in self.frames[state.last_opened + 1:latest]:
+            frame.lanes[lane].finished = True
+
+        lane_frame = self.frames[latest].lanes[lane]
+        if state.early:
+            lane_frame.early = True
+            state.early = False
+        state.frame = latest
+        state.last_opened = latest
+        state.pending = False
+
+    def _close(self, lane, forced):
+        state = self.lanes[lane]
+        lane_frame = self.frames[state.frame].lanes[lane]
+        lane_frame.finished = True
+        lane_frame.forced = forced
+        if forced:
+            self.status.forced_closes += 1
+        state.frame = None
+        state.pending = False
+
+    # Ingress checks and length bound
+
+    def _store(self, lane, data):
+        frame = self.frames[self.lanes[lane].frame]
+        lane_frame = frame.lanes[lane]
+        parameters = frame.parameters
+        row = (data >> 30) & 0x3FF
+        column = (data >> 20) & 0x3FF
+        intensity = (data >> 8) & 0xFFF
+        background = data & 0xFF
+
+        if len(lane_frame.events) >= LANE_EVENTS:
+            lane_frame.overflow += 1
+            self.status.overflow += 1
+            return
+        if lane_frame.last_key is not None and (row, column) <= lane_frame.last_key:
+            lane_frame.order_errors += 1
+            self.status.order_errors += 1
+            return
+
+        excess = max(0, intensity - background)
+        bin_index = min(BINS - 1, excess >> parameters.bin_shift)
+        reference = lane_frame.positions[bin_index]
+        bound = length_bound(reference, row, column, excess, parameters)
+        for index in range(bin_index + 1):
+            lane_frame.positions[index] = (row, column)
+        lane_frame.last_key = (row, column)
+
+        flipped = frozenset()
+        if self.inject_armed:
+            inject_lane, inject_bits = self.configuration.injection()
+            if inject_lane == lane:
+                flipped = inject_bits
+                self.inject_armed = False
+
+        lane_frame.events.append(Event(lane, row, column, excess, bin_index, bound, flipped))
+
+    # Drain
+
+    def _drain_ready(self):
+        results = []
+        while self.next_drain < len(self.frames) and self.frames[self.next_drain].complete():
+            results.append(self._pack(self.frames[self.next_drain]))
+            self.next_drain += 1
+        return results
+
+    def _pack(self, frame):
+        parameters = frame.parameters
+        stored = [event for lane_frame in frame.lanes for event in lane_frame.events]
+        merged = sorted(stored, key=lambda event: event.key)
+
+        # Sum histograms and search the threshold
+        counts = [0] * BINS
+        bounds = [0] * BINS
+        for event in stored:
+            counts[event.bin] += 1
+            bounds[event.bin] += event.bound
+        threshold = BINS
+        for candidate in range(BINS + 1):
+            if sum(bounds[candidate:]) <= EVENT_BITS and sum(counts[candidate:]) <= parameters.budget:
+                threshold = candidate
+                break
+        bits_left = EVENT_BITS - sum(bounds[threshold:])
+        count_left = parameters.budget - sum(counts[threshold:])
+        partial_open = threshold > 0
+
+        # Merge, throttle and pack in merge order
+        writer = BitWriter()
+        throttle_previous = (0, 0)
+        packer_previous = (0, 0)
+        kept = []
+        dropped = truncated = uncorrectable = corrected = 0
+        truncating = False
+        for event in merged:
+            if len(event.flipped) == 2:
+                uncorrectable += 1
+                continue
+            if len(event.flipped) == 1:
+                corrected += 1
+
+            if event.bin < threshold:
+                keep = False
+                if partial_open and event.bin == threshold - 1:
+                    length = event_code(throttle_previous, event.row, event.column, event.excess, parameters)[1]
+                    if length <= bits_left and count_left >= 1:
+                        keep = True
+                        bits_left -= length
+                        count_left -= 1
+                    else:
+                        partial_open = False
+                if not keep:
+                    dropped += 1
+                    continue
+            throttle_previous = (event.row, event.column)
+
+            bits, length = event_code(packer_previous, event.row, event.column, event.excess, parameters)
+            if truncating or writer.length + length > EVENT_BITS:
+                truncating = True
+                truncated += 1
+                continue
+            writer.put(bits, length)
+            packer_previous = (event.row, event.column)
+            kept.append(event)
+
+        # Build header, events and trailer
+        ingress = saturate(sum(lane.order_errors + lane.overflow for lane in frame.lanes), 255)
+        errors = saturate(ingress + uncorrectable, 255)
+        forced = sum(1 << lane for lane in range(LANES) if frame.lanes[lane].forced)
+        early = sum(1 << lane for lane in range(LANES) if frame.lanes[lane].early)
+        event_words = writer.words()
+        header = [SYNC_WORD,
+                  (frame.number << 16) | (parameters.k_rice << 12) | (parameters.k_row << 9)
+                  | (parameters.k_col << 6) | (threshold << 1),
+                  frame.time_code]
+        trailer = [(saturate(len(kept), 0xFFFF) << 16) | saturate(dropped, 0xFFFF),
+                   (saturate(truncated, 255) << 24) | (errors << 16) | (forced << 12)
+                   | (early << 8) | (parameters.bin_shift << 4)]
+        words = header + event_words + trailer
+        words.append((len(event_words) << 16) | crc_of_words(words))
+
+        self.status.frames_sent += 1
+        self.status.corrected += corrected
+        self.status.uncorrectable += uncorrectable
+        self.status.dropped += dropped
+        self.status.truncated += truncated
+        return FrameResult(number=frame.number, time_code=frame.time_code, parameters=parameters,
+                           threshold=threshold, kept=kept, dropped=dropped, truncated=truncated,
+                           uncorrectable=uncorrectable, corrected=corrected, ingress_errors=ingress,
+                           forced=forced, early=early, event_words=len(event_words), words=words)
+
+
+# Frame decoder
+
+@dataclass
+class DecodedFrame:
+    number: int
+    k_rice: int
+    k_row: int
+    k_col: int
+    threshold: int
+    time_code: int
+    kept: int
+    dropped: int
+    truncated: int
+    errors: int
+    forced: int
+    early: int
+    bin_shift: int
+    event_words: int
+    crc_ok: bool
+    events: list
+
+
+def decode_frame(words):
+    if len(words) < 6 or words[0] != SYNC_WORD:
+        raise ValueError("not a frame")
+    header = words[1]
+    t0, t1, t2 = words[-3:]
+    event_words = t2 >> 16
+    if len(words) != 6 + event_words:
+        raise ValueError("frame length does not match its event word count")
+    k_rice = (header >> 12) & 0xF
+    k_row = (header >> 9) & 0x7
+    k_col = (header >> 6) & 0x7
+    parameters = CodeParameters(k_row=k_row, k_col=k_col, k_rice=k_rice)
+
+    reader = BitReader(words[3:3 + event_words])
+    previous = (0, 0)
+    events = []
+    for _ in range(t0 >> 16):
+        row_difference = reader.exp_golomb(k_row)
+        if row_difference == 0:
+            row = previous[0]
+            column = previous[1] + reader.exp_golomb(k_col)
+        else:
+            row = previous[0] + row_difference
+            column = reader.take(10)
+        excess = reader.rice(parameters.k_rice)
+        events.append((row, column, excess))
+        previous = (row, column)
+
+    return DecodedFrame(number=header >> 16, k_rice=k_rice, k_row=k_row, k_col=k_col,
+                        threshold=(header >> 1) & 0x1F, time_code=words[2],
+                        kept=t0 >> 16, dropped=t0 & 0xFFFF, truncated=t1 >> 24,
+                        errors=(t1 >> 16) & 0xFF, forced=(t1 >> 12) & 0xF, early=(t1 >> 8) & 0xF,
+                        bin_shift=(t1 >> 4) & 0xF, event_words=event_words,
+                        crc_ok=(t2 & 0xFFFF) == crc_of_words(words[:-1]), events=events)
