@@ -100,10 +100,12 @@ A transfer takes place at a rising edge of ``clk_core`` where ``laneK_valid`` an
 The frame of a transfer is decided by the strobes taken at or before the edge at which it is accepted:
 
 * a strobe taken at edge E (``tc_strobe`` sampled high at E and low at the edge before) opens the new frame for transfers accepted at E and later, in every lane that is closed;
+* a lane still open on the previous frame keeps it for ``LANE_GRACE`` ready-high edges counted from E, then closes it by force and opens the new frame;
+* a lane that closes frame n opens frame n+1 in the next cycle if strobe n+1 has been taken;
 * a marker accepted at the same edge as a strobe closes the lane's open frame first, and the lane then opens the new frame;
 * events accepted while the lane is closed are discarded, and markers accepted then are early markers.
 
-Strobes are taken only after the core holds a configuration, which is at most 2 us after the last reset ends while ``clk_fab`` runs. A strobe is skipped, with no frame opened, when four frames are already waiting for their drain to start. Strobes must be at least 16 ``clk_core`` cycles apart.
+Strobes are taken only after the core holds a configuration, which is at most 2 us after the last reset ends while ``clk_fab`` runs. A strobe is skipped, with no frame opened and no frame number used, when four frames are already waiting for their drain to start. Strobes must be at least 16 ``clk_core`` cycles apart.
 
 Merge order across lanes is row first, then column. Two events with equal row and column from different lanes leave in lane order, lane 0 first.
 
@@ -214,12 +216,14 @@ Responses
      - ``ahb_hreadyout`` low for the snapshot (about 10 ``clk_fab`` cycles), then OKAY with the word
    * - read of 0x040 to 0x058 with the core in reset, or a core reset during the snapshot
      - ERROR
-   * - write to a read-only register, unmapped address, ``hsize`` other than 2
+   * - read or write of an unmapped or unaligned address, write to a read-only register, ``hsize`` other than 2
      - ERROR, no write
-   * - first transfer after ``rst_fab_n`` ends, if ``ahb_hready`` was low at that moment
-     - ERROR for the transfer in its data phase, given before any new transfer is taken
+   * - a transfer to this slave whose address phase ended while ``rst_fab_n`` was asserted or in the two ``clk_fab`` cycles after it rose
+     - ERROR, given in the first two cycles after the slave leaves reset
 
-An ERROR response is the usual two cycles, ``ahb_hresp`` high with ``ahb_hreadyout`` low and then high. Write data is taken in the data phase. A read returns the register's value at the end of its address phase, except the core registers, which return the core's value at the snapshot.
+An ERROR response is the usual two cycles, ``ahb_hresp`` high with ``ahb_hreadyout`` low and then high. Write data is taken in the data phase. A read returns the register's value including a write whose data phase ends with the read's address phase, so a read that directly follows a write to the same register returns the written value, and ``STATE`` bit 0 reads as 1 directly after a configuration write. The core registers return the core's value at the snapshot.
+
+The core is seen out of reset by the fabric side about 4 ``clk_fab`` cycles after ``rst_core_n`` rises, and seen in reset about 3 ``clk_fab`` cycles after it falls. A core register read whose address phase ends inside either window can get either outcome. A core reset that falls in the last two ``clk_fab`` cycles of a snapshot can also let the read end with OKAY and the word taken before the reset.
 
 A configuration write is in effect for every frame whose strobe comes at least 2 us after the write's data phase. ``STATE`` bit 0 shows whether a transfer is still pending. An armed injection acts on the first event that the chosen lane stores after the configuration has reached the core.
 
@@ -243,11 +247,11 @@ Where requests meet
      - one stall, released when both have cleared
    * - a lane transfer in the first cycle after ``rst_core_n`` ends
      - not accepted, because ready is low for two cycles after the reset
-   * - an AHB access in the first cycle after ``rst_fab_n`` ends
-     - extended with ``ahb_hreadyout`` low for two cycles, then handled normally
+   * - an AHB access in the first cycle after ``rst_fab_n`` rises
+     - ERROR, because the logic is still in reset for two ``clk_fab`` cycles and the address is lost; an access after those two cycles is handled normally
    * - ``dl_ready`` in the first cycle after ``rst_dl_n`` ends
      - no word is offered until the downlink side has taken a handed bank
-   * - a core reset while a bank is handed but not yet taken
-     - the frame is dropped, or sent whole if the downlink side had sampled the handover
-   * - a downlink reset with both banks handed
-     - the frame being read is dropped, and the other banks are sent older first
+   * - a core reset while a bank is handed
+     - the frame is dropped if the downlink side has not yet taken the bank, and sent whole if it has
+   * - a downlink reset while one bank is being read and the other is handed
+     - the frame being read is dropped, and the handed one is sent next; two banks handed during the reset leave older first

@@ -44,16 +44,18 @@ The excess of an event is its intensity above background, clipped at zero (12 bi
 Frame numbering
 ~~~~~~~~~~~~~~~
 
-Frames are numbered by the frame strobe. A strobe is a rising edge of ``tc_strobe`` as sampled by ``clk_core``, that is, a cycle in which it is high after a cycle in which it was low. The first strobe after the core holds a configuration (see `Registers`_) is frame 0, and each later strobe adds one (modulo 2^16). Strobe n latches ``tc_time`` of the same cycle into the time code slot of frame n, together with a snapshot of the code parameters and ``EVENT_BUDGET``. There are four slots, selected by the two low bits of the frame number. A slot is free once the drain of its frame has started. A strobe that finds its slot still in use is skipped: it opens no frame in any lane and is counted (status ``STROBES_SKIPPED``). Because of that, a frame never leaves with another frame's time code or parameters.
+Frames are numbered by the frame strobe. A strobe is a rising edge of ``tc_strobe`` as sampled by ``clk_core``, that is, a cycle in which it is high after a cycle in which it was low. The first strobe after the core holds a configuration (see `Registers`_) is frame 0, and each later strobe adds one (modulo 2^16). Strobe n latches ``tc_time`` of the same cycle into the time code slot of frame n, together with a snapshot of the code parameters and ``EVENT_BUDGET``. There are four slots, selected by the two low bits of the frame number. A slot is free once the drain of its frame has started. A strobe that finds its slot still in use is skipped: it takes no frame number, opens no frame in any lane and is counted (``FRAMES`` register). Because of that, frame numbers stay consecutive and a frame never leaves with another frame's time code or parameters.
 
 Lane frames
 ~~~~~~~~~~~
 
-A lane is either open on one frame or closed. After a core reset every lane is closed. When a strobe is taken, every closed lane opens the new frame. A marker closes the open frame. A lane whose frame is still open when the next strobe is taken stays open on its frame for a grace period of ``LANE_GRACE`` cycles in which its ``laneK_ready`` is high (default 64), so that a slightly late marker still closes the right frame. If the marker has not arrived by then, the frame is closed by force and the lane opens the frame of the latest strobe at once, so that the lane's following input belongs to that frame. A marker that arrives during the grace period closes the old frame and the lane then opens the latest strobe's frame in the next cycle. A lane always opens the frame of the latest strobe, so the frames that it skipped hold no events of it.
+A lane is either open on one frame or closed. After a core reset every lane is closed. When a strobe is taken, every closed lane opens the new frame. A marker closes the open frame. After closing frame n, by marker or by force, a lane opens frame n+1 at once if strobe n+1 has already been taken, and otherwise waits closed for it. A lane that was held back therefore catches up one frame per marker and never files one frame's events into another.
 
-A lane that is open on frame n when strobe n+2 is taken (for example while its FIFO is full and its ready is low) is also closed by force. A marker that arrives while the lane is closed is an early marker. It is dropped, counted and flagged in the trailer of the next frame that the lane opens. Events that arrive while the lane is closed are discarded and counted (status ``DISCARDED``). This is also how the lanes treat input between a core reset and the first strobe.
+A lane whose frame n is still open when strobe n+1 is taken stays open for a grace period of ``LANE_GRACE`` cycles in which its ``laneK_ready`` is high (default 64), counted from the strobe's own edge, so that a late marker still closes the right frame. Transfers accepted within those cycles belong to frame n. If the marker has not arrived by then, frame n is closed by force, flagged and counted, and the lane opens frame n+1. With ``LANE_GRACE`` = 0 the frame is closed by force at the strobe and a transfer at that edge belongs to frame n+1. Grace counts only cycles with ready high, so a lane whose writer is waiting for a bank is never closed by force; its marker closes the frame when the detector can send it.
 
-A lost marker therefore costs one frame its last events at most, and a lane can never fall a frame behind the others for good. A marker and a strobe that reach the lane in the same cycle are taken in that order: the marker closes the open frame, then the strobe opens the new one. An event that is accepted in the cycle of the strobe that opens its lane's frame belongs to that frame. The port timing of these rules is given in the interface description.
+A marker that arrives while the lane is closed is an early marker. It is dropped, counted and flagged in the trailer of the next frame that the lane opens. Events that arrive while the lane is closed are discarded and counted (``DISCARDED`` register). This is also how the lanes treat input between a core reset and the first strobe.
+
+A lost marker therefore costs its own frame at most the events that the detector sends during the grace period, which are stored in that frame, and a lane can never fall a frame behind the others for good. A marker later than the grace period closes the following frame early, so that frame loses its events and its own marker counts as early. Set ``LANE_GRACE`` to cover the detector's latest marker. A marker and a strobe that reach the lane in the same cycle are taken in that order: the marker closes the open frame, then the strobe opens the new one. An event that is accepted in the cycle of the strobe that opens its lane's frame belongs to that frame. The port timing of these rules is given in the interface description.
 
 Ingress checks
 ~~~~~~~~~~~~~~
@@ -77,15 +79,15 @@ For each event that it stores, the lane computes an upper bound on the event's c
 
 EG(k, n) is the length of the exponential-Golomb code of order k (see `Event code`_). The lane keeps 16 positions for this, one for each bin, and updates every position up to the event's bin when it stores the event. At any threshold that keeps the event, p is kept too, and the event's actual predecessor in the merged stream lies between p and the event in raster order. A row predecessor gives at most ``EG(k_row, row - p.row) + 10`` and a predecessor on the same row gives at most ``EG(k_row, 0) + EG(k_col, column)``, so the bound holds. The second term of the second case is needed because a column difference of up to 1023 on the same row can cost more than a row change with the column in full. The bound is at most 58 bits (6 bits wide). An uncorrectable word dropped in the merge can remove p, and the bound may then fail for the next event of that lane. That is the only case in which the packer's truncation guard is expected to act.
 
-Each stored event is also sent to the throttle as a (bank, bin, bound) triple, which the throttle adds to that bank's histogram.
+The bin and the bound use the code parameters of the frame's own strobe, which the lane latches when it opens the frame, so they always match the packer's code. Each stored event is also sent to the throttle as a (bank, bin, bound) triple, which the throttle adds to that bank's histogram.
 
 Drain
 -----
 
 Frame control drains the frames in number order. The drain of frame n starts when:
 
-* every lane has finished frame n, that is, has closed it (by marker or by force) and written its last event to the bank, or has moved past it without opening it;
-* the previous drain has passed its last event through the merge selection;
+* every lane has finished frame n, that is, has closed it (by marker or by force), written its last event to the bank and added its last triple to the histogram;
+* the previous drain's end-of-frame item has left the merge selection, which also means that its threshold search has ended;
 * a configuration is held by the core.
 
 A frame in which no lane stored an event is still drained, and leaves as a frame with no events. At the start, frame control sends a start-of-frame token down the data path. The token carries the frame number and the time code, code parameters and event budget of the frame's slot, and for each lane the number of events stored, whether its bank holds this frame, and its forced-close and early-marker flags, plus the frame's ingress error count. Each stage switches its per-frame state when the token reaches it, so a configuration write during a drain never changes a frame that has started.
@@ -95,7 +97,7 @@ Merge
 
 Each lane has a read pipeline: address register, macro, capture flops at the DOUT pins, SEC-DED decoder and a transport register, into a head FIFO. A lane's reads are limited by credits equal to its head FIFO depth, so the FIFO never overflows. The selection takes the smallest (row, column) among the heads of the lanes that still hold events of the frame, and the lowest lane on equal keys. It waits while such a lane has an empty head. Because it starts only after the previous drain's last event has passed, every head entry belongs to the frame being drained.
 
-A word with a single-bit error is corrected and counted (status ``CORRECTED``). A word that cannot be corrected is dropped and counted (status ``UNCORRECTABLE`` and the trailer's error count). Its drop lowers the lane's remaining count and returns its credit in the same cycle, so a bad first, last or only word never stops the merge. The merge releases a lane's bank for the frame after the bank's last read has been issued and the throttle holds the frame's threshold. The merge emits the start-of-frame item, the events and an end-of-frame item, one item per cycle.
+A word with a single-bit error is corrected and counted (``ECC`` register). A word that cannot be corrected is dropped and counted (``ECC`` register and the trailer's error count). Its drop lowers the lane's remaining count and returns its credit in the same cycle, so a bad first, last or only word never stops the merge. The merge releases a lane's bank for the frame after the bank's last read has been issued and the throttle holds the frame's threshold. The merge emits the start-of-frame item, the events and an end-of-frame item, one item per cycle.
 
 Throttle
 ~~~~~~~~
@@ -105,7 +107,7 @@ The bin of an event is ``min(15, excess >> BIN_SHIFT)``. Each of the eight banks
 * their summed bounds are at most 8,000 bits, the 250 event words of a queue bank (256 words less 3 header and 3 trailer words);
 * their count is at most ``EVENT_BUDGET``.
 
-The search takes at most 8 cycles and overlaps the first reads. Events of bins T and above are kept. Bin T-1, the first bin that does not fit whole, is the partial bin. Its events are kept in merge order while the exact code length of each, taken against the previous kept event, fits the bits left over after bins T and above, and the count left over fits the event budget. The first event of the partial bin that does not fit closes the partial bin, and it and the rest of that bin are dropped. Events below bin T-1 are dropped. Every dropped event is counted (trailer and status ``DROPPED``). With T = 0 every event is kept and there is no partial bin.
+The search takes at most 8 cycles and overlaps the first reads. Events of bins T and above are kept. Bin T-1, the first bin that does not fit whole, is the partial bin. Its events are kept in merge order while the exact code length of each, taken against the previous kept event, fits the bits left over after bins T and above, and the count left over fits the event budget. The first event of the partial bin that does not fit closes the partial bin, and it and the rest of that bin are dropped. Events below bin T-1 are dropped. Every dropped event is counted (trailer and ``LOSS`` register). With T = 0 every event is kept and there is no partial bin.
 
 With this rule a frame whose events all fall in one bin keeps as many of them as fit, instead of losing them all.
 
@@ -121,12 +123,12 @@ The exponential-Golomb code of order k of n is v = n + 2^k written in b bits, wh
 
 The Rice code of the excess e with parameter k has the quotient q = e >> k. If q is below 15 it is q ones, a zero and the k low bits of e, that is, q + 1 + k bits. Otherwise it is the escape, 15 ones followed by e in 12 bits (27 bits). ``K_ROW`` and ``K_COL`` range from 0 to 7, ``K_RICE`` and ``BIN_SHIFT`` from 0 to 11.
 
-The worst case of one event is 58 bits. The position code is longest for a row difference of 1023 with ``K_ROW`` = 0 (21 bits) followed by the 10-bit column, 31 bits. On the same row it is at most 8 + 21 = 29 bits. The Rice code is longest in the escape, 27 bits, since q + 1 + k is at most 14 + 1 + 11 = 26. 31 + 27 = 58 bits, inside the 64-bit accumulator window.
+The worst case of one event is 58 bits. The position code is longest for a row difference of 1023 with ``K_ROW`` = 0 (21 bits) followed by the 10-bit column, 31 bits. On the same row it is at most 8 + 21 = 29 bits. The Rice code is longest in the escape, 27 bits, since q + 1 + k is at most 14 + 1 + 8 = 23 (q is at most 4095 >> k). 31 + 27 = 58 bits, and with a fill of 31 bits the accumulator needs a window of 89 bits.
 
-Chunks and accumulator
-~~~~~~~~~~~~~~~~~~~~~~
+Code FIFO and accumulator
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An event's code is one chunk if it is at most 32 bits long. Otherwise it is two chunks, the position code (at most 31 bits) and the Rice code (at most 27 bits). Chunks enter a chunk FIFO of four entries. The accumulator is the one loop of the design. In one cycle it adds the chunk length to the fill (0 to 31 bits), shifts the chunk into a 64-bit window and emits a word when 32 bits are ready. Everything ahead of it is pipelined. One event a cycle is sustained for events of one chunk, and an event of two chunks takes two cycles.
+Each event's whole code, at most 58 bits, and its length enter a code FIFO of four entries. The accumulator is the one loop of the design. In one cycle it adds the code length to the fill (0 to 31 bits), shifts the code into a 96-bit window and moves out one or two finished 32-bit words into a word FIFO, from which the output queue takes one word a cycle. Everything ahead of the accumulator is pipelined. The accumulator therefore takes one event every cycle whatever its length, and since a frame has at most 256 words against at least one cycle per event, the word FIFO drains faster than it fills on average.
 
 Frame format
 ~~~~~~~~~~~~
@@ -204,21 +206,21 @@ The packer counts the event bits of the frame. An event whose code would take th
 Stall
 ~~~~~
 
-One registered stall stops the merge, the throttle and the packer ahead of the chunk FIFO in the next cycle. It is set when the output queue has no free bank for writing or when the chunk FIFO is almost full, which leaves room for the chunks still arriving. The stall register is replicated in each unit, and groups of 16 registers or more that it holds are clock-gated.
+One registered stall stops the merge, the throttle and the packer ahead of the code FIFO in the next cycle. It is set when the output queue has no free bank for writing or when the code FIFO is almost full, which leaves room for the codes still arriving. The accumulator waits while the word FIFO has fewer than two free entries. The stall register is replicated in each unit, and groups of 16 registers or more that it holds are clock-gated.
 
 Output queue
 ------------
 
 The output queue is two 256 x 32 two-port macros, written on ``clk_core`` and read on ``clk_dl``. A frame goes whole into one bank, and the banks alternate. When the packer writes a frame's last word, the core hands the bank to the downlink side with its word count (9 bits) and a level naming the older handed bank. The downlink side takes the older handed bank first, copies the count into its own register, reads the bank out on ``dl_valid`` and ``dl_ready`` with ``dl_last`` on the final word, and always finishes a frame that it has started.
 
-Each side drives a level for each bank: handed, from the core, and held, from the downlink side from taking the bank until its last word is accepted. Each level is synchronized into the other domain. The core reuses a bank only when both levels are low. The word count and the older-bank level are held in flops without reset, which change only at a handover. The core's synchronizer flops for the held levels reset to held, so after a core reset the core waits until the downlink side shows that it holds neither bank.
+Each side drives a level for each bank, and the two form a four-phase handshake. The core raises handed when it hands the bank. The downlink side raises held when it takes the bank, and the core lowers handed when it sees held. The downlink side lowers held once the last word has been accepted and it sees handed low. Each level is synchronized into the other domain. The core reuses a bank only when both levels are low. The word count of each bank and the older-bank level are held in flops without reset, which change only at a handover. The core's synchronizer flops for the held levels reset to held, so after a core reset the core waits until the downlink side shows that it does not hold the bank to be written.
 
-A core reset drops a frame that was handed but not yet taken, or, if the downlink side had already sampled the handover, lets it be sent whole, because the count is not reset. A downlink reset drops the frame being read, and the downlink side then takes the remaining handed banks, older first.
+A core reset drops a handed frame that the downlink side has not yet taken, and a frame that it has taken is sent whole, because the count is not reset. The downlink side takes a bank only while it is idle, within three ``clk_dl`` cycles of seeing it handed. A downlink reset drops the frame being read, and the downlink side then takes the remaining handed banks, older first.
 
 Registers
 ---------
 
-The registers are read and written over AHB-Lite on ``clk_fab``. The configuration registers are written without wait states into a working copy. When the configuration handshake to the core is idle, the whole working copy is loaded into a held copy, which changes only while request and acknowledge are both low, and carried to the core by a four-phase request and acknowledge handshake. A write therefore reaches the core within about ten core cycles, and the frame opened by the next strobe after that uses it. After either reset ends the core requests the whole configuration once, and it opens no frame until it holds one. The error-injection register flips chosen bits of the next bucket write of a chosen lane.
+The registers are read and written over AHB-Lite on ``clk_fab``. The configuration registers are written without wait states into a working copy. When the configuration handshake to the core is idle, the whole working copy is loaded into a held copy, which changes only while request and acknowledge are both low and has no reset, and carried to the core by a four-phase request and acknowledge handshake. A write reaches the core within about 250 ns, and the frame opened by the next strobe after that uses it. After either reset ends the core requests the whole configuration once, and it opens no frame until it holds one. The error-injection register flips chosen bits of the next bucket write of a chosen lane.
 
 Core status is read through a snapshot handshake, with ``ahb_hreadyout`` low until the core returns the word. The register map and the bus responses are given in the interface description.
 
@@ -235,7 +237,7 @@ Resets
      - Lanes close and hold ready low, buckets, histograms, frames and core status counters are cleared, and the configuration returns to its defaults until the configuration handshake has run again. Frame numbers restart at 0 with the first strobe after that.
      - A core status read ends with an ERROR response while the core is in reset, and configuration registers keep their values. A handed frame not yet taken by the downlink side is dropped, or sent whole if the handover had already been sampled. A frame being sent is finished.
    * - ``rst_fab_n``
-     - Registers return to their defaults and ``ahb_hreadyout`` is held low, so no transfer completes. If ``ahb_hready`` is low when the reset ends, the slave gives a two-cycle ERROR response first, because a transfer's address phase may have been lost during the reset.
+     - Registers return to their defaults and ``ahb_hreadyout`` is held low, so no transfer completes. A flop without reset records whether the last address phase on the bus selected this slave. If it did when the reset ends, the slave gives that transfer the two-cycle ERROR response, because its address was lost during the reset.
      - The core receives the default configuration through the handshake and applies it to frames opened after that. Frames in flight are not disturbed.
    * - ``rst_dl_n``
      - ``dl_valid`` is held low and the frame being read is dropped.
@@ -256,9 +258,12 @@ Sizes and margins
    * - Head FIFO
      - 8 entries a lane
      - the refill loop is 6 cycles (pop, credit, address register, macro, capture, decode and transport into the FIFO), so 8 credits keep a lane that is chosen in every cycle from running dry
-   * - Chunk FIFO
+   * - Code FIFO
      - 4 entries
-     - almost full at 2 free entries, one for the chunk in the cycle when the stall is set and one for the cycle in which the stall register takes effect
+     - almost full at 2 free entries, one for the code in the cycle when the stall is set and one for the cycle in which the stall register takes effect
+   * - Word FIFO
+     - 4 entries
+     - the accumulator moves out at most two words a cycle and waits below two free entries, and the queue takes one a cycle
    * - Queue bank
      - 256 words
      - 3 header, at most 250 event and 3 trailer words
