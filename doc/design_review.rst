@@ -67,8 +67,8 @@ Test names refer to the runs of the top-level testbench (``+test=NAME``) and to 
    * - DR11
      - medium
      - An event of over 32 bits takes two accumulator cycles, and the event behind it was overwritten.
-     - A chunk FIFO ahead of the accumulator whose registered almost-full joins the stall.
-     - Case of a frame in which every event needs two chunks.
+     - A code FIFO ahead of the accumulator whose registered almost-full joins the stall, and an accumulator that takes a whole code a cycle (RV2).
+     - Case of a frame in which every event is longer than 32 bits.
    * - DR12
      - high
      - A designed macro clock lead came to about 0.7 ns with buffering, over the 0.6 ns skew.
@@ -97,7 +97,7 @@ Test names refer to the runs of the top-level testbench (``+test=NAME``) and to 
    * - RC2
      - high
      - A lost marker let a lane's next frame be closed by the next marker, so the lane stayed a frame behind and the watchdog never acted.
-     - A late frame is closed by force after a grace of ``LANE_GRACE`` ready-high cycles from the next strobe, and the lane then opens the latest strobe's frame.
+     - A late frame is closed by force after a grace of ``LANE_GRACE`` ready-high cycles from the next strobe, and the lane then opens the next frame (RV1).
      - Case of a lost marker on lane 0 followed by normal frames; bench run ``markers``.
    * - RC3
      - high

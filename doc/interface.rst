@@ -196,9 +196,9 @@ The registers are 32 bits wide at word addresses. Only 32-bit transfers (``hsize
      - ``PROGRESS``
      - read, core
      - 0
-     - [15:0] number of the latest frame opened, [31:16] number of the next frame to drain
+     - [15:0] number of the latest frame whose strobe was taken, [31:16] number of the next frame to drain
 
-``K_RICE`` and ``BIN_SHIFT`` written above 11 are stored as 11. ``EVENT_BUDGET`` written above 1,024 is stored as 1,024. In ``INJECT`` a bit number of 48 or more flips nothing. Bits 39:0 of a bucket word are the event and bits 47:40 its check bits, so one flipped bit is corrected and two are uncorrectable.
+``K_RICE`` and ``BIN_SHIFT`` written above 11 are stored as 11. ``EVENT_BUDGET`` is taken from bits [10:0] of the written word, and a value above 1,024 is stored as 1,024. In ``INJECT`` a bit number of 48 or more flips nothing. The lane and bits of an injection are those held when the arming write reaches the core, so write ``INJECT`` again only after the injection has acted. ``LANE_GRACE`` is taken when a grace period starts. Bits 39:0 of a bucket word are the event and bits 47:40 its check bits, so one flipped bit is corrected and two are uncorrectable.
 
 The counters behind the ``read, core`` registers are 16 bits, saturate at 0xFFFF and are cleared only by a core reset. Counts of several lanes in one cycle are all added.
 
@@ -243,7 +243,7 @@ Where requests meet
      - the frame uses the configuration that the core held at the strobe's edge; the write applies from the first strobe after it reaches the core
    * - an AHB read of a core register while its snapshot is in flight
      - cannot happen, because the bus waits on ``ahb_hreadyout``; the next transfer's address phase is held by the master
-   * - the queue full and the chunk FIFO almost full together
+   * - the queue full and the code FIFO almost full together
      - one stall, released when both have cleared
    * - a lane transfer in the first cycle after ``rst_core_n`` ends
      - not accepted, because ready is low for two cycles after the reset

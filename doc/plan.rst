@@ -51,11 +51,11 @@ Lane frames
 
 A lane is either open on one frame or closed. After a core reset every lane is closed. When a strobe is taken, every closed lane opens the new frame. A marker closes the open frame. After closing frame n, by marker or by force, a lane opens frame n+1 at once if strobe n+1 has already been taken, and otherwise waits closed for it. A lane that was held back therefore catches up one frame per marker and never files one frame's events into another.
 
-A lane whose frame n is still open when strobe n+1 is taken stays open for a grace period of ``LANE_GRACE`` cycles in which its ``laneK_ready`` is high (default 64), counted from the strobe's own edge, so that a late marker still closes the right frame. Transfers accepted within those cycles belong to frame n. If the marker has not arrived by then, frame n is closed by force, flagged and counted, and the lane opens frame n+1. With ``LANE_GRACE`` = 0 the frame is closed by force at the strobe and a transfer at that edge belongs to frame n+1. Grace counts only cycles with ready high, so a lane whose writer is waiting for a bank is never closed by force; its marker closes the frame when the detector can send it.
+A lane whose frame n is still open when strobe n+1 is taken stays open for a grace period of ``LANE_GRACE`` cycles in which its ``laneK_ready`` is high (default 64), so that a late marker still closes the right frame. The grace period counts from the edge of strobe n+1, or from the opening of frame n if the lane opened it after that strobe while catching up, and uses the ``LANE_GRACE`` value held when it starts. Transfers accepted within those cycles belong to frame n. If the marker has not arrived by then, frame n is closed by force, flagged and counted, and the lane opens frame n+1, so a transfer accepted at the next edge belongs to frame n+1. With ``LANE_GRACE`` = 0 the frame is closed by force at the strobe and a transfer at that edge belongs to frame n+1. With a grace period of one cycle or more, grace counts only cycles with ready high, so a lane whose writer is waiting for a bank is not closed by force, and its marker closes the frame when the detector can send it.
 
 A marker that arrives while the lane is closed is an early marker. It is dropped, counted and flagged in the trailer of the next frame that the lane opens. Events that arrive while the lane is closed are discarded and counted (``DISCARDED`` register). This is also how the lanes treat input between a core reset and the first strobe.
 
-A lost marker therefore costs its own frame at most the events that the detector sends during the grace period, which are stored in that frame, and a lane can never fall a frame behind the others for good. A marker later than the grace period closes the following frame early, so that frame loses its events and its own marker counts as early. Set ``LANE_GRACE`` to cover the detector's latest marker. A marker and a strobe that reach the lane in the same cycle are taken in that order: the marker closes the open frame, then the strobe opens the new one. An event that is accepted in the cycle of the strobe that opens its lane's frame belongs to that frame. The port timing of these rules is given in the interface description.
+A lost marker therefore costs the following frame at most the events that the detector sends during the grace period, which are stored in the old frame (or dropped there as order errors), and a lane can never fall a frame behind the others for good. A marker later than the grace period closes the following frame early, so that frame loses its events and its own marker counts as early. Set ``LANE_GRACE`` to cover the detector's latest marker. A transfer accepted at the edge after a marker belongs to the next frame if its strobe has been taken. A marker and a strobe that reach the lane in the same cycle are taken in that order: the marker closes the open frame, then the strobe opens the new one. An event that is accepted in the cycle of the strobe that opens its lane's frame belongs to that frame. The port timing of these rules is given in the interface description.
 
 Ingress checks
 ~~~~~~~~~~~~~~
@@ -128,7 +128,7 @@ The worst case of one event is 58 bits. The position code is longest for a row d
 Code FIFO and accumulator
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each event's whole code, at most 58 bits, and its length enter a code FIFO of four entries. The accumulator is the one loop of the design. In one cycle it adds the code length to the fill (0 to 31 bits), shifts the code into a 96-bit window and moves out one or two finished 32-bit words into a word FIFO, from which the output queue takes one word a cycle. Everything ahead of the accumulator is pipelined. The accumulator therefore takes one event every cycle whatever its length, and since a frame has at most 256 words against at least one cycle per event, the word FIFO drains faster than it fills on average.
+Each event's whole code, at most 58 bits, and its length enter a code FIFO of four entries. The accumulator is the one loop of the design. In one cycle it adds the code length to the fill (0 to 31 bits), shifts the code into a 96-bit window and moves out one or two finished 32-bit words into a word FIFO, from which the output queue takes one word a cycle. Everything ahead of the accumulator is pipelined. The accumulator takes one event a cycle whatever its length while the word FIFO has room, so a frame passes in about the larger of its number of events and its number of words. A frame has at most 256 words, so a full 1,024-event frame passes at one event a cycle.
 
 Frame format
 ~~~~~~~~~~~~

@@ -10,6 +10,7 @@ SYNC_WORD = 0x1ACFFC1D
 RICE_ESCAPE = 15
 MAX_PARAMETER = 11
 MAX_BUDGET = 1024
+SLOTS = 4
 
 ADDRESS_ID = 0x000
 ADDRESS_CODE = 0x004
@@ -22,13 +23,22 @@ DEFAULT_CODE = 0x00004321
 DEFAULT_BUDGET = 0x00000400
 DEFAULT_GRACE = 0x00000040
 
-# A grace this long outlasts any gap between records other than a long WAIT,
-# so events and strobes during the grace period have one outcome.
-LONG_GRACE = 4096
+WRITABLE = (ADDRESS_CODE, ADDRESS_BUDGET, ADDRESS_GRACE, ADDRESS_INJECT)
+
+# Bench record timing in clk_core cycles
+STROBE_CYCLES = 33
+CONFIG_CYCLES = 500
+
+# Allow for a record's own overhead and for stalls of the lanes it waits for
+RECORD_SLACK = 64
 
 
 class TimingDependent(Exception):
     """The record order leaves the outcome to cycle timing."""
+
+
+class BusError(Exception):
+    """The access gets an ERROR response."""
 
 
 # Codes
@@ -268,14 +278,15 @@ class FrameResult:
 @dataclass
 class LaneState:
     frame: int = None
-    last_opened: int = -1
-    pending: bool = False
+    next_frame: int = 0
     early: bool = False
+    grace: list = None
 
 
 @dataclass
 class Status:
     frames_sent: int = 0
+    strobes_skipped: int = 0
     corrected: int = 0
     uncorrectable: int = 0
     dropped: int = 0
@@ -299,28 +310,32 @@ class EfcModel:
 
     def reset(self):
         self.configuration = Configuration()
+        self.configuration_pending = False
         self.inject_armed = False
         self.frames = []
         self.lanes = [LaneState() for _ in range(LANES)]
+        self.queued = [0] * LANES
         self.next_drain = 0
         self.status = Status()
 
-    # Register writes
+    # Register access
 
     def write(self, address, data):
+        if address not in WRITABLE:
+            raise BusError(f"write to 0x{address:03x}")
         grace = self.configuration.grace
         if self.configuration.write(address, data):
             self.inject_armed = True
-        if min(grace, self.configuration.grace) < LONG_GRACE:
-            for lane, state in enumerate(self.lanes):
-                if state.pending:
-                    raise TimingDependent(f"lane {lane} in grace during a configuration write")
-        return []
+        self.configuration_pending = True
+        if self.configuration.grace != grace and any(state.grace is not None for state in self.lanes):
+            raise TimingDependent("LANE_GRACE changes while a lane is late")
+        self._elapse(0, CONFIG_CYCLES)
+        return self._settle()
 
     def read(self, address):
         status = self.status
         counters = {
-            0x040: (status.frames_sent, 0),
+            0x040: (status.frames_sent, status.strobes_skipped),
             0x044: (status.corrected, status.uncorrectable),
             0x048: (status.dropped, status.truncated),
             0x04C: (status.forced_closes, status.early_markers),
@@ -337,42 +352,43 @@ class EfcModel:
             ADDRESS_BUDGET: self.configuration.budget,
             ADDRESS_GRACE: self.configuration.grace,
             ADDRESS_INJECT: self.configuration.inject,
-            ADDRESS_STATE: 0x2,
+            ADDRESS_STATE: 0x2 | int(self.configuration_pending),
         }
+        if address not in registers:
+            raise BusError(f"read of 0x{address:03x}")
         return registers[address]
 
     # Strobes
 
     def strobe(self, time_code):
-        frame = Frame(index=len(self.frames), time_code=time_code & 0xFFFFFFFF,
-                      parameters=self.configuration.parameters())
-        self.frames.append(frame)
+        self.configuration_pending = False
+        self._sync(STROBE_CYCLES)
 
+        # Skip a strobe whose slot still holds a frame that has not started its drain
+        index = len(self.frames)
+        if index >= SLOTS and self.next_drain <= index - SLOTS:
+            self.status.strobes_skipped += 1
+            return self._settle()
+
+        self.frames.append(Frame(index=index, time_code=time_code & 0xFFFFFFFF,
+                                 parameters=self.configuration.parameters()))
         for lane, state in enumerate(self.lanes):
-            if state.pending:
-                if self.configuration.grace < LONG_GRACE:
-                    raise TimingDependent(f"lane {lane} still in grace at a strobe")
-                self._close(lane, forced=True)
+            if state.frame is None:
                 self._open(lane)
-            elif state.frame is None:
-                self._open(lane)
-            else:
-                state.pending = True
-        return self._drain_ready()
+            elif state.grace is None:
+                state.grace = [0, 0]
+        return self._settle()
 
     # Lane transfers
 
     def transfer(self, lane, data, eof):
+        self.configuration_pending = False
+        self.queued[lane] += 1
         state = self.lanes[lane]
-        if state.pending:
-            if eof:
-                self._close(lane, forced=False)
-                self._open(lane)
-                return self._drain_ready()
-            if self.configuration.grace < LONG_GRACE:
-                raise TimingDependent(f"lane {lane} sends an event during its grace period")
-            self._store(lane, data)
-            return []
+        if state.grace is not None:
+            state.grace[0] += 1
+            state.grace[1] += 1
+            self._check_grace()
 
         if state.frame is None:
             if eof:
@@ -384,46 +400,64 @@ class EfcModel:
 
         if eof:
             self._close(lane, forced=False)
-            return self._drain_ready()
+            return self._settle()
         self._store(lane, data)
         return []
 
     def wait(self, cycles):
-        grace = self.configuration.grace
-        for lane, state in enumerate(self.lanes):
-            if not state.pending:
-                continue
-            if cycles >= 2 * grace:
-                self._close(lane, forced=True)
-                self._open(lane)
-            elif grace < LONG_GRACE or cycles > grace // 2:
-                raise TimingDependent(f"lane {lane} grace may or may not end in a wait of {cycles}")
-        return self._drain_ready()
+        self.configuration_pending = False
+        self._sync(cycles)
+        return self._settle()
 
     def drain(self):
         for lane, state in enumerate(self.lanes):
-            if state.pending:
-                self._close(lane, forced=True)
-                self._open(lane)
+            if state.grace is not None:
+                raise TimingDependent(f"lane {lane} is still late at the end of the case")
         return self._drain_ready()
+
+    # Grace clock
+
+    # The records give no exact cycle, so each late lane carries a lower and an upper count of
+    # its ready-high cycles since its grace began. The grace has surely ended once the lower
+    # count reaches twice LANE_GRACE, and surely runs while the upper count is within it.
+
+    def _sync(self, cycles):
+        slack = 2 * max(self.queued) + RECORD_SLACK
+        self.queued = [0] * LANES
+        self._elapse(cycles, cycles + slack)
+
+    def _elapse(self, low, high):
+        for state in self.lanes:
+            if state.grace is not None:
+                state.grace[0] += low
+                state.grace[1] += high
+
+    def _settle(self):
+        grace = self.configuration.grace
+        for lane, state in enumerate(self.lanes):
+            while state.grace is not None and state.grace[0] >= 2 * grace:
+                low, high = state.grace
+                self._close(lane, forced=True)
+                if state.grace is not None:
+                    state.grace = [low - grace, max(0, high - grace)]
+        self._check_grace()
+        return self._drain_ready()
+
+    def _check_grace(self):
+        for lane, state in enumerate(self.lanes):
+            if state.grace is not None and state.grace[1] > self.configuration.grace:
+                raise TimingDependent(f"lane {lane} grace may or may not have ended")
 
     # Lane frame state
 
     def _open(self, lane):
         state = self.lanes[lane]
-        latest = len(self.frames) - 1
-
-        # Finish the frames that the lane moved past, so that their drain can start
-        for frame in self.frames[state.last_opened + 1:latest]:
-            frame.lanes[lane].finished = True
-
-        lane_frame = self.frames[latest].lanes[lane]
+        lane_frame = self.frames[state.next_frame].lanes[lane]
         if state.early:
             lane_frame.early = True
             state.early = False
-        state.frame = latest
-        state.last_opened = latest
-        state.pending = False
+        state.frame = state.next_frame
+        state.grace = [0, 0] if state.frame < len(self.frames) - 1 else None
 
     def _close(self, lane, forced):
         state = self.lanes[lane]
@@ -432,8 +466,13 @@ class EfcModel:
         lane_frame.forced = forced
         if forced:
             self.status.forced_closes += 1
+        state.next_frame = state.frame + 1
         state.frame = None
-        state.pending = False
+        state.grace = None
+
+        # Open the next frame at once if its strobe has been taken
+        if state.next_frame < len(self.frames):
+            self._open(lane)
 
     # Ingress checks and length bound
 

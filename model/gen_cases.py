@@ -4,14 +4,13 @@ import random
 import sys
 from pathlib import Path
 
-from efc_model import (ADDRESS_BUDGET, ADDRESS_CODE, ADDRESS_GRACE, ADDRESS_INJECT, LANES,
+from efc_model import (ADDRESS_BUDGET, ADDRESS_CODE, ADDRESS_GRACE, ADDRESS_INJECT, LANES, SLOTS,
                        EfcModel, decode_frame, event_code)
 
 CASE_FILE = Path(__file__).resolve().parent.parent / "tests" / "cases" / "cases.hex"
 RECORD_LIMIT = 200_000
 DRAIN_TIMEOUT = 200_000
 SLOT_WAIT = 3000
-SLOTS = 4
 
 BEGIN = 0x7
 CONFIG = 0x1
@@ -38,7 +37,7 @@ class Case:
         self.random = random.Random(seed)
         self.records = []
         self.checks = []
-        self.strobes = 0
+        self.time_codes = []
         self.waited = 0
 
     # Input records
@@ -53,15 +52,20 @@ class Case:
 
     def strobe(self):
         # Refuse a strobe that could find its slot still waiting for a drain
-        if self.strobes >= SLOTS and self.waited < SLOT_WAIT:
-            raise ValueError(f"{self.name}: strobe {self.strobes} needs a wait of {SLOT_WAIT} before it")
-        self.records.append((STROBE, self.random.getrandbits(32)))
-        self.strobes += 1
+        if len(self.time_codes) >= SLOTS and self.waited < SLOT_WAIT:
+            raise ValueError(f"{self.name}: strobe {len(self.time_codes)} needs a wait of {SLOT_WAIT} "
+                             "after the last transfer before it")
+        self.time_codes.append(self.random.getrandbits(32))
+        self.records.append((STROBE, self.time_codes[-1]))
         self.waited = 0
 
     def wait(self, cycles):
         self.records.append((WAIT, cycles))
         self.waited = max(self.waited, cycles)
+
+    def transfer(self, lane, eof, data):
+        self.records.append((TRANSFER, lane, eof, data))
+        self.waited = 0
 
     def event(self, lane, row, column, excess):
         if excess == 0 and self.random.random() < 0.5:
@@ -71,14 +75,14 @@ class Case:
             background = self.random.randint(0, min(255, 4095 - excess))
             intensity = background + excess
         data = (row << 30) | (column << 20) | (intensity << 8) | background
-        self.records.append((TRANSFER, lane, 0, data))
+        self.transfer(lane, 0, data)
 
     def raw_event(self, lane, row, column, intensity, background):
         data = (row << 30) | (column << 20) | (intensity << 8) | background
-        self.records.append((TRANSFER, lane, 0, data))
+        self.transfer(lane, 0, data)
 
     def marker(self, lane):
-        self.records.append((TRANSFER, lane, 1, self.random.getrandbits(40)))
+        self.transfer(lane, 1, self.random.getrandbits(40))
 
     def events(self, events):
         queues = [[] for _ in range(LANES)]
@@ -347,7 +351,7 @@ def case_budget():
     return case
 
 
-def case_two_chunks():
+def case_long_codes():
     case = Case("every event longer than 32 bits", 309)
     case.configure(code=code_word(0, 0, 0, 4))
     events = [(row % 4, row, case.random.randrange(8), case.random.randrange(240, 4096)) for row in range(1, 181)]
@@ -470,22 +474,36 @@ def case_late_marker():
     return case
 
 
+def frame_rows(results):
+    return [sorted({event.row // 100 for event in frame.kept}) for frame in results]
+
+
 def case_stuck_marker():
-    case = Case("marker missing for two strobes with a long grace", 315)
+    case = Case("marker held back for two strobes with a long grace, then caught up", 315)
     case.configure(grace=0xFFFF)
     case.frame([(lane, 10 + lane, 10, 100) for lane in range(LANES)], markers=(1, 2, 3))
-    case.strobe()
 
     # Send lane 0 events during its grace period, which still belong to frame 0
+    case.strobe()
     case.event(0, 50, 0, 500)
     case.event(0, 51, 0, 500)
     case.events([(lane, 110 + lane, 10, 200) for lane in (1, 2, 3)])
     for lane in (1, 2, 3):
         case.marker(lane)
-    case.frame([(lane, 210 + lane, 10, 300) for lane in range(LANES)])
-    case.check("frame 0 forced with its grace events, frame 1 without lane 0",
-               lambda results: [frame.forced for frame in results] == [1, 0, 0]
-               and [len(frame.kept) for frame in results] == [6, 3, 4])
+    case.frame([(lane, 210 + lane, 10, 300) for lane in (1, 2, 3)], markers=(1, 2, 3))
+
+    # Let lane 0 catch up one frame per marker
+    case.marker(0)
+    case.event(0, 110, 10, 200)
+    case.marker(0)
+    case.event(0, 210, 10, 300)
+    case.marker(0)
+    case.frame([(lane, 310 + lane, 10, 400) for lane in range(LANES)])
+    case.check("no forced close, frame 0 holds the grace events, lane 0 in every frame",
+               lambda results: [frame.forced for frame in results] == [0, 0, 0, 0]
+               and [len(frame.kept) for frame in results] == [6, 4, 4, 4]
+               and frame_rows(results) == [[0], [1], [2], [3]]
+               and [event.lane for event in results[0].kept] == [0, 1, 2, 3, 0, 0])
     return case
 
 
@@ -523,7 +541,7 @@ def case_injection():
         return [(lane, 10 * index + lane, 5 * lane, 100 + lane) for lane in range(LANES)]
 
     def injected_frame(inject, events, wait=100):
-        if case.strobes:
+        if case.time_codes:
             case.wait(wait)
         case.write(ADDRESS_INJECT, inject)
         case.frame(events)
@@ -590,6 +608,98 @@ def case_empty():
     return case
 
 
+def held_back_frames(case, frames):
+    case.frame([(lane, 10 + lane, 10, 100) for lane in range(LANES)], markers=(1, 2, 3))
+    for index in range(1, frames):
+        case.frame([(lane, 100 * index + 10 + lane, 10, 100 + index) for lane in (1, 2, 3)],
+                   markers=(1, 2, 3))
+
+
+def case_catch_up_grace():
+    case = Case("caught-up frame counts its grace from its opening", 320)
+    case.configure(grace=8192)
+    held_back_frames(case, 3)
+
+    # Close frame 0 about 4,000 cycles into its grace and send frame 1 about 6,000 cycles later,
+    # past a grace counted from strobe 2 but within the one counted from the opening
+    case.wait(4000)
+    case.marker(0)
+    case.wait(6000)
+    for index in (1, 2):
+        case.event(0, 100 * index + 10, 10, 100 + index)
+        case.marker(0)
+    case.frame([(lane, 310 + lane, 10, 103) for lane in range(LANES)])
+    case.check("no forced close, lane 0 in every frame",
+               lambda results: [frame.forced for frame in results] == [0, 0, 0, 0]
+               and [len(frame.kept) for frame in results] == [4, 4, 4, 4]
+               and frame_rows(results) == [[0], [1], [2], [3]])
+    return case
+
+
+def case_catch_up_forced():
+    case = Case("caught-up frame closed by force when its own grace ends", 321)
+    case.configure(grace=1024)
+    held_back_frames(case, 3)
+
+    # Close frame 0 within its grace, then keep lane 0 idle until frame 1 is closed by force
+    case.marker(0)
+    case.wait(2 * 1024 + 100)
+    case.event(0, 210, 10, 102)
+    case.marker(0)
+    case.frame([(lane, 310 + lane, 10, 103) for lane in range(LANES)])
+    case.check("frame 1 forced on lane 0 and without its events",
+               lambda results: [frame.forced for frame in results] == [0, 1, 0, 0]
+               and [len(frame.kept) for frame in results] == [4, 3, 4, 4]
+               and frame_rows(results) == [[0], [1], [2], [3]])
+    return case
+
+
+def case_skipped_strobe():
+    case = Case("strobe skipped while lane 0 holds frame 0 open", 322)
+    case.configure(grace=0xFFFF)
+    held_back_frames(case, 4)
+
+    # Strobe while slot 0 still holds frame 0
+    case.wait(SLOT_WAIT)
+    case.strobe()
+
+    # Catch lane 0 up, then take the next strobe as frame 4
+    case.marker(0)
+    for index in (1, 2, 3):
+        case.event(0, 100 * index + 10, 10, 100 + index)
+        case.marker(0)
+    case.wait(SLOT_WAIT)
+    case.frame([(lane, 410 + lane, 10, 104) for lane in range(LANES)])
+    case.check("frame 4 takes the time code of the strobe after the skipped one",
+               lambda results: [frame.number for frame in results] == [0, 1, 2, 3, 4]
+               and [frame.time_code for frame in results] == case.time_codes[:4] + case.time_codes[5:]
+               and [len(frame.kept) for frame in results] == [4] * 5
+               and [frame.forced for frame in results] == [0] * 5)
+    return case
+
+
+def case_zero_grace():
+    case = Case("marker after the strobe with LANE_GRACE 0", 323)
+    case.configure(grace=0)
+    case.frame([(lane, 10 + lane, 10, 100) for lane in range(LANES)], markers=(1, 2, 3))
+
+    # Send lane 0's late marker, which closes frame 1, so that its frame 1 event is discarded
+    # and its frame 1 marker is early
+    case.strobe()
+    case.marker(0)
+    case.event(0, 110, 10, 101)
+    case.marker(0)
+    case.events([(lane, 110 + lane, 10, 101) for lane in (1, 2, 3)])
+    for lane in (1, 2, 3):
+        case.marker(lane)
+    case.frame([(lane, 210 + lane, 10, 102) for lane in range(LANES)])
+    case.check("frame 0 forced, frame 1 without lane 0, frame 2 flags the early marker",
+               lambda results: [frame.forced for frame in results] == [1, 0, 0]
+               and [frame.early for frame in results] == [0, 0, 1]
+               and [len(frame.kept) for frame in results] == [4, 3, 4])
+    return case
+
+
 def build_cases():
     cases = [case_smoke()]
     corners = [(k_row, k_col, k_rice, bin_shift) for k_row in (0, 7) for k_col in (0, 7)
@@ -597,10 +707,11 @@ def build_cases():
     for index, corner in enumerate(corners):
         cases.append(case_corner(index, *corner))
     cases += [case_clamp(), case_worst_event(), case_back_to_back(), case_spread(), case_compact(),
-              case_one_bin(), case_strong_above_crowded(), case_budget(), case_two_chunks(),
+              case_one_bin(), case_strong_above_crowded(), case_budget(), case_long_codes(),
               case_one_lane_run(), case_equal_keys(), case_markers(), case_lost_marker(),
               case_late_marker(), case_stuck_marker(), case_ingress_errors(), case_injection(),
-              case_injection_full_frame(), case_empty()]
+              case_injection_full_frame(), case_empty(), case_catch_up_grace(), case_catch_up_forced(),
+              case_skipped_strobe(), case_zero_grace()]
     return cases
 
 

@@ -2,8 +2,10 @@
 
 import pytest
 
-from efc_model import (CodeParameters, EfcModel, decode_frame, crc16_ccitt_false, event_code,
-                       exp_golomb, rice, ADDRESS_CODE, ADDRESS_INJECT)
+from efc_model import (ADDRESS_BUDGET, ADDRESS_CODE, ADDRESS_GRACE, ADDRESS_ID, ADDRESS_INJECT,
+                       ADDRESS_STATE, BusError, CodeParameters, EfcModel, TimingDependent,
+                       crc16_ccitt_false, decode_frame, event_code, exp_golomb, exp_golomb_length,
+                       length_bound, rice, rice_length)
 
 
 def as_text(code):
@@ -63,6 +65,38 @@ def test_worst_case_event():
     assert longest == 58
 
 
+def test_worst_case_parts():
+    # Check the Rice code without escape over every parameter and excess
+    rice_lengths = {k: max(rice_length(k, excess) for excess in range(4096) if excess >> k < 15)
+                    for k in range(12)}
+    assert max(rice_lengths.values()) == 23 and rice_lengths[8] == 23
+    assert all(rice_length(k, excess) == 27 for k in range(12) for excess in range(4096) if excess >> k >= 15)
+
+    # Check the position codes for a row change and on the same row
+    row_change = max(exp_golomb_length(k_row, difference) + 10
+                     for k_row in range(8) for difference in range(1, 1024))
+    same_row = max(exp_golomb_length(k_row, 0) + exp_golomb_length(k_col, difference)
+                   for k_row in range(8) for k_col in range(8) for difference in range(1024))
+    assert (row_change, same_row) == (31, 29)
+    assert exp_golomb_length(0, 1023) == 21
+
+    # Check that a full fill plus the longest code needs 89 bits and leaves two words at most
+    window = 31 + row_change + 27
+    assert window == 89 and window // 32 == 2 and window <= 96
+
+
+def test_length_bound_limit():
+    longest = 0
+    for k_row in (0, 7):
+        for k_col in (0, 7):
+            parameters = CodeParameters(k_row=k_row, k_col=k_col, k_rice=0)
+            for reference in ((0, 0), (0, 1023), (1022, 0)):
+                for row, column in ((1023, 1023), (reference[0], 1023), (1023, 0)):
+                    if (row, column) > reference:
+                        longest = max(longest, length_bound(reference, row, column, 4095, parameters))
+    assert longest == 58 and longest < 64
+
+
 def test_crc_check_value():
     assert crc16_ccitt_false(b"123456789") == 0x29B1
 
@@ -107,3 +141,197 @@ def test_double_flip_drops_one_event():
     frame = decode_frame(results[0].words)
     assert frame.events == [(5, 1, 80), (5, 2, 80)]
     assert frame.errors == 1
+
+
+# Lane frames
+
+def send(model, lane, row, column=10, intensity=100):
+    return model.transfer(lane, event_data(row, column, intensity, 0), False)
+
+
+def mark(model, lane):
+    return model.transfer(lane, 0, True)
+
+
+def run_frame(model, rows, markers=range(4)):
+    results = model.strobe(len(model.frames))
+    for lane, row in rows.items():
+        results += send(model, lane, row)
+    for lane in markers:
+        results += mark(model, lane)
+    return results
+
+
+def lanes_of(result):
+    return sorted(event.lane for event in result.kept)
+
+
+def test_held_back_lane_catches_up_one_frame_per_marker():
+    model = EfcModel()
+    model.write(ADDRESS_GRACE, 0xFFFF)
+    results = run_frame(model, {lane: lane for lane in range(4)}, markers=(1, 2, 3))
+    results += run_frame(model, {1: 101, 2: 102, 3: 103}, markers=(1, 2, 3))
+    results += run_frame(model, {1: 201, 2: 202, 3: 203}, markers=(1, 2, 3))
+    assert results == []
+
+    # Check that lane 0 stays on frame 0 after the second later strobe
+    results += send(model, 0, 50)
+    results += mark(model, 0)
+    results += send(model, 0, 150)
+    results += mark(model, 0)
+    results += send(model, 0, 250)
+    results += mark(model, 0)
+    assert [result.number for result in results] == [0, 1, 2]
+    assert [lanes_of(result) for result in results] == [[0, 0, 1, 2, 3], [0, 1, 2, 3], [0, 1, 2, 3]]
+    assert [result.forced for result in results] == [0, 0, 0]
+    assert model.read(0x04C) == 0
+
+
+def test_caught_up_frame_grace_counts_from_opening():
+    def prepare():
+        model = EfcModel()
+        model.write(ADDRESS_GRACE, 8192)
+        run_frame(model, {lane: lane for lane in range(4)}, markers=(1, 2, 3))
+        run_frame(model, {1: 101, 2: 102, 3: 103}, markers=(1, 2, 3))
+        run_frame(model, {1: 201, 2: 202, 3: 203}, markers=(1, 2, 3))
+        model.wait(4000)
+        assert [result.number for result in mark(model, 0)] == [0]
+        return model
+
+    # Send frame 1 within its own grace, although past a grace counted from strobe 2
+    model = prepare()
+    model.wait(6000)
+    results = send(model, 0, 150) + mark(model, 0)
+    assert [(result.number, result.forced, lanes_of(result)) for result in results] == [(1, 0, [0, 1, 2, 3])]
+
+    # Wait past twice the grace, so that frame 1 is closed by force and lane 0 is on frame 2
+    model = prepare()
+    results = model.wait(2 * 8192 + 1)
+    assert [(result.number, result.forced, lanes_of(result)) for result in results] == [(1, 1, [1, 2, 3])]
+    results = send(model, 0, 250) + mark(model, 0)
+    assert [(result.number, lanes_of(result)) for result in results] == [(2, [0, 1, 2, 3])]
+
+    # Refuse a wait after which the grace may or may not have ended
+    model = prepare()
+    with pytest.raises(TimingDependent):
+        model.wait(9000)
+
+
+def test_short_grace_is_refused_across_a_strobe():
+    model = EfcModel()
+    run_frame(model, {0: 0}, markers=(1, 2, 3))
+    model.strobe(1)
+    with pytest.raises(TimingDependent):
+        model.strobe(2)
+
+
+def test_zero_grace():
+    model = EfcModel()
+    model.write(ADDRESS_GRACE, 0)
+    run_frame(model, {0: 0, 1: 1}, markers=(1, 2, 3))
+
+    # Check that the strobe closes frame 0 at once and the late marker closes frame 1
+    results = model.strobe(1)
+    assert [(result.number, result.forced) for result in results] == [(0, 1)]
+    results = mark(model, 0) + send(model, 0, 120) + mark(model, 0)
+    results += send(model, 1, 101)
+    for lane in (1, 2, 3):
+        results += mark(model, lane)
+    assert [(result.number, lanes_of(result)) for result in results] == [(1, [1])]
+    results = run_frame(model, {0: 200})
+    assert [(result.number, result.early) for result in results] == [(2, 1)]
+    assert model.read(0x054) == 1 and model.read(0x04C) == (1 << 16) | 1
+
+
+def test_grace_change_while_late_is_refused():
+    model = EfcModel()
+    model.write(ADDRESS_GRACE, 0xFFFF)
+    run_frame(model, {0: 0}, markers=(1, 2, 3))
+    model.strobe(1)
+    model.write(ADDRESS_CODE, 0x1111)
+    with pytest.raises(TimingDependent):
+        model.write(ADDRESS_GRACE, 0)
+
+
+def test_skipped_strobe_takes_no_frame_number():
+    model = EfcModel()
+    model.write(ADDRESS_GRACE, 0xFFFF)
+    run_frame(model, {lane: lane for lane in range(4)}, markers=(1, 2, 3))
+    for index in (1, 2, 3):
+        run_frame(model, {}, markers=(1, 2, 3))
+    model.wait(3000)
+    assert model.strobe(0x5555) == []
+    assert model.read(0x040) == 1 << 16 and len(model.frames) == 4
+
+    results = []
+    for _ in range(4):
+        results += mark(model, 0)
+    results += model.strobe(0x6666)
+    for lane in range(4):
+        results += mark(model, lane)
+    assert [result.number for result in results] == [0, 1, 2, 3, 4]
+    assert results[4].time_code == 0x6666
+    assert model.read(0x040) == (1 << 16) | 5
+    assert model.read(0x058) == (5 << 16) | 4
+
+
+# Ingress checks and snapshots
+
+def test_overflow_before_order_check():
+    model = EfcModel()
+    model.strobe(0)
+    for index in range(256):
+        send(model, 2, index // 32, index % 32)
+    send(model, 2, 0, 0)
+    send(model, 2, 1023, 1023)
+    results = []
+    for lane in range(4):
+        results += mark(model, lane)
+    assert len(results[0].kept) == 256 and results[0].ingress_errors == 2
+    assert model.read(0x050) == 2 << 16
+
+
+def test_budget_snapshot_at_strobe():
+    model = EfcModel()
+    model.write(ADDRESS_BUDGET, 3)
+    model.strobe(0)
+    model.write(ADDRESS_BUDGET, 1000)
+    for column in range(6):
+        send(model, 1, 7, column)
+    results = []
+    for lane in range(4):
+        results += mark(model, lane)
+    assert results[0].parameters.budget == 3 and len(results[0].kept) == 3 and results[0].dropped == 3
+
+
+# Registers
+
+def test_register_read_after_write():
+    model = EfcModel()
+    assert model.read(ADDRESS_ID) == 0xEFC00001
+    assert model.read(ADDRESS_STATE) == 0x2
+    model.write(ADDRESS_CODE, 0xFFFF_FF77)
+    assert model.read(ADDRESS_CODE) == 0xBB77
+    assert model.read(ADDRESS_STATE) == 0x3
+    model.write(ADDRESS_BUDGET, 0x7FF)
+    assert model.read(ADDRESS_BUDGET) == 1024
+    model.write(ADDRESS_GRACE, 0x1_2345)
+    assert model.read(ADDRESS_GRACE) == 0x2345
+    model.write(ADDRESS_INJECT, 0xFFFF_FFFF)
+    assert model.read(ADDRESS_INJECT) == 0x013F3F03
+    model.wait(0)
+    assert model.read(ADDRESS_STATE) == 0x2
+
+
+@pytest.mark.parametrize("address", [0x018, 0x03C, 0x05C, 0xFFC, 0x002, 0x041])
+def test_unmapped_read_is_an_error(address):
+    with pytest.raises(BusError):
+        EfcModel().read(address)
+
+
+@pytest.mark.parametrize("address", [ADDRESS_ID, ADDRESS_STATE, 0x040, 0x058, 0x018, 0x006])
+def test_bad_write_is_an_error(address):
+    model = EfcModel()
+    with pytest.raises(BusError):
+        model.write(address, 0x1234)
+    assert model.read(ADDRESS_STATE) == 0x2
