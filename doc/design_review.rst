@@ -127,7 +127,7 @@ Test names refer to the runs of the top-level testbench (``+test=NAME``) and to 
    * - RV2
      - high
      - 100 events of 33 bits in a frame that fits the bank took two accumulator cycles each, so the drain took 1,176 cycles against the required 1,100.
-     - The accumulator takes a whole event code a cycle into a 96-bit window and moves out up to two words a cycle into a word FIFO.
+     - The accumulator takes a whole event code a cycle into a 96-bit window and moves out up to two words a cycle into a word FIFO, which brought the case from 1,176 to 1,037 packer cycles. Still open: long codes bunched at a frame's end are limited by the queue's one word a cycle and can add up to about 70 cycles.
      - Case of a frame in which every event is longer than 32 bits; workload drain figure.
    * - RV3
      - high

@@ -128,7 +128,7 @@ The worst case of one event is 58 bits. The position code is longest for a row d
 Code FIFO and accumulator
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each event's whole code, at most 58 bits, and its length enter a code FIFO of four entries. The accumulator is the one loop of the design. In one cycle it adds the code length to the fill (0 to 31 bits), shifts the code into a 96-bit window and moves out one or two finished 32-bit words into a word FIFO, from which the output queue takes one word a cycle. Everything ahead of the accumulator is pipelined. The accumulator takes one event a cycle whatever its length while the word FIFO has room, so a frame passes in about the larger of its number of events and its number of words. A frame has at most 256 words, so a full 1,024-event frame passes at one event a cycle.
+Each event's whole code, at most 58 bits, and its length enter a code FIFO of four entries. The accumulator is the one loop of the design. In one cycle it adds the code length to the fill (0 to 31 bits), shifts the code into a 96-bit window and moves out one or two finished 32-bit words into a word FIFO, from which the output queue takes one word a cycle. Everything ahead of the accumulator is pipelined. The accumulator takes one event a cycle whatever its length while the word FIFO has room. The queue takes one word a cycle, so a run of events whose codes average more than 32 bits is limited by the words it makes. A full 1,024-event frame whose long codes are spread among short ones passes at one event a cycle. If its long codes are bunched at the end, the frame can take up to about 70 cycles more (89 events of 58 bits make 161 words), because no wider write into the 32-bit queue macro is possible.
 
 Frame format
 ~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 // Gienah-EFC top level
 
 module gienah_efc #(
-    parameter int LANE_FIFO_DEPTH = 8,
+    parameter int LANE_FIFO_DEPTH = 4,
     parameter int SCAN_CHAINS = 20
 ) (
     // clocks and resets
