@@ -32,11 +32,25 @@
   ],
   "bench": {
     "top": "efc_tb",
-    "files": ["tb/efc_tb.sv"],
-    "inc": [],
-    "data": [],
+    "files": ["tb/efc_tb_if.sv", "tb/efc_tb_model.sv", "tb/efc_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=cases",
+      "+test=random +seed=1",
+      "+test=frames",
+      "+test=throttle",
+      "+test=markers",
+      "+test=timecode",
+      "+test=queue_reset",
+      "+test=regs",
+      "+test=ecc",
+      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=crossings"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/efc_model.py",
