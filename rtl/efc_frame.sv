@@ -76,33 +76,39 @@ module efc_frame
     end
 
     // Build the token of the next drain
-    logic [LANES-1:0] lane_done;
-    logic [LANES-1:0] lane_used;
-    logic             drain_start_last;
-    logic             drain_go;
-    logic [9:0]       error_sum;
-    token_t           token_next;
+    bank_status_t [LANES-1:0] drain_status;
+    logic [LANES-1:0]         lane_done;
+    logic [LANES-1:0]         lane_used;
+    logic [LANES-1:0][8:0]    lane_count;
+    logic [LANES-1:0][7:0]    lane_errors;
+    logic [LANES-1:0]         lane_forced;
+    logic [LANES-1:0]         lane_early;
+    logic [9:0]               error_sum;
+    token_t                   token_next;
+    logic                     drain_start_last;
+    logic                     drain_go;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        assign drain_status[lane] = bank_status[lane][drain_frame[0]];
+        assign lane_done[lane] = done_valid[lane] && done_frame[lane] - drain_frame < 16'h8000;
+        assign lane_used[lane] = drain_status[lane].closed && drain_status[lane].frame == drain_frame;
+        assign lane_count[lane] = lane_used[lane] ? drain_status[lane].count : 9'd0;
+        assign lane_errors[lane] = lane_used[lane] ? drain_status[lane].errors : 8'd0;
+        assign lane_forced[lane] = lane_used[lane] && drain_status[lane].forced;
+        assign lane_early[lane] = lane_used[lane] && drain_status[lane].early;
+    end
 
     always_comb begin
-        token_next = '0;
+        error_sum = 10'(lane_errors[0]) + 10'(lane_errors[1]) + 10'(lane_errors[2]) + 10'(lane_errors[3]);
         token_next.frame = drain_frame;
         token_next.time_code = slot_time[drain_frame[1:0]];
         token_next.code = slot_code[drain_frame[1:0]];
         token_next.event_budget = slot_budget[drain_frame[1:0]];
-        error_sum = '0;
-        for (int lane = 0; lane < LANES; lane++) begin
-            automatic bank_status_t status = bank_status[lane][drain_frame[0]];
-            lane_done[lane] = done_valid[lane] && done_frame[lane] - drain_frame < 16'h8000;
-            lane_used[lane] = status.closed && status.frame == drain_frame;
-            if (lane_used[lane]) begin
-                token_next.bank_used[lane] = 1'b1;
-                token_next.forced[lane] = status.forced;
-                token_next.early[lane] = status.early;
-                token_next.count[lane] = status.count;
-                error_sum = error_sum + 10'(status.errors);
-            end
-        end
+        token_next.bank_used = lane_used;
+        token_next.forced = lane_forced;
+        token_next.early = lane_early;
         token_next.ingress_errors = (error_sum > 10'd255) ? 8'd255 : error_sum[7:0];
+        token_next.count = lane_count;
     end
 
     // Start a drain at most every third cycle, so that drain_idle has fallen after the previous start

@@ -87,66 +87,57 @@ module efc_throttle
         logic [13:0] bits;
     } bin_entry_t;
 
-    bin_entry_t [LANES-1:0][1:0][7:0][1:0] histogram;
-    bin_entry_t [LANES-1:0][1:0][1:0]      pair_word;
-    logic [LANES-1:0][1:0]                 bank_search;
-    logic [LANES-1:0][1:0][2:0]            pair_select;
-    bin_entry_t [LANES-1:0]                entry_next;
-    bin_entry_t [LANES-1:0][1:0]           bank_value;
-    logic [LANES-1:0][1:0]                 bank_clear;
+    bin_entry_t [LANES-1:0][1:0][1:0] pair_word;
+    bin_entry_t [LANES-1:0][1:0]      search_pair;
+    logic [LANES-1:0][1:0]            bank_search;
+    logic [LANES-1:0][1:0]            bank_clear;
 
-    // Select the pair of each bank a cycle ahead
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            bank_search <= '0;
-            pair_select <= '0;
-        end else begin
-            for (int lane = 0; lane < LANES; lane++) begin
-                for (int bank = 0; bank < 2; bank++) begin
-                    bank_search[lane][bank] <= read_next && search_used[lane] && search_parity == 1'(bank);
-                    if (read_next && search_used[lane] && search_parity == 1'(bank)) begin
-                        pair_select[lane][bank] <= step_next;
-                    end else begin
-                        pair_select[lane][bank] <= hist_bin[lane][3:1];
-                    end
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        bin_entry_t [1:0] feed_pair;
+        bin_entry_t       entry_current;
+        bin_entry_t       entry_next;
+
+        // Add the feed to its bin
+        assign feed_pair = feed_bank[lane] ? pair_word[lane][1] : pair_word[lane][0];
+        assign entry_current = feed_bin[lane][0] ? feed_pair[1] : feed_pair[0];
+        assign entry_next.count = entry_current.count + 9'd1;
+        assign entry_next.bits = entry_current.bits + 14'(feed_length[lane]);
+
+        // Pass on the pair of the searched bank
+        assign search_pair[lane] = (pair_word[lane][0] & {46{bank_search[lane][0]}})
+                                 | (pair_word[lane][1] & {46{bank_search[lane][1]}});
+
+        for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+            bin_entry_t [7:0][1:0] histogram;
+            logic [2:0]            pair_select;
+            logic                  search_next;
+            bin_entry_t            entry_value;
+
+            assign search_next = read_next && search_used[lane] && search_parity == 1'(bank);
+            assign bank_clear[lane][bank] = clear_pending && search_used[lane] && search_parity == 1'(bank);
+            assign entry_value = bank_clear[lane][bank] ? '0 : entry_next;
+
+            // Select the pair a cycle ahead, for the search or for the update
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    bank_search[lane][bank] <= 1'b0;
+                    pair_select <= '0;
+                end else begin
+                    bank_search[lane][bank] <= search_next;
+                    pair_select <= search_next ? step_next : hist_bin[lane][3:1];
                 end
             end
-        end
-    end
 
-    // Read the selected pairs
-    always_comb begin
-        for (int lane = 0; lane < LANES; lane++) begin
-            for (int bank = 0; bank < 2; bank++) begin
-                bank_clear[lane][bank] = clear_pending && search_used[lane] && search_parity == 1'(bank);
-                pair_word[lane][bank] = histogram[lane][bank][pair_select[lane][bank]];
-            end
-        end
-    end
+            assign pair_word[lane][bank] = histogram[pair_select];
 
-    // Add the feed to its bin or clear a searched bank
-    always_comb begin
-        for (int lane = 0; lane < LANES; lane++) begin
-            automatic bin_entry_t current = pair_word[lane][feed_bank[lane]][feed_bin[lane][0]];
-            entry_next[lane].count = current.count + 9'd1;
-            entry_next[lane].bits = current.bits + 14'(feed_length[lane]);
-            for (int bank = 0; bank < 2; bank++) begin
-                bank_value[lane][bank] = bank_clear[lane][bank] ? '0 : entry_next[lane];
-            end
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            histogram <= '0;
-        end else begin
-            for (int lane = 0; lane < LANES; lane++) begin
-                for (int bank = 0; bank < 2; bank++) begin
-                    for (int bin = 0; bin < BINS; bin++) begin
-                        if (bank_clear[lane][bank]
-                            || (feed_valid[lane] && feed_bank[lane] == 1'(bank) && feed_bin[lane] == 4'(bin))) begin
-                            histogram[lane][bank][bin / 2][bin % 2] <= bank_value[lane][bank];
-                        end
+            // Write a bin on its feed, or every bin when the bank is cleared
+            for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
+                always_ff @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        histogram[bin / 2][bin % 2] <= '0;
+                    end else if (bank_clear[lane][bank]
+                                 || (feed_valid[lane] && feed_bank[lane] == 1'(bank) && feed_bin[lane] == 4'(bin))) begin
+                        histogram[bin / 2][bin % 2] <= entry_value;
                     end
                 end
             end
@@ -187,26 +178,19 @@ module efc_throttle
     end
 
     // Sum the lanes of the two bins read
-    bin_entry_t [LANES-1:0][1:0] search_pair;
-    logic [10:0]                 high_count;
-    logic [15:0]                 high_bits;
-    logic [10:0]                 low_count;
-    logic [15:0]                 low_bits;
+    logic [10:0] high_count;
+    logic [15:0] high_bits;
+    logic [10:0] low_count;
+    logic [15:0] low_bits;
 
-    always_comb begin
-        high_count = '0;
-        high_bits = '0;
-        low_count = '0;
-        low_bits = '0;
-        for (int lane = 0; lane < LANES; lane++) begin
-            search_pair[lane] = (pair_word[lane][0] & {46{bank_search[lane][0]}})
-                              | (pair_word[lane][1] & {46{bank_search[lane][1]}});
-            high_count = high_count + 11'(search_pair[lane][1].count);
-            high_bits = high_bits + 16'(search_pair[lane][1].bits);
-            low_count = low_count + 11'(search_pair[lane][0].count);
-            low_bits = low_bits + 16'(search_pair[lane][0].bits);
-        end
-    end
+    assign high_count = 11'(search_pair[0][1].count) + 11'(search_pair[1][1].count)
+                      + 11'(search_pair[2][1].count) + 11'(search_pair[3][1].count);
+    assign high_bits = 16'(search_pair[0][1].bits) + 16'(search_pair[1][1].bits)
+                     + 16'(search_pair[2][1].bits) + 16'(search_pair[3][1].bits);
+    assign low_count = 11'(search_pair[0][0].count) + 11'(search_pair[1][0].count)
+                     + 11'(search_pair[2][0].count) + 11'(search_pair[3][0].count);
+    assign low_bits = 16'(search_pair[0][0].bits) + 16'(search_pair[1][0].bits)
+                    + 16'(search_pair[2][0].bits) + 16'(search_pair[3][0].bits);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
