@@ -2,7 +2,7 @@
 
 module gienah_efc #(
     parameter int LANE_FIFO_DEPTH = 4,
-    parameter int SCAN_CHAINS = 24
+    parameter int SCAN_CHAINS = 26
 ) (
     // clocks and resets
     input  logic        clk_core,

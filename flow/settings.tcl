@@ -1,0 +1,83 @@
+# Gienah-EFC flow settings
+
+# Design and kit
+set design gienah_efc
+set flow_threads 8
+set platform_dir /opt/orfs/flow/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set slow_corner slow_1p08V_125C
+set fast_corner fast_1p32V_m40C
+set slow_cell_lib $platform_dir/lib/sg13g2_stdcell_$slow_corner.lib
+set fast_cell_lib $platform_dir/lib/sg13g2_stdcell_$fast_corner.lib
+set macro_count {RM_IHPSG13_1P_256x48_c2_bm_bist 8 RM_IHPSG13_2P_256x32_c2_bm_bist 2}
+set macro_masters [dict keys $macro_count]
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# Keep retention cells and the clock gates out of mapping and repair, as only the clock gating pass places gates
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set pass_buffer {sg13g2_buf_1 A X}
+
+# Synthesis
+# Map for delay at about two thirds of the 7.142 ns core period, which leaves the rest for wires, the 10% late
+# derate, the setup uncertainty and the scan mux that is added later.
+set abc_delay_ps 4700
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6.0
+
+# Gate register groups of 16 and more, each gate later followed by a buffer in the tree
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_pins GATE:CLK:GCLK
+set clock_gate_test_pin SCE
+set clock_gate_min_registers 16
+
+# Floorplan
+set target_utilization 0.52
+set aspect_ratio 1.4
+set core_margin 15.0
+
+# Scan flops, the clock tree, repair and about 1,200 hold delay cells add about a quarter to the synthesized cell area
+set placed_area_growth 1.25
+
+set macro_halo 5.0
+set pin_channel 80.0
+set pair_gap 30.0
+set queue_east_clearance 45.0
+set lane_strip_density 0.60
+set lane_strip_min_width 60.0
+set south_clearance 30.0
+set queue_lane_gap_min 30.0
+set region_density_max 0.75
+set utilization_tolerance 0.05
+set signal_layers Metal2-Metal5
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# Power grid
+set rail_width 0.44
+
+# TopMetal1 stripes of each net every 100 um. On the placed design at 189 mW (0.2 activity on every input, slow
+# corner) the worst static drop is 1.75% on VDD and 1.62% on VSS, under the 2% limit, at the rows below the lower
+# queue macro. A finer pitch costs via stacks through Metal2 to Metal5 on every rail.
+set stripe_width 3.2
+set stripe_pitch 100.0
+set stripe_offset 20.0
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# Scan
+set scan_max_chain 600
+set scan_buffer sg13g2_buf_2
+
+# Placement
+set tree_min_loads 1000
+set tree_buffer sg13g2_buf_4
+set tree_fanout 8
+set place_density 0.60
+set max_slew_margin 20
+set max_cap_margin 20
