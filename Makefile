@@ -15,7 +15,7 @@ YOSYS := yosys
 OPENROAD := openroad -exit -no_init
 STAGE := STAGE_DIR=$(OUT)
 
-.PHONY: all synth floorplan scan pdn global_place place early ci-flow check-floorplan test-check-floorplan image clean FORCE
+.PHONY: all synth floorplan scan pdn global_place place early ci-flow check-floorplan test-check-floorplan image model-test bench ci clean FORCE
 
 all: place
 
@@ -94,7 +94,79 @@ early: $(OUT)/6_place.odb
 # Flow part of CI: synthesis to placement, early sign-off and the floorplan check
 ci-flow: early check-floorplan test-check-floorplan
 
+# Reference model self-test, and the directed cases regenerated unchanged
+model-test:
+	$(PYTHON) -m pytest -q model/test_model.py
+	$(PYTHON) model/gen_cases.py
+	git diff --exit-code --stat tests/cases/cases.hex
+
+# Testbench, design and lock through sign-off
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/$(DESIGN).function -j 8
+
+# Everything CI runs
+ci: model-test bench ci-flow
+
 clean:
 	rm -rf $(OUT) build/tests build/signoff/$(DESIGN).early
 
 FORCE:
+
+# Clock tree, routing and hand-off
+LAYOUT := flow/layout_settings.tcl
+VIEWS := $(OUT)/views
+
+.PHONY: cts repair global_route detail_route finish gds views layout-image
+
+cts: $(OUT)/7_cts.odb
+repair: $(OUT)/8_repair.odb
+global_route: $(OUT)/9_global_route.odb
+detail_route: $(OUT)/10_detail_route.odb
+finish: $(OUT)/final.odb
+gds: $(OUT)/final.gds
+views: $(VIEWS)/$(DESIGN).gds
+
+$(HASH)/cts.sha: $(OUT)/6_place.odb flow/cts.tcl flow/clock_trunk.tcl $(COMMON) $(LAYOUT) $(SDC) FORCE
+	$(stamp)
+$(HASH)/repair.sha: $(OUT)/7_cts.odb flow/cts_repair.tcl $(COMMON) $(LAYOUT) $(SDC) FORCE
+	$(stamp)
+$(HASH)/global_route.sha: $(OUT)/8_repair.odb flow/global_route.tcl $(COMMON) $(LAYOUT) $(SDC) FORCE
+	$(stamp)
+$(HASH)/detail_route.sha: $(OUT)/9_global_route.odb flow/detail_route.tcl $(COMMON) $(LAYOUT) FORCE
+	$(stamp)
+$(HASH)/finish.sha: $(OUT)/10_detail_route.odb flow/finish.tcl $(COMMON) $(LAYOUT) $(SDC) FORCE
+	$(stamp)
+$(HASH)/gds.sha: $(OUT)/final.odb flow/gds.tcl flow/stream_gds.py $(COMMON) $(LAYOUT) FORCE
+	$(stamp)
+$(HASH)/views.sha: $(OUT)/final.gds flow/views.tcl $(COMMON) $(LAYOUT) $(SDC) FORCE
+	$(stamp)
+
+$(OUT)/7_cts.odb: $(HASH)/cts.sha
+	$(STAGE) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(OUT)/7_cts.log
+
+$(OUT)/8_repair.odb: $(HASH)/repair.sha
+	$(STAGE) $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(OUT)/8_repair.log
+
+$(OUT)/9_global_route.odb: $(HASH)/global_route.sha
+	$(STAGE) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(OUT)/9_global_route.log
+
+$(OUT)/10_detail_route.odb: $(HASH)/detail_route.sha
+	$(STAGE) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(OUT)/10_detail_route.log
+
+$(OUT)/final.odb: $(HASH)/finish.sha
+	$(STAGE) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(OUT)/11_final.log
+
+# Stream the GDS with the kit's cells and macros merged
+$(OUT)/final.gds: $(HASH)/gds.sha
+	$(STAGE) PYTHON=$(PYTHON) $(OPENROAD) flow/gds.tcl 2>&1 | tee $(OUT)/11_gds.log
+
+# Hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC
+$(VIEWS)/$(DESIGN).gds: $(HASH)/views.sha
+	@mkdir -p $(VIEWS)
+	$(STAGE) VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(OUT)/12_views.log
+	$(STAGE) VIEWS_DIR=$(VIEWS) CORNER=slow $(OPENROAD) flow/views_timing.tcl 2>&1 | tee $(OUT)/12_views_slow.log
+	$(STAGE) VIEWS_DIR=$(VIEWS) CORNER=fast $(OPENROAD) flow/views_timing.tcl 2>&1 | tee $(OUT)/12_views_fast.log
+	cp $(OUT)/final.gds $@
+
+layout-image: $(OUT)/final.odb
+	$(OPENROAD) -python scripts/layout_image.py $(OUT)/final.odb runs/gienah_efc_routed.png

@@ -78,6 +78,7 @@ module efc_regs
     logic        held_load;
     logic        awake;
     logic        selected;
+    logic        ready_before;
 
     logic        write_phase;
     logic [2:0]  write_index;
@@ -123,24 +124,25 @@ module efc_regs
     // decode the address phase
     logic       transfer;
     logic [2:0] index;
-    logic       size_ok;
-    logic       fabric_space;
-    logic       core_space;
-    logic       writable;
+    logic       word_transfer;
+    logic       fabric_transfer;
+    logic       core_transfer;
     logic       read_fabric;
     logic       write_fabric;
     logic       read_core;
 
+    // Every decode term is qualified by transfer, which holds a flop, so that no signal here depends on the bus
+    // inputs alone. Verilator 5.046 left such a signal at its first value when the bench drove the bus through a
+    // virtual interface, which opened every address to the fabric registers.
     always_comb begin
         transfer = ahb_hsel && ahb_hready && ahb_htrans[1] && !snapshot_wait;
         index = ahb_haddr[4:2];
-        size_ok = ahb_hsize == 3'd2;
-        fabric_space = (ahb_haddr[11:5] == 7'd0) && (ahb_haddr[1:0] == 2'd0) && (index <= INDEX_STATE);
-        core_space = (ahb_haddr[11:5] == 7'd2) && (ahb_haddr[1:0] == 2'd0) && (index != 3'd7);
-        writable = (index != INDEX_ID) && (index != INDEX_STATE);
-        read_fabric = transfer && size_ok && !ahb_hwrite && fabric_space;
-        write_fabric = transfer && size_ok && ahb_hwrite && fabric_space && writable;
-        read_core = transfer && size_ok && !ahb_hwrite && core_space;
+        word_transfer = transfer && (ahb_hsize == 3'd2) && (ahb_haddr[1:0] == 2'd0);
+        fabric_transfer = word_transfer && (ahb_haddr[11:5] == 7'd0) && (index <= INDEX_STATE);
+        core_transfer = word_transfer && (ahb_haddr[11:5] == 7'd2) && (index != 3'd7);
+        read_fabric = fabric_transfer && !ahb_hwrite;
+        write_fabric = fabric_transfer && ahb_hwrite && (index != INDEX_ID) && (index != INDEX_STATE);
+        read_core = core_transfer && !ahb_hwrite;
     end
 
     // apply the write in its data phase
@@ -215,10 +217,16 @@ module efc_regs
 
     // The selection of the data phase has no reset, so that the slave still knows after a fabric reset whether the
     // master waits on it for a transfer whose address phase was lost.
+    // A reset that asserts during an address phase pulls hready low before the edge, after the master has seen it
+    // high. The address phase still counts as taken when the data phase begun at the previous edge was idle or this
+    // slave's, because only the reset can then hold hready low.
     always_ff @(posedge clk_fab) begin
         if (ahb_hready) begin
             selected <= ahb_hsel && ahb_htrans[1];
+        end else if (ready_before && ahb_hsel && ahb_htrans[1]) begin
+            selected <= 1'b1;
         end
+        ready_before <= ahb_hready && (ahb_hsel || !ahb_htrans[1]);
     end
 
     // read the fabric registers, with a write of the same edge already applied
