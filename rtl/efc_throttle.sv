@@ -63,6 +63,7 @@ module efc_throttle
     logic                  search_wait;
     logic                  search_read;
     logic [2:0]            read_step;
+    logic                  read_ahead;
     logic                  read_next;
     logic [2:0]            step_next;
     logic                  search_parity;
@@ -87,57 +88,79 @@ module efc_throttle
         logic [13:0] bits;
     } bin_entry_t;
 
-    bin_entry_t [LANES-1:0][1:0][1:0] pair_word;
+    localparam int PAIR_WIDTH = 2 * $bits(bin_entry_t);
+    localparam int SLICE_WIDTH = 4;
+    localparam int SLICES = (PAIR_WIDTH + SLICE_WIDTH - 1) / SLICE_WIDTH;
+
+    bin_entry_t [LANES-1:0][1:0][1:0] search_word;
     bin_entry_t [LANES-1:0][1:0]      search_pair;
-    logic [LANES-1:0][1:0]            bank_search;
-    logic [LANES-1:0][1:0]            bank_clear;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-        bin_entry_t [1:0] feed_pair;
-        bin_entry_t       entry_current;
-        bin_entry_t       entry_next;
-
-        // Add the feed to its bin
-        assign feed_pair = feed_bank[lane] ? pair_word[lane][1] : pair_word[lane][0];
-        assign entry_current = feed_bin[lane][0] ? feed_pair[1] : feed_pair[0];
-        assign entry_next.count = entry_current.count + 9'd1;
-        assign entry_next.bits = entry_current.bits + 14'(feed_length[lane]);
-
         // Pass on the pair of the searched bank
-        assign search_pair[lane] = (pair_word[lane][0] & {46{bank_search[lane][0]}})
-                                 | (pair_word[lane][1] & {46{bank_search[lane][1]}});
+        assign search_pair[lane] = search_word[lane][0] | search_word[lane][1];
 
         for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-            bin_entry_t [7:0][1:0] histogram;
-            logic [2:0]            pair_select;
-            logic                  search_next;
-            bin_entry_t            entry_value;
+            bin_entry_t [7:0][1:0]      histogram;
+            logic [8*PAIR_WIDTH-1:0]    pair_table;
+            logic [PAIR_WIDTH-1:0]      pair_bits;
+            logic [PAIR_WIDTH-1:0]      search_bits;
+            bin_entry_t [1:0]           pair_entry;
+            bin_entry_t [1:0]           entry_value;
+            logic                       search_ahead;
+            logic [2:0]                 select_next;
+            logic                       bank_clear;
 
-            assign search_next = read_next && search_used[lane] && search_parity == 1'(bank);
-            assign bank_clear[lane][bank] = clear_pending && search_used[lane] && search_parity == 1'(bank);
-            assign entry_value = bank_clear[lane][bank] ? '0 : entry_next;
+            assign search_ahead = read_ahead && search_used[lane] && search_parity == 1'(bank);
+            assign select_next = search_ahead ? step_next : hist_bin[lane][3:1];
+            assign bank_clear = clear_pending && search_used[lane] && search_parity == 1'(bank);
+            assign pair_table = histogram;
 
-            // Select the pair a cycle ahead, for the search or for the update
-            always_ff @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    bank_search[lane][bank] <= 1'b0;
-                    pair_select <= '0;
-                end else begin
-                    bank_search[lane][bank] <= search_next;
-                    pair_select <= search_next ? step_next : hist_bin[lane][3:1];
+            // Select the pair a cycle ahead, for the search or for the update. Each slice of the pair has its own
+            // kept copy of the select and search registers, because one copy would drive about 90 mux inputs. The
+            // copies keep reading for a cycle after the search ends, which is harmless because the bank is cleared
+            // in that cycle, so that the threshold compare does not reach their inputs.
+            for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+                localparam int LOW = slice * SLICE_WIDTH;
+                localparam int WIDTH = (PAIR_WIDTH - LOW < SLICE_WIDTH) ? PAIR_WIDTH - LOW : SLICE_WIDTH;
+
+                (* keep *) logic [2:0] pair_select;
+                (* keep *) logic       bank_search;
+
+                (* keep *)
+                always_ff @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        pair_select <= '0;
+                        bank_search <= 1'b0;
+                    end else begin
+                        pair_select <= select_next;
+                        bank_search <= search_ahead;
+                    end
                 end
+
+                assign pair_bits[LOW +: WIDTH] = pair_table[PAIR_WIDTH * pair_select + LOW +: WIDTH];
+                assign search_bits[LOW +: WIDTH] = pair_bits[LOW +: WIDTH] & {WIDTH{bank_search}};
             end
 
-            assign pair_word[lane][bank] = histogram[pair_select];
+            assign pair_entry = pair_bits;
+            assign search_word[lane][bank] = search_bits;
+
+            // Add the feed to either bin of the pair, with an adder for each so that no mux follows the read
+            for (genvar half = 0; half < 2; half++) begin : g_half
+                bin_entry_t entry_next;
+
+                assign entry_next.count = pair_entry[half].count + 9'd1;
+                assign entry_next.bits = pair_entry[half].bits + 14'(feed_length[lane]);
+                assign entry_value[half] = bank_clear ? '0 : entry_next;
+            end
 
             // Write a bin on its feed, or every bin when the bank is cleared
             for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
                 always_ff @(posedge clk or negedge rst_n) begin
                     if (!rst_n) begin
                         histogram[bin / 2][bin % 2] <= '0;
-                    end else if (bank_clear[lane][bank]
+                    end else if (bank_clear
                                  || (feed_valid[lane] && feed_bank[lane] == 1'(bank) && feed_bin[lane] == 4'(bin))) begin
-                        histogram[bin / 2][bin % 2] <= entry_value;
+                        histogram[bin / 2][bin % 2] <= entry_value[bin % 2];
                     end
                 end
             end
@@ -146,18 +169,20 @@ module efc_throttle
 
     // Step through the bins two at a time from the top
     always_comb begin
-        read_next = search_read;
+        read_ahead = search_read;
         step_next = read_step;
         if (drain_start) begin
-            read_next = 1'b0;
+            read_ahead = 1'b0;
             step_next = 3'd7;
         end else if (search_wait) begin
-            read_next = 1'b1;
+            read_ahead = 1'b1;
         end else if (search_read) begin
-            read_next = read_step != 3'd0 && !search_done;
+            read_ahead = read_step != 3'd0;
             step_next = read_step - 3'd1;
         end
     end
+
+    assign read_next = read_ahead && !search_done;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
