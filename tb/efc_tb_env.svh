@@ -3,6 +3,10 @@
 class efc_tb_env;
 
     virtual efc_tb_if bus;
+
+    // inputs as requested, copied onto the pins by the top
+    stimulus_t stimulus = initial_stimulus();
+
     string test_name = "workload";
     int seed = 1;
     real core_period_ns = 7.142;
@@ -131,9 +135,6 @@ class efc_tb_env;
     function new(virtual efc_tb_if bus_handle);
         bus = bus_handle;
         for (int k = 0; k < LANES; k++) begin
-            bus.lane_valid[k] = 1'b0;
-            bus.lane_data[k] = '0;
-            bus.lane_eof[k] = 1'b0;
             lane_record[k] = -1;
             lane_next[k] = 0;
             lane_grace[k] = 1'b0;
@@ -308,7 +309,7 @@ class efc_tb_env;
         records.push_back(record);
         last_record = record.index;
         undo_possible = 1'b0;
-        if (!bus.rst_core_n || now < config_maybe_time) begin
+        if (!stimulus.rst_core_n || now < config_maybe_time) begin
             record.skipped = 1'b1;
             record.done = 1'b1;
             return;
@@ -433,7 +434,7 @@ class efc_tb_env;
         // a frame the downlink side has started is finished
         sending = -1;
         if (dl_words.size() >= 3 && record_by_code.exists(dl_words[2])) sending = record_by_code[dl_words[2]];
-        else if (dl_words.size() > 0 || (bus.rst_dl_n && bus.dl_valid === 1'b1)) sending = oldest_pending();
+        else if (dl_words.size() > 0 || (stimulus.rst_dl_n && bus.dl_valid === 1'b1)) sending = oldest_pending();
         if (sending >= 0 && !records[sending].forbidden) records[sending].droppable = 1'b0;
 
         epoch++;
@@ -472,7 +473,7 @@ class efc_tb_env;
         real now = $realtime;
         fab_in_reset = 1'b0;
         history_certain[history_certain.size() - 1] = now + SETTLE_NS;
-        if (bus.rst_core_n && config_ready_time > now + SETTLE_NS) config_ready_time = now + SETTLE_NS;
+        if (stimulus.rst_core_n && config_ready_time > now + SETTLE_NS) config_ready_time = now + SETTLE_NS;
     endfunction
 
     // the frame being read is dropped, the rest still leave
@@ -510,7 +511,7 @@ class efc_tb_env;
     bit core_reset_seen = 1'b0;
 
     task track_core_release();
-        forever @(posedge bus.rst_core_n) core_release_edge = core_edges + 1;
+        forever @(posedge stimulus.rst_core_n) core_release_edge = core_edges + 1;
     endtask
 
     task run_core_driver();
@@ -532,23 +533,23 @@ class efc_tb_env;
             // ready stays low in reset and for two cycles after
             if (checks_enabled) begin
                 for (int k = 0; k < LANES; k++) begin
-                    if (bus.lane_ready[k] !== 1'b0 && core_reset_seen && !bus.rst_core_n)
+                    if (bus.lane_ready[k] !== 1'b0 && core_reset_seen && !stimulus.rst_core_n)
                         fail($sformatf("lane%0d_ready is %b during the core reset", k, bus.lane_ready[k]));
-                    if (bus.lane_ready[k] !== 1'b0 && bus.rst_core_n && edge_index <= core_release_edge + 1)
+                    if (bus.lane_ready[k] !== 1'b0 && stimulus.rst_core_n && edge_index <= core_release_edge + 1)
                         fail($sformatf("lane%0d_ready high %0d cycles after the core reset", k, edge_index - core_release_edge + 1));
-                    if (bus.rst_core_n && bus.lane_ready[k] === 1'bx)
+                    if (stimulus.rst_core_n && bus.lane_ready[k] === 1'bx)
                         fail($sformatf("lane%0d_ready unknown", k));
                 end
             end
-            core_reset_seen = !bus.rst_core_n;
+            core_reset_seen = !stimulus.rst_core_n;
 
             // strobe
             strobe_now = 1'b0;
-            if (bus.tc_strobe && strobe_hold > 0) begin
+            if (stimulus.tc_strobe && strobe_hold > 0) begin
                 strobe_hold--;
-            end else if (strobe_request && !bus.tc_strobe) begin
-                bus.tc_strobe = 1'b1;
-                bus.tc_time = strobe_code;
+            end else if (strobe_request && !stimulus.tc_strobe) begin
+                stimulus.tc_strobe = 1'b1;
+                stimulus.tc_time = strobe_code;
                 strobe_now = 1'b1;
                 strobe_hold = strobe_length - 1;
                 strobe_request = 1'b0;
@@ -562,30 +563,30 @@ class efc_tb_env;
                 end
                 strobe_markers = '0;
             end else begin
-                bus.tc_strobe = 1'b0;
-                if (time_wander) bus.tc_time = random_word();
+                stimulus.tc_strobe = 1'b0;
+                if (time_wander) stimulus.tc_time = random_word();
             end
 
             // lanes offer their queues back to back
             for (int k = 0; k < LANES; k++) begin
                 if (lane_queue[k].size() > 0 && lane_queue[k][0].kind == ITEM_GAP) begin
-                    bus.lane_valid[k] = 1'b0;
+                    stimulus.lane_valid[k] = 1'b0;
                     if (lane_queue[k][0].count <= 1) void'(lane_queue[k].pop_front());
                     else lane_queue[k][0].count = lane_queue[k][0].count - 1;
                 end else if (lane_queue[k].size() > 0) begin
                     item[k] = lane_queue[k][0];
-                    bus.lane_valid[k] = 1'b1;
-                    bus.lane_data[k] = item[k].data;
-                    bus.lane_eof[k] = item[k].kind == ITEM_MARKER;
+                    stimulus.lane_valid[k] = 1'b1;
+                    stimulus.lane_data[k] = item[k].data;
+                    stimulus.lane_eof[k] = item[k].kind == ITEM_MARKER;
                     if (ready[k]) begin
                         transfer[k] = 1'b1;
                         void'(lane_queue[k].pop_front());
                     end
                 end else begin
-                    bus.lane_valid[k] = 1'b0;
+                    stimulus.lane_valid[k] = 1'b0;
                     if (idle_noise) begin
-                        bus.lane_data[k] = {random_word(), random_word()};
-                        bus.lane_eof[k] = random_word() % 2 == 0;
+                        stimulus.lane_data[k] = {random_word(), random_word()};
+                        stimulus.lane_eof[k] = random_word() % 2 == 0;
                     end
                 end
             end
@@ -594,7 +595,7 @@ class efc_tb_env;
             if (model_enabled) begin
                 for (int k = 0; k < LANES; k++)
                     if (transfer[k] && item[k].kind == ITEM_MARKER) model_marker(k, edge_index);
-                if (strobe_now) model_strobe(edge_index, bus.tc_time);
+                if (strobe_now) model_strobe(edge_index, stimulus.tc_time);
                 for (int k = 0; k < LANES; k++)
                     if (transfer[k] && item[k].kind == ITEM_EVENT) model_event(k, item[k].data);
                 for (int k = 0; k < LANES; k++) model_grace(k, edge_index, ready[k]);
@@ -620,7 +621,7 @@ class efc_tb_env;
 
     task watch_downlink_reset();
         forever begin
-            @(negedge bus.rst_dl_n);
+            @(negedge stimulus.rst_dl_n);
             dl_reset_since_hold = 1'b1;
             dl_hold = 1'b0;
             if (cases_mode) dl_words.delete();
@@ -633,33 +634,33 @@ class efc_tb_env;
         forever begin
             @(negedge bus.clk_dl);
             case (downlink_mode)
-                DOWNLINK_STALL: bus.dl_ready = 1'b0;
-                DOWNLINK_RANDOM: bus.dl_ready = random_range(0, 99) < downlink_percent;
-                default: bus.dl_ready = 1'b1;
+                DOWNLINK_STALL: stimulus.dl_ready = 1'b0;
+                DOWNLINK_RANDOM: stimulus.dl_ready = random_range(0, 99) < downlink_percent;
+                default: stimulus.dl_ready = 1'b1;
             endcase
 
             if (checks_enabled) begin
-                if (dl_reset_seen && !bus.rst_dl_n && bus.dl_valid !== 1'b0)
+                if (dl_reset_seen && !stimulus.rst_dl_n && bus.dl_valid !== 1'b0)
                     fail("dl_valid is not low during the downlink reset");
-                if (bus.rst_dl_n && bus.dl_valid === 1'bx)
+                if (stimulus.rst_dl_n && bus.dl_valid === 1'bx)
                     fail("dl_valid unknown");
-                if (dl_hold && !dl_reset_since_hold && bus.rst_dl_n) begin
+                if (dl_hold && !dl_reset_since_hold && stimulus.rst_dl_n) begin
                     if (bus.dl_valid !== 1'b1)
                         fail("dl_valid fell before its word was taken");
                     else if (bus.dl_data !== dl_hold_data || bus.dl_last !== dl_hold_last)
                         fail($sformatf("downlink word changed from %08h to %08h before it was taken", dl_hold_data, bus.dl_data));
                 end
-                if (bus.rst_core_n && bus.rst_fab_n && bus.rst_dl_n && bus.scan_out !== '0)
+                if (stimulus.rst_core_n && stimulus.rst_fab_n && stimulus.rst_dl_n && bus.scan_out !== '0)
                     fail($sformatf("scan_out is %h in functional operation", bus.scan_out));
             end
-            dl_reset_seen = !bus.rst_dl_n;
+            dl_reset_seen = !stimulus.rst_dl_n;
             dl_reset_since_hold = 1'b0;
 
-            take = checks_enabled && bus.rst_dl_n && bus.dl_valid === 1'b1 && bus.dl_ready;
-            dl_hold = checks_enabled && bus.rst_dl_n && bus.dl_valid === 1'b1 && !bus.dl_ready;
+            take = checks_enabled && stimulus.rst_dl_n && bus.dl_valid === 1'b1 && stimulus.dl_ready;
+            dl_hold = checks_enabled && stimulus.rst_dl_n && bus.dl_valid === 1'b1 && !stimulus.dl_ready;
             dl_hold_data = bus.dl_data;
             dl_hold_last = bus.dl_last;
-            if (checks_enabled && bus.rst_dl_n && bus.dl_valid === 1'b1 && dl_words.size() == 0 && dl_first_valid_edges < 0)
+            if (checks_enabled && stimulus.rst_dl_n && bus.dl_valid === 1'b1 && dl_words.size() == 0 && dl_first_valid_edges < 0)
                 dl_first_valid_edges = dl_posedge_core_edges;
             if (take) downlink_take(bus.dl_data, bus.dl_last);
         end
@@ -999,7 +1000,7 @@ class efc_tb_env;
 
     // HREADY as the bus sees it
     function logic bus_hready();
-        return bus.hready_override ? bus.hready_forced : bus.ahb_hreadyout;
+        return stimulus.hready_override ? stimulus.hready_forced : bus.ahb_hreadyout;
     endfunction
 
     // run the queued requests back to back, pipelined as the bus allows
@@ -1014,20 +1015,20 @@ class efc_tb_env;
         ahb_result_waits.delete();
         @(negedge bus.clk_fab);
         while (1) begin
-            if (data >= 0) bus.ahb_hwdata = ahb_requests[data].write ? ahb_requests[data].data : random_word();
+            if (data >= 0) stimulus.ahb_hwdata = ahb_requests[data].write ? ahb_requests[data].data : random_word();
             if (next < ahb_requests.size()) begin
-                bus.ahb_hsel = ahb_requests[next].select;
-                bus.ahb_haddr = ahb_requests[next].address;
-                bus.ahb_htrans = ahb_requests[next].trans;
-                bus.ahb_hwrite = ahb_requests[next].write;
-                bus.ahb_hsize = ahb_requests[next].size;
-                bus.ahb_hburst = ahb_requests[next].burst;
-                bus.ahb_hprot = 4'(random_word());
+                stimulus.ahb_hsel = ahb_requests[next].select;
+                stimulus.ahb_haddr = ahb_requests[next].address;
+                stimulus.ahb_htrans = ahb_requests[next].trans;
+                stimulus.ahb_hwrite = ahb_requests[next].write;
+                stimulus.ahb_hsize = ahb_requests[next].size;
+                stimulus.ahb_hburst = ahb_requests[next].burst;
+                stimulus.ahb_hprot = 4'(random_word());
             end else begin
-                bus.ahb_hsel = 1'b0;
-                bus.ahb_htrans = 2'b00;
-                bus.ahb_haddr = 12'(random_word());
-                bus.ahb_hwrite = 1'b0;
+                stimulus.ahb_hsel = 1'b0;
+                stimulus.ahb_htrans = 2'b00;
+                stimulus.ahb_haddr = 12'(random_word());
+                stimulus.ahb_hwrite = 1'b0;
             end
             if (bus_hready() === 1'b1) begin
                 if (data >= 0) begin
@@ -1047,7 +1048,7 @@ class efc_tb_env;
                     data = -1;
                 end
             end else begin
-                if (error_first && bus.rst_fab_n) fail("ERROR response longer than two cycles");
+                if (error_first && stimulus.rst_fab_n) fail("ERROR response longer than two cycles");
                 error_first = bus.ahb_hresp === 1'b1;
                 waits++;
                 guard++;
@@ -1327,22 +1328,22 @@ class efc_tb_env;
     // Resets
 
     task assert_core_reset();
-        bus.rst_core_n = 1'b0;
+        stimulus.rst_core_n = 1'b0;
         model_core_reset();
     endtask
 
     task release_core_reset();
-        bus.rst_core_n = 1'b1;
+        stimulus.rst_core_n = 1'b1;
         model_core_release();
     endtask
 
     task assert_fab_reset();
-        bus.rst_fab_n = 1'b0;
+        stimulus.rst_fab_n = 1'b0;
         model_fab_reset();
     endtask
 
     task release_fab_reset();
-        bus.rst_fab_n = 1'b1;
+        stimulus.rst_fab_n = 1'b1;
         model_fab_release();
     endtask
 
@@ -1359,19 +1360,19 @@ class efc_tb_env;
     endtask
 
     task pulse_dl_reset(real length = RESET_MIN_NS);
-        bus.rst_dl_n = 1'b0;
+        stimulus.rst_dl_n = 1'b0;
         #(length);
-        bus.rst_dl_n = 1'b1;
+        stimulus.rst_dl_n = 1'b1;
     endtask
 
     task pulse_all_resets(real length = RESET_MIN_NS);
-        bus.rst_dl_n = 1'b0;
+        stimulus.rst_dl_n = 1'b0;
         assert_fab_reset();
         assert_core_reset();
         #(length);
         release_fab_reset();
         release_core_reset();
-        bus.rst_dl_n = 1'b1;
+        stimulus.rst_dl_n = 1'b1;
     endtask
 
     // hold the resets from time zero and judge no output until they have acted
@@ -1385,7 +1386,7 @@ class efc_tb_env;
         #(3.3);
         release_core_reset();
         #(7.1);
-        bus.rst_dl_n = 1'b1;
+        stimulus.rst_dl_n = 1'b1;
         #(SETTLE_NS + 100.0);
     endtask
 

@@ -6,6 +6,7 @@ package efc_tb_model;
     timeprecision 1ps;
 
     localparam int LANES = 4;
+    localparam int SCAN_CHAINS = 26;
     localparam logic [31:0] SYNC_WORD = 32'h1ACF_FC1D;
     localparam int EVENT_BITS_MAX = 8000;
     localparam int LANE_EVENTS_MAX = 256;
@@ -81,6 +82,41 @@ package efc_tb_model;
         logic [1:0]  trans;
         logic [2:0]  burst;
     } ahb_request_t;
+
+    // every input of the block but its clocks
+    typedef struct packed {
+        logic                   rst_core_n;
+        logic                   rst_fab_n;
+        logic                   rst_dl_n;
+        logic [3:0]             lane_valid;
+        logic [3:0][39:0]       lane_data;
+        logic [3:0]             lane_eof;
+        logic [31:0]            tc_time;
+        logic                   tc_strobe;
+        logic                   ahb_hsel;
+        logic [11:0]            ahb_haddr;
+        logic [1:0]             ahb_htrans;
+        logic                   ahb_hwrite;
+        logic [2:0]             ahb_hsize;
+        logic [2:0]             ahb_hburst;
+        logic [3:0]             ahb_hprot;
+        logic [31:0]            ahb_hwdata;
+        logic                   hready_override;
+        logic                   hready_forced;
+        logic                   dl_ready;
+        logic                   scan_en;
+        logic                   test_mode;
+        logic [SCAN_CHAINS-1:0] scan_in;
+    } stimulus_t;
+
+    // resets asserted, lanes and bus idle, downlink ready
+    function automatic stimulus_t initial_stimulus();
+        stimulus_t stimulus = '0;
+        stimulus.ahb_hsize = 3'd2;
+        stimulus.hready_forced = 1'b1;
+        stimulus.dl_ready = 1'b1;
+        return stimulus;
+    endfunction
 
     function automatic settings_t default_settings();
         settings_t settings;
