@@ -123,7 +123,7 @@ proc serpentine {flops band} {
 # Chains hold one clock domain each and are cut from a serpentine by location. A first synchronizer stage is moved
 # right in front of the stage it feeds, so it never ends a chain and feeds nothing but that stage.
 proc scan_stitch {block report} {
-    global scan_max_chain scan_buffer
+    global scan_max_chain scan_out_gate
     set dbu [$block getDbUnitsPerMicron]
 
     # Group flops by domain
@@ -206,7 +206,8 @@ proc stitch_chain {block index members} {
         }
     }
 
-    # Drive the output through a buffer, in place of the tie that held it low
+    # Gate the output with the scan enable, in place of the tie that held it low, so that it stays low in
+    # functional operation as the interface promises
     set out [[$block findBTerm "scan_out\[$index\]"] getNet]
     foreach iterm [$out getITerms] {
         set driver [$iterm getInst]
@@ -215,12 +216,13 @@ proc stitch_chain {block index members} {
             odb::dbInst_destroy $driver
         }
     }
-    set master [[ord::get_db] findMaster $::scan_buffer]
-    set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm X] connect $out
+    set master [[ord::get_db] findMaster $::scan_out_gate]
+    set gate [odb::dbInst_create $block $master "scan_out_gate_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    [$gate findITerm X] connect $out
     lassign [center_of [lindex $members end]] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
 }
 

@@ -72,7 +72,7 @@ set macro_strap_pitch 20.0
 
 # Scan
 set scan_max_chain 600
-set scan_buffer sg13g2_buf_2
+set scan_out_gate sg13g2_and2_1
 
 # Placement
 set tree_min_loads 1000
