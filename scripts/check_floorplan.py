@@ -323,6 +323,27 @@ def is_buffer(inst):
     return re.match(r"sg13g2_(buf|inv|dlygate)", inst.getMaster().getName()) is not None
 
 
+def source_port(net):
+    """The input port that drives a net through buffers, if any."""
+    for _ in range(64):
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is None or not is_buffer(driver.getInst()):
+            return None
+        net = driver.getInst().findITerm("A").getNet()
+    return None
+
+
+def is_scan_out_gate(inst, pin):
+    """The AND that holds a scan output low outside shift passes its chain input A when B is the scan enable."""
+    if not inst.getName().startswith("scan_out_gate_") or pin != "A":
+        return False
+    return source_port(inst.findITerm("B").getNet()) == "scan_en"
+
+
 def check_chains(block, chains_path, settings):
     """Trace every chain from scan_in to scan_out through the database."""
     if not chains_path.exists():
@@ -378,7 +399,7 @@ def check_chains(block, chains_path, settings):
                 inst = iterm.getInst()
                 if iterm.getMTerm().getName() == "SCD" and inst.getName() in scan_flops:
                     found.append(("flop", inst.getName()))
-                elif is_buffer(inst):
+                elif is_buffer(inst) or is_scan_out_gate(inst, iterm.getMTerm().getName()):
                     queue.extend(out.getNet() for out in inst.getITerms() if out.isOutputSignal())
         return found
 
