@@ -1,0 +1,9 @@
+run,date,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,cell area um2,note
+cts_latency_balancer,2026-12-25,bc02557,clock tree (stopped),-0.323,-2.102,,,,,"tool's latency balancing ends the session with -clk_nets; WNS is the placed ideal-clock figure"
+cts_trunk_estimate,2026-12-25,bc02557,clock tree,,,,,,,"insertion 3.680 to 3.116 ns, skew 1.954 to 1.348 ns, clock slew 0.927 to 0.405 ns (slow, placement estimate)"
+cts_gate_trim,2026-12-25,bc02557,clock tree,,,,,,,"gate trim, fanout split, stray registers: insertion 2.981 ns, skew 0.843 ns, slew 0.334 ns"
+repair_constraint_read,2026-12-25,bc02557,repair after the tree,0.013,0.000,0.050,,,,"SDC read kept once a clock; 1,438 hold buffers; hold WNS slow 0.057, fast 0.050; placement estimate"
+global_route_repair,2026-12-25,bc02557,global route,-0.084,-0.610,0.006,0,,,"repair on the routed estimate; hold WNS slow 0.082, fast 0.006; antennas 0 after 112 diodes and 64 jumpers; without repair -0.762 / -99.05 ns"
+first_synthesis,2026-12-25,uncommitted,synthesis,,,,,,1078945,"units before c70481a at LANE_FIFO_DEPTH 8: 49,350 cells, 13,673 flops; depth then set to 4"
+placement_7da33d9,2026-12-25,7da33d9,placement,-0.252,-6.619,,,,1209116,"CI flow from a clean clone; ideal clocks; 46,510 cells; hold not repaired"
+placement_a278e91,2026-12-25,a278e91,placement,-0.090,-0.731,,,,1232850,"throttle select copies; CI flow from a clean clone; ideal clocks; 47,068 cells"
