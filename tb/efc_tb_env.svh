@@ -535,8 +535,14 @@ class efc_tb_env;
                 for (int k = 0; k < LANES; k++) begin
                     if (bus.lane_ready[k] !== 1'b0 && core_reset_seen && !stimulus.rst_core_n)
                         fail($sformatf("lane%0d_ready is %b during the core reset", k, bus.lane_ready[k]));
-                    if (bus.lane_ready[k] !== 1'b0 && stimulus.rst_core_n && edge_index <= core_release_edge + 1)
+                    if (bus.lane_ready[k] !== 1'b0 && stimulus.rst_core_n && !stimulus.test_mode
+                        && edge_index <= core_release_edge + 1)
                         fail($sformatf("lane%0d_ready high %0d cycles after the core reset", k, edge_index - core_release_edge + 1));
+
+                    // test_mode bypasses the synchronizer, so the lane leaves reset at the first edge
+                    if (bus.lane_ready[k] !== 1'b1 && stimulus.rst_core_n && stimulus.test_mode
+                        && edge_index == core_release_edge + 1)
+                        fail($sformatf("lane%0d_ready low after the first edge that follows a core reset in test mode", k));
                     if (stimulus.rst_core_n && bus.lane_ready[k] === 1'bx)
                         fail($sformatf("lane%0d_ready unknown", k));
                 end
@@ -618,6 +624,32 @@ class efc_tb_env;
     int largest_frame = 0;
     bit cases_mode = 1'b0;
     logic [32:0] expected_words [$];
+
+    // A reset acts on its domain's outputs at once. Check them just after the pin falls, before any clock edge
+    // that a synchronized reset would need.
+    task watch_reset_assertion();
+        fork
+            forever begin
+                @(negedge stimulus.rst_core_n);
+                #(0.05);
+                for (int k = 0; k < LANES; k++)
+                    if (checks_enabled && !stimulus.rst_core_n && bus.lane_ready[k] !== 1'b0)
+                        fail($sformatf("lane%0d_ready is %b just after rst_core_n fell", k, bus.lane_ready[k]));
+            end
+            forever begin
+                @(negedge stimulus.rst_fab_n);
+                #(0.05);
+                if (checks_enabled && !stimulus.rst_fab_n && bus.ahb_hreadyout !== 1'b0)
+                    fail($sformatf("ahb_hreadyout is %b just after rst_fab_n fell", bus.ahb_hreadyout));
+            end
+            forever begin
+                @(negedge stimulus.rst_dl_n);
+                #(0.05);
+                if (checks_enabled && !stimulus.rst_dl_n && bus.dl_valid !== 1'b0)
+                    fail($sformatf("dl_valid is %b just after rst_dl_n fell", bus.dl_valid));
+            end
+        join
+    endtask
 
     task watch_downlink_reset();
         forever begin

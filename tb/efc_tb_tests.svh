@@ -439,6 +439,7 @@ class efc_tb_tests extends efc_tb_env;
 
     task run_markers();
         int grace = 24;
+        int grace_edges [2] = '{1, 3};
         int index;
         int same_edge;
         start_run();
@@ -597,6 +598,38 @@ class efc_tb_tests extends efc_tb_env;
         wait_lanes_idle();
         wait_frames();
         check_status("grace period edges");
+
+        // The late lane sends its events and marker back to back from the strobe's edge, so the marker lands on
+        // the last edge of the grace period, on the first edge after it, or on the second.
+        note("marker on each edge around the end of the grace period, on every lane");
+        foreach (grace_edges[g]) begin
+            configure(32'h0000_4321, 1024, grace_edges[g]);
+            for (int k = 0; k < LANES; k++) begin
+                for (int events = grace_edges[g] - 1; events <= grace_edges[g] + 1; events++) begin
+                    wait_slot();
+                    strobe_frame();
+                    for (int j = 0; j < LANES; j++) begin
+                        push_block(j, 6, 40);
+                        if (j != k) push_marker(j);
+                    end
+                    wait_lanes_idle();
+                    wait_core(20);
+                    if (events > 0) push_block(k, events, 40, 900);
+                    push_marker(k);
+                    strobe_at_once();
+                    for (int j = 0; j < LANES; j++) begin
+                        if (j == k) continue;
+                        push_block(j, 6, 40);
+                        push_marker(j);
+                    end
+                    wait_lanes_idle();
+                    if (lane_record[k] >= 0) push_marker(k);
+                    wait_lanes_idle();
+                end
+            end
+        end
+        wait_frames();
+        check_status("marker around the end of the grace period");
 
         note("lane held open through two strobes catches up one frame per marker");
         configure(32'h0000_4321, 1024, 1000);
@@ -824,6 +857,23 @@ class efc_tb_tests extends efc_tb_env;
         wait_frames();
         frame_burst(1, 30, 60);
         check_status("downlink reset with both banks handed");
+
+        // swap the bank order of the pair with one frame between the rounds
+        note("DR5: two frames handed during a long downlink reset leave older first, in both bank orders");
+        for (int round = 0; round < 2; round++) begin
+            if (round > 0) frame_burst(1, 10, 60);
+            stimulus.rst_dl_n = 1'b0;
+            for (int frame = 0; frame < 2; frame++) begin
+                strobe_frame();
+                push_blocks(10, 60);
+                push_markers();
+            end
+            wait_lanes_idle();
+            wait_core(800);
+            stimulus.rst_dl_n = 1'b1;
+            wait_frames();
+        end
+        check_status("two frames handed during a downlink reset");
 
         note("queue handoff: calibration");
         frame_burst(1, 6, 60);
@@ -1429,6 +1479,25 @@ class efc_tb_tests extends efc_tb_env;
             recover("all resets together");
         end
 
+        note("resets with test_mode high reach each domain directly");
+        stimulus.test_mode = 1'b1;
+        wait_core(3);
+        pulse_core_reset();
+        wait_core(4);
+        pulse_fab_reset();
+        settle();
+        downlink_mode = DOWNLINK_STALL;
+        strobe_frame();
+        push_blocks(20, 60);
+        push_markers();
+        wait_lanes_idle();
+        wait_core(1000);
+        if (bus.dl_valid !== 1'b1) fail("bench: no frame offered before the downlink reset in test mode");
+        pulse_dl_reset();
+        wait_dl(4);
+        stimulus.test_mode = 1'b0;
+        recover("resets in test mode");
+
         note("access in the first cycle after each reset ends");
         assert_core_reset();
         #(RESET_MIN_NS);
@@ -1554,6 +1623,7 @@ class efc_tb_tests extends efc_tb_env;
             run_watchdog();
             run_core_driver();
             watch_downlink_reset();
+            watch_reset_assertion();
             run_downlink_monitor();
         join_none
         note($sformatf("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period_ns));
