@@ -1,0 +1,56 @@
+Gienah-EFC verification
+=======================
+
+The block is verified by a self-checking top-level testbench (tb/), written from the specification and the interface description, and by a Python reference model (model/) that generates directed cases with their expected downlink words (tests/cases/cases.hex). The sign-off command runs the testbench on the RTL, on the synthesized netlist and on the final netlist, and draws mutants of the RTL to judge it.
+
+Testbench
+---------
+
+The testbench drives the three clocks at unrelated phases and every input from its own top module. It parses every frame that leaves the downlink, checks the sync word, header, trailer, word count, ``dl_last`` and CRC-16, decodes the events with the parameters in the header and checks them against the events sent in that frame, in merge order. Kept, dropped and truncated events must add up to the events stored, and the kept events must respect the threshold rule. Each frame is also compared word for word with the testbench's own prediction from the specification. Frames are identified by their time codes, and the status registers are compared with the testbench's counts at quiet points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - six full 1,024-event frames, each frame's last marker sent after the previous frame has left; prints ``FIGURE drain_cycles``
+   * - ``cases``
+     - the 40 directed cases of the reference model, every downlink word compared
+   * - ``random``
+     - random frames, configuration and back-pressure with order errors, overflow and late, lost and extra markers; back-to-back frames; the downlink stalled for three frames and released
+   * - ``frames``
+     - a frame ending near row 1,000 followed by one starting at row 0 with a configuration write during the drain (DR1); every code longer than 32 bits (DR11, RV2)
+   * - ``throttle``
+     - spread and compact frames, the event budget, one crowded bin and strong events above it (DR2, RC1); one lane supplying a full frame (DR8)
+   * - ``markers``
+     - lost, extra and stuck markers on each lane, a reset between lanes' markers, late markers, a marker and a strobe on one edge, the grace expiry edge at grace 0, 1 and 3, and a lane catching up (DR3, RC2, RV1, RV4)
+   * - ``timecode``
+     - missing, doubled and long strobes, strobes running at start, core resets at each point of a frame, skipped strobes, and a dead lane with the downlink stalled (DR4, RC3, RV5)
+   * - ``queue_reset``
+     - core resets in each cycle around a handoff, with and without a downlink stall, a downlink reset sweep, and frames handed during a downlink reset in both bank orders (DR5, RC4, RV3, RV9)
+   * - ``regs``
+     - the register map, clamping, error responses, read after write, one-shot injection, four configuration writes on consecutive cycles, and resets around AHB accesses (DR6, DR10, RC5, RV10 to RV12)
+   * - ``ecc``
+     - single errors in each of the 48 bits, double errors, uncorrectable first, last and only words and twelve drops (DR7), order errors and the 257th event
+   * - ``resets``
+     - each reset alone and together at 250 ns in mid-traffic from a random start, an access in the first cycle after each reset, and the resets with ``test_mode`` high
+   * - ``crossings``
+     - core and fabric resets in each cycle of the configuration handshake and of the status snapshot
+
+In every run each reset must act on its own ports before the next clock edge, and ``scan_out`` must stay low in functional operation.
+
+Mutants
+-------
+
+The last mutant run caught 29 of 30 drawn mutants over all modules and 20 of 20 in control logic, with four more proved harmless. One survivor is known and left, because it cannot change what the block shows at its ports. It removes the reset of frame control's code snapshot, which is loaded in the same cycle as every strobe that the lanes read it with, so its reset value is never used.
+
+Known weak points
+-----------------
+
+* The truncation guard is never made to act by the testbench's traffic, because the length bound keeps every frame within the bank. The testbench checks only that the truncated count stays zero without uncorrectable words, and that a frame matches the prediction where the guard acts.
+* Counter saturation at 0xFFFF and the trailer's saturation at 255 are not reached.
+* Around a core reset, a closed frame may either be dropped or sent whole, so the testbench accepts both, and it does not predict which strobes are skipped but reads the ``FRAMES`` register after each strobe.
+* The injected bits are not visible at the ports, so only the corrected and uncorrectable outcomes and their counts are checked.
+* A configuration write within 2 us of a strobe lets that frame match either configuration.
+* Scan shift is not run by the testbench. A separate script shifts through every chain of the netlist.
