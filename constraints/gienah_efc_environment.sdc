@@ -18,22 +18,26 @@ set_max_transition 0.4 -clock_path [all_clocks]
 set_max_fanout 8 [current_design]
 
 # Clock of a scan port
-# Return the clock of the flop that a scan port feeds or is fed by, or nothing before the chains are stitched
+# Return the clock of the flop that a scan port feeds or is fed by, or nothing before the chains are stitched. The
+# register names of each clock are gathered once, because every scan port asks.
 proc chain_clock {port} {
+    if {![info exists ::chain_clock_of]} {
+        set ::chain_clock_of [dict create]
+        foreach clock {clk_core clk_fab clk_dl} {
+            foreach register [all_registers -clock $clock -cells] {
+                dict set ::chain_clock_of [get_full_name $register] $clock
+            }
+        }
+    }
     if {[get_property $port direction] eq "input"} {
         set cells [get_fanout -from $port -flat -only_cells -levels 40]
     } else {
         set cells [get_fanin -to $port -flat -only_cells -levels 40]
     }
-    set names {}
     foreach cell $cells {
-        lappend names [get_full_name $cell]
-    }
-    foreach clock {clk_core clk_fab clk_dl} {
-        foreach register [all_registers -clock $clock -cells] {
-            if {[get_full_name $register] in $names} {
-                return $clock
-            }
+        set name [get_full_name $cell]
+        if {[dict exists $::chain_clock_of $name]} {
+            return [dict get $::chain_clock_of $name]
         }
     }
     return ""

@@ -24,6 +24,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set fabric [at_mean_arrival clk_fab]
 set downlink [at_mean_arrival clk_dl]
+set arrival [dict create clk_core $core clk_fab $fabric clk_dl $downlink]
 
 # Event lanes
 set lane_inputs [get_ports {lane*_valid lane*_data* lane*_eof}]
@@ -55,15 +56,15 @@ foreach port [get_ports -quiet scan_in*] {
     set clock [chain_clock $port]
     if {$clock eq ""} continue
     set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
-    set_input_delay {*}[at_mean_arrival $clock] -max $half $port
-    set_input_delay {*}[at_mean_arrival $clock] -min 0.0 $port
+    set_input_delay {*}[dict get $arrival $clock] -max $half $port
+    set_input_delay {*}[dict get $arrival $clock] -min 0.0 $port
 }
 foreach port [get_ports -quiet scan_out*] {
     set clock [chain_clock $port]
     if {$clock eq ""} continue
     set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
-    set_output_delay {*}[at_mean_arrival $clock] -max $half $port
-    set_output_delay {*}[at_mean_arrival $clock] -min 0.0 $port
+    set_output_delay {*}[dict get $arrival $clock] -max $half $port
+    set_output_delay {*}[dict get $arrival $clock] -min 0.0 $port
 }
 
 # Resets

@@ -22,6 +22,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set fabric [at_mean_arrival clk_fab]
 set downlink [at_mean_arrival clk_dl]
+set arrival [dict create clk_core $core clk_fab $fabric clk_dl $downlink]
 
 # Core ports and reset
 set core_inputs [get_ports {lane*_valid lane*_data* lane*_eof tc_* rst_core_n}]
@@ -48,14 +49,14 @@ set_output_delay {*}$downlink -min 0.0 [get_ports {dl_valid dl_data* dl_last}]
 foreach port [get_ports -quiet scan_in*] {
     set clock [chain_clock $port]
     if {$clock eq ""} continue
-    set_input_delay {*}[at_mean_arrival $clock] -max 20.0 $port
-    set_input_delay {*}[at_mean_arrival $clock] -min 0.0 $port
+    set_input_delay {*}[dict get $arrival $clock] -max 20.0 $port
+    set_input_delay {*}[dict get $arrival $clock] -min 0.0 $port
 }
 foreach port [get_ports -quiet scan_out*] {
     set clock [chain_clock $port]
     if {$clock eq ""} continue
-    set_output_delay {*}[at_mean_arrival $clock] -max 20.0 $port
-    set_output_delay {*}[at_mean_arrival $clock] -min 0.0 $port
+    set_output_delay {*}[dict get $arrival $clock] -max 20.0 $port
+    set_output_delay {*}[dict get $arrival $clock] -min 0.0 $port
 }
 
 source constraints/gienah_efc_crossings.sdc
