@@ -113,7 +113,7 @@ clean:
 FORCE:
 
 # Clock tree, routing and hand-off
-LAYOUT := flow/layout_settings.tcl
+LAYOUT := flow/layout_settings.tcl flow/layout_common.tcl
 VIEWS := $(OUT)/views
 
 .PHONY: cts repair global_route detail_route finish gds views layout-image
@@ -134,11 +134,11 @@ $(HASH)/global_route.sha: $(OUT)/8_repair.odb flow/global_route.tcl $(COMMON) $(
 	$(stamp)
 $(HASH)/detail_route.sha: $(OUT)/9_global_route.odb flow/detail_route.tcl $(COMMON) $(LAYOUT) FORCE
 	$(stamp)
-$(HASH)/finish.sha: $(OUT)/10_detail_route.odb flow/finish.tcl $(COMMON) $(LAYOUT) $(SDC) FORCE
+$(HASH)/finish.sha: $(OUT)/10_detail_route.odb flow/finish.tcl flow/clock_trunk.tcl $(COMMON) $(LAYOUT) $(SDC) FORCE
 	$(stamp)
 $(HASH)/gds.sha: $(OUT)/final.odb flow/gds.tcl flow/stream_gds.py $(COMMON) $(LAYOUT) FORCE
 	$(stamp)
-$(HASH)/views.sha: $(OUT)/final.gds flow/views.tcl $(COMMON) $(LAYOUT) $(SDC) FORCE
+$(HASH)/views.sha: $(OUT)/final.gds flow/views.tcl flow/views_timing.tcl $(COMMON) $(LAYOUT) $(SDC) FORCE
 	$(stamp)
 
 $(OUT)/7_cts.odb: $(HASH)/cts.sha
@@ -168,5 +168,122 @@ $(VIEWS)/$(DESIGN).gds: $(HASH)/views.sha
 	$(STAGE) VIEWS_DIR=$(VIEWS) CORNER=fast $(OPENROAD) flow/views_timing.tcl 2>&1 | tee $(OUT)/12_views_fast.log
 	cp $(OUT)/final.gds $@
 
-layout-image: $(OUT)/final.odb
-	$(OPENROAD) -python scripts/layout_image.py $(OUT)/final.odb runs/gienah_efc_routed.png
+# Picture of the routed layout in the kit's layer colours
+layout-image: $(OUT)/final.gds
+	$(PYTHON) flow/layout_picture.py $(OUT)/final.gds $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp runs/gienah_efc_routed.png
+
+# Project's own sign-off checks
+# They judge the final database and GDS by default; give SIGNOFF_ODB, SIGNOFF_SPEF and SIGNOFF_GDS to judge an
+# earlier stage (an empty SIGNOFF_SPEF extracts a routed database and estimates a placed one)
+SIGNOFF_ODB ?= $(OUT)/final.odb
+SIGNOFF_SPEF ?= $(OUT)/final.spef
+SIGNOFF_GDS ?= $(OUT)/final.gds
+CHECKS := build/checks/$(DESIGN)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+MODES := func shift
+CORNERS := slow fast
+CLOCK_REPORTS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(CHECKS)/clock/$(mode)_$(corner).tsv))
+OWN_CHECKS := check-scan-shift check-reset-state check-clock-slew check-clock-latency check-utilization \
+    check-clock-trunks check-top-metal2 check-derate
+OWN_CHECK_TESTS := $(addprefix test-,$(OWN_CHECKS))
+
+.PHONY: signoff own-checks $(OWN_CHECKS) test-own-checks $(OWN_CHECK_TESTS)
+
+# Full sign-off from the final GDS
+# Run sign-off and every own check, and fail at the end if any of them failed
+signoff: $(SIGNOFF_ODB) $(SIGNOFF_GDS)
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+
+# Clock trees and constraints, one fresh timing session for each mode and corner
+$(CHECKS)/clock/%.tsv: $(SIGNOFF_ODB) $(SDC) scripts/clock_tree_report.tcl scripts/timing_session.tcl
+	@mkdir -p $(@D)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) ODB=$(SIGNOFF_ODB) SPEF=$(SIGNOFF_SPEF) \
+	    SDC=constraints/$(DESIGN)_$(word 1,$(subst _, ,$*)).sdc OUTPUT=$@ \
+	    $(OPENROAD) scripts/clock_tree_report.tcl > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
+	@grep -E "^(clk_|note)" $(@:.tsv=.log)
+
+check-scan-shift: $(SIGNOFF_ODB) $(OUT)/scan_chains.json
+	$(PYTHON) scripts/check_scan_shift.py $(SIGNOFF_ODB) $(OUT)/scan_chains.json --work $(CHECKS)/scan_shift
+
+check-reset-state:
+	$(PYTHON) scripts/check_reset_state.py --work $(CHECKS)/reset_state
+
+check-clock-slew: $(CLOCK_REPORTS)
+	$(PYTHON) scripts/check_clock_slew.py $(CLOCK_REPORTS)
+
+check-clock-latency: $(CLOCK_REPORTS)
+	$(PYTHON) scripts/check_clock_latency.py $(CLOCK_REPORTS)
+
+check-utilization: $(SIGNOFF_ODB)
+	$(OPENROAD) -python scripts/check_utilization.py $(SIGNOFF_ODB)
+
+check-clock-trunks: $(SIGNOFF_ODB) $(CHECKS)/clock/func_slow.tsv
+	$(OPENROAD) -python scripts/clock_trunks.py $(SIGNOFF_ODB) $(CHECKS)/clock/func_slow.tsv $(CHECKS)/clock_trunks.txt
+
+check-top-metal2: $(SIGNOFF_GDS)
+	$(KLAYOUT_PYTHON) scripts/check_top_metal2.py $(SIGNOFF_GDS) $(DESIGN)
+
+check-derate: $(CLOCK_REPORTS)
+	$(PYTHON) scripts/check_derate.py $(CHECKS)/clock
+
+# Each own check on a bad input, where it must fail
+TESTS := build/tests/checks
+expect_failure = if $(1); then echo "FAIL: $(2) passed a bad input"; exit 1; else echo "PASS: $(2) failed on the bad input, as it should"; fi
+
+test-own-checks: $(OWN_CHECK_TESTS)
+
+# Expect a chain that skips one flop to shift its pattern out a cycle early
+test-check-scan-shift: $(SIGNOFF_ODB) $(OUT)/scan_chains.json
+	@mkdir -p $(TESTS)
+	$(OPENROAD) -python tests/cases/scan_chain_damage.py $(SIGNOFF_ODB) $(OUT)/scan_chains.json $(TESTS)/scan_bad.odb
+	@$(call expect_failure,$(PYTHON) scripts/check_scan_shift.py $(TESTS)/scan_bad.odb $(OUT)/scan_chains.json --work $(TESTS)/scan_shift,the scan shift check)
+
+# Expect unknown outputs from a reset synchronizer that never asserts its reset
+test-check-reset-state:
+	@$(call expect_failure,$(PYTHON) scripts/check_reset_state.py --override tests/cases/reset_state_open_sync.sv --work $(TESTS)/reset_state,the reset state check)
+
+# Expect slow edges and a late branch from a weakened and a delayed leaf buffer, in one mode at one corner
+$(TESTS)/clock_bad.odb: $(SIGNOFF_ODB) tests/cases/clock_tree_damage.py
+	@mkdir -p $(@D)
+	$(OPENROAD) -python tests/cases/clock_tree_damage.py $(SIGNOFF_ODB) $@
+
+$(TESTS)/clock/func_slow.tsv: $(TESTS)/clock_bad.odb
+	@mkdir -p $(@D)
+	MODE=func CORNER=slow ODB=$< SPEF= SDC=constraints/$(DESIGN)_func.sdc OUTPUT=$@ \
+	    $(OPENROAD) scripts/clock_tree_report.tcl > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
+
+test-check-clock-slew: $(TESTS)/clock/func_slow.tsv
+	@$(call expect_failure,$(PYTHON) scripts/check_clock_slew.py $<,the clock slew check)
+
+test-check-clock-latency: $(TESTS)/clock/func_slow.tsv
+	@$(call expect_failure,$(PYTHON) scripts/check_clock_latency.py $<,the clock latency check)
+
+# Expect a core cut by a fifth to be overfull
+test-check-utilization: $(SIGNOFF_ODB)
+	@mkdir -p $(TESTS)
+	$(OPENROAD) -python tests/cases/utilization_damage.py $(SIGNOFF_ODB) $(TESTS)/utilization_bad.odb
+	@$(call expect_failure,$(OPENROAD) -python scripts/check_utilization.py $(TESTS)/utilization_bad.odb,the utilization check)
+
+# Expect exceptions when an ordinary signal net, routed on the lower layers, is listed as a trunk
+test-check-clock-trunks: $(SIGNOFF_ODB) $(CHECKS)/clock/func_slow.tsv
+	@mkdir -p $(TESTS)
+	$(OPENROAD) -python tests/cases/clock_trunk_signal_net.py $(SIGNOFF_ODB) $(CHECKS)/clock/func_slow.tsv $(TESTS)/trunk_bad.tsv
+	@$(call expect_failure,$(OPENROAD) -python scripts/clock_trunks.py $(SIGNOFF_ODB) $(TESTS)/trunk_bad.tsv $(TESTS)/clock_trunks.txt,the clock trunk check)
+
+# Expect wide TopMetal2 straps 4 um apart to break both rules
+test-check-top-metal2: $(SIGNOFF_GDS)
+	@mkdir -p $(TESTS)
+	$(KLAYOUT_PYTHON) tests/cases/top_metal2_lines.py $(SIGNOFF_GDS) $(TESTS)/top_metal2_bad.gds
+	@$(call expect_failure,$(KLAYOUT_PYTHON) scripts/check_top_metal2.py $(TESTS)/top_metal2_bad.gds $(DESIGN),the TopMetal2 check)
+
+# Expect a mode without the aging part of the cell derate to fail
+test-check-derate: $(SIGNOFF_ODB)
+	@mkdir -p $(TESTS)/derate
+	MODE=aging CORNER=slow ODB=$(SIGNOFF_ODB) SPEF= SDC=tests/cases/derate_without_aging.sdc \
+	    OUTPUT=$(TESTS)/derate/aging_slow.tsv $(OPENROAD) scripts/clock_tree_report.tcl > $(TESTS)/derate/aging_slow.log 2>&1
+	@$(call expect_failure,$(PYTHON) scripts/check_derate.py $(TESTS)/derate --mode aging,the derate check)

@@ -7,3 +7,4 @@ global_route_repair,2026-12-25,bc02557,global route,-0.084,-0.610,0.006,0,,,"rep
 first_synthesis,2026-12-25,uncommitted,synthesis,,,,,,1078945,"units before c70481a at LANE_FIFO_DEPTH 8: 49,350 cells, 13,673 flops; depth then set to 4"
 placement_7da33d9,2026-12-25,7da33d9,placement,-0.252,-6.619,,,,1209116,"CI flow from a clean clone; ideal clocks; 46,510 cells; hold not repaired"
 placement_a278e91,2026-12-25,a278e91,placement,-0.090,-0.731,,,,1232850,"throttle select copies; CI flow from a clean clone; ideal clocks; 47,068 cells"
+route_first,2026-12-25,bc02557,final (routed and filled),0.193,0.000,-0.083,0,0,1339202,"extracted; hold WNS slow -0.006, fast -0.083; 43 antenna nets after detailed routing; clk_core insertion 2.330 ns, skew 0.759 ns, slew 0.288 ns"

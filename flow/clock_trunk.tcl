@@ -1,0 +1,465 @@
+# Clock trunk construction
+
+proc microns {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc database_units {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Place a trunk buffer
+# Create the buffer at a point in microns on the driving net, and return the clock net that it drives. The net
+# takes a name of its own, because a SPEF reader takes a net's node named like an instance for that instance's pin.
+proc trunk_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_clock]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    $inst setLocation [database_units $x] [database_units $y]
+    $inst setPlacementStatus PLACED
+    lappend ::trunk_nets ${name}_clock
+    return $output
+}
+
+# Clock sinks of a net, without the macros
+proc register_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            if {![[[$iterm getInst] getMaster] isBlock]} {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+proc sink_location {iterm} {
+    return [center_of [$iterm getInst]]
+}
+
+proc is_clock_gate {iterm} {
+    return [expr {[[[$iterm getInst] getMaster] getName] eq $::clock_gate_cell}]
+}
+
+# Cut sinks into groups by x
+proc split_by_x {sinks count} {
+    set keyed [lmap iterm $sinks {list [lindex [sink_location $iterm] 0] $iterm}]
+    set keyed [lsort -integer -index 0 $keyed]
+    set groups {}
+    for {set index 0} {$index < $count} {incr index} {
+        set first [expr {$index * [llength $keyed] / $count}]
+        set last [expr {($index + 1) * [llength $keyed] / $count - 1}]
+        if {$last >= $first} {
+            lappend groups [lmap item [lrange $keyed $first $last] {lindex $item 1}]
+        }
+    }
+    return $groups
+}
+
+proc mean_x {sinks} {
+    set sum 0
+    foreach iterm $sinks {
+        incr sum [lindex [sink_location $iterm] 0]
+    }
+    return [microns [expr {$sum / [llength $sinks]}]]
+}
+
+proc move_sinks {sinks net} {
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# Hang sinks on taps along a rib
+# Clock gates and ungated registers get taps of their own. An ungated tap sits behind a delay cell, so that its
+# registers arrive with the gated ones, which pass the gate and one or two buffer levels more.
+proc rib_taps {name driver y sinks} {
+    global clock_fanout clock_tap_sinks clock_tap_buffer
+    set gates {}
+    set registers {}
+    foreach iterm $sinks {
+        if {[is_clock_gate $iterm]} {
+            lappend gates $iterm
+        } else {
+            lappend registers $iterm
+        }
+    }
+    set total [expr {min($clock_fanout, int(ceil([llength $sinks] / double($clock_tap_sinks))))}]
+    set gate_taps [expr {[llength $gates] ? max(1, round($total * [llength $gates] / double([llength $sinks]))) : 0}]
+    set register_taps [expr {[llength $registers] ? max(1, $total - $gate_taps) : 0}]
+    if {$gate_taps + $register_taps > $clock_fanout} {
+        incr gate_taps -1
+    }
+
+    set index 0
+    foreach group [split_by_x $gates $gate_taps] {
+        set tap [trunk_buffer ${name}_tap_$index $clock_tap_buffer [mean_x $group] $y $driver]
+        move_sinks $group $tap
+        lappend ::tap_nets [$tap getName]
+        incr index
+    }
+    foreach group [split_by_x $registers $register_taps] {
+        set x [mean_x $group]
+        lassign [lindex $::clock_delay_pairs 0] first second
+        set delayed [trunk_buffer ${name}_delay_${index}_0 $first $x $y $driver]
+        set delayed [trunk_buffer ${name}_delay_${index}_1 $second $x $y $delayed]
+        lappend ::delay_cells [list ${name}_delay_${index}_0 ${name}_delay_${index}_1]
+        set tap [trunk_buffer ${name}_tap_$index $clock_tap_buffer $x $y $delayed]
+        move_sinks $group $tap
+        lappend ::tap_nets [$tap getName]
+        lappend ::register_taps [$tap getName]
+        incr index
+    }
+    puts [format "%-24s y %7.1f  %4d gates on %d taps, %4d registers on %d taps" $name $y [llength $gates] $gate_taps \
+        [llength $registers] $register_taps]
+}
+
+# Clock pin of a macro
+proc macro_clock_pin {inst clock} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getName] eq $clock && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            return $iterm
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getName] eq $clock} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Root of a clock net
+# Walk back through buffers, delay cells and clock gates to the clock port, and return the port and whether a gate
+# lies on the way
+proc clock_source {net} {
+    set gated 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [list [[lindex [$net getBTerms] 0] getName] $gated]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "clock net [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] eq $::clock_gate_cell} {
+            set gated 1
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            set net [[$inst findITerm A] getNet]
+        }
+    }
+    error "clock net [$net getName] has no port within 64 cells"
+}
+
+# Registers wired to a macro's signal pins
+proc macro_registers {inst} {
+    set registers {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set master [[$other getInst] getMaster]
+            if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm SCD] ne "NULL"} {
+                lappend registers [$other getInst]
+            }
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+# Hang a macro clock pin on an ungated leaf net
+# Take the leaf of the macro's own registers where one has room under the fanout limit, or else the nearest
+# ungated leaf with room, so the macro is clocked with its flops and has no designed lead
+proc attach_macro {inst pin clock} {
+    global clock_fanout
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set own {}
+    foreach register [macro_registers $inst] {
+        lappend own [[$register findITerm CLK] getNet]
+    }
+    set best ""
+    foreach candidates [list [lsort -unique $own] $::leaf_nets] {
+        set best_distance 0
+        foreach net $candidates {
+            if {[llength [$net getITerms]] - 1 >= $clock_fanout || [clock_source $net] ne [list $clock 0]} {
+                continue
+            }
+            lassign [center_of [[$net getFirstOutput] getInst]] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best ne ""} {
+            break
+        }
+    }
+    if {$best eq ""} {
+        error "no ungated $clock leaf with room for [$inst getName]/[[$pin getMTerm] getName]"
+    }
+    $pin connect $best
+    puts [format "%s/%s on %s, %.1f um from its driver%s" [$inst getName] [[$pin getMTerm] getName] [$best getName] \
+        [microns $best_distance] [expr {$best in $own ? ", with its own registers" : ""}]]
+}
+
+# Leaf nets of the tree
+proc find_leaf_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
+            continue
+        }
+        set net [$clock getNet]
+        if {$net ne "NULL"} {
+            dict set nets [$net getName] $net
+        }
+    }
+    return [dict values $nets]
+}
+
+# Pin of the timer for a database pin
+proc timer_pin {iterm} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "no timer pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return $pin
+}
+
+# Clock figures of each domain
+# Walk each tree from its port through buffers, delay cells and clock gates, take the latest arrival at each clock
+# pin of a register or macro and the worst slew at every pin of the tree, and write them to the report
+proc clock_figures {report} {
+    set handle [open $report w]
+    set figures {}
+    foreach clock {clk_core clk_fab clk_dl} {
+        set arrivals {}
+        set worst_slew 0.0
+        set worst_pin ""
+        set buffers 0
+        set nets [list [[[ord::get_db_block] findBTerm $clock] getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                set pin [timer_pin $iterm]
+                set slew [get_property $pin slew_max]
+                if {$slew > $worst_slew} {
+                    set worst_slew $slew
+                    set worst_pin [get_full_name $pin]
+                }
+                if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [$master findMTerm SCD] ne "NULL"} {
+                    lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+                } elseif {[$master getName] eq $::clock_gate_cell} {
+                    lappend nets [[$inst findITerm GCLK] getNet]
+                } elseif {[$inst findITerm X] ne "NULL"} {
+                    lappend nets [[$inst findITerm X] getNet]
+                    incr buffers
+                }
+            }
+        }
+        set arrivals [lsort -real -index 0 $arrivals]
+        lassign [lindex $arrivals 0] earliest earliest_pin
+        lassign [lindex $arrivals end] latest latest_pin
+        set line [format "%-8s sinks %6d  buffers %5d  insertion %.3f ns  skew %.3f ns  slew %.3f ns" $clock \
+            [llength $arrivals] $buffers $latest [expr {$latest - $earliest}] $worst_slew]
+        append line "\n    earliest $earliest at $earliest_pin\n    latest $latest at $latest_pin\n    worst slew at $worst_pin"
+        puts $handle $line
+        puts $line
+        dict set figures $clock [list $earliest $latest]
+    }
+    close $handle
+    return $figures
+}
+
+# Mean arrival at the registers below a tap
+proc tap_arrival {net} {
+    set sum 0.0
+    set count 0
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master findMTerm SCD] ne "NULL"} {
+                set sum [expr {$sum + [get_property [timer_pin $iterm] arrival_max_rise]}]
+                incr count
+            } elseif {[$master getName] eq $::clock_gate_cell} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+            } elseif {[$inst findITerm X] ne "NULL"} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# Put delay cells ahead of a clock pin
+# Insert the cells in a chain between the pin and its net, beside the pin's cell, and return their names
+proc delay_ahead {iterm masters name} {
+    set block [ord::get_db_block]
+    set net [$iterm getNet]
+    lassign [center_of [$iterm getInst]] x y
+    $iterm disconnect
+    set names {}
+    foreach master $masters {
+        set cell ${name}_[llength $names]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $cell]
+        set output [odb::dbNet_create $block ${cell}_clock]
+        $output setSigType CLOCK
+        [$inst findITerm A] connect $net
+        [$inst findITerm X] connect $output
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set net $output
+        lappend names $cell
+    }
+    $iterm connect $net
+    return $names
+}
+
+# Delay cells for a deficit
+# Pick the masters whose summed delay comes nearest the deficit, from single cells and pairs of the delays given
+proc delay_choice {deficit delays {length 0}} {
+    set best {}
+    set best_error [expr {$length ? 1e9 : $deficit}]
+    set options [lmap master [dict keys $delays] {list $master}]
+    foreach first [dict keys $delays] {
+        foreach second [dict keys $delays] {
+            lappend options [list $first $second]
+        }
+    }
+    foreach option $options {
+        if {$length && [llength $option] != $length} {
+            continue
+        }
+        set sum 0.0
+        foreach master $option {
+            set sum [expr {$sum + [dict get $delays $master]}]
+        }
+        if {abs($deficit - $sum) < $best_error} {
+            set best $option
+            set best_error [expr {abs($deficit - $sum)}]
+        }
+    }
+    return $best
+}
+
+# Nets of the clock trees
+# Walk each tree from its port through buffers, delay cells and clock gates
+proc clock_tree_nets {} {
+    set block [ord::get_db_block]
+    set found {}
+    set nets [lmap clock {clk_core clk_fab clk_dl} {[$block findBTerm $clock] getNet}]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq $::clock_gate_cell} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+            } elseif {[$inst findITerm X] ne "NULL" && [$inst findITerm SCD] eq "NULL"} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# Tree of a leaf net
+# Return the port and the first clock gate above the net, so that a sink moves only within the same gated tree
+proc leaf_tree {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set inst [[$net getFirstOutput] getInst]
+        if {[[$inst getMaster] getName] eq $::clock_gate_cell} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    error "clock net [$net getName] has no port within 64 cells"
+}
+
+proc distance {first second} {
+    lassign $first x1 y1
+    lassign $second x2 y2
+    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# Move stray sinks to a nearer leaf
+# The tree builder hangs a register that lies far from the rest of its tree on the nearest cluster, sometimes
+# hundreds of microns away. Move each such register to the nearest leaf of the same tree that has room.
+proc move_stray_sinks {leaf_nets limit} {
+    global clock_fanout
+    set limit [database_units $limit]
+    set leaves {}
+    foreach net $leaf_nets {
+        dict set leaves [$net getName] [list $net [leaf_tree $net] [center_of [[$net getFirstOutput] getInst]]]
+    }
+    set moved 0
+    dict for {name leaf} $leaves {
+        lassign $leaf net tree origin
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+                continue
+            }
+            set here [center_of [$iterm getInst]]
+            set current [distance $here $origin]
+            if {$current <= $limit} {
+                continue
+            }
+            set best ""
+            set best_distance $current
+            dict for {other candidate} $leaves {
+                lassign $candidate other_net other_tree other_origin
+                if {$other_tree ne $tree || [llength [$other_net getITerms]] - 1 >= $clock_fanout} {
+                    continue
+                }
+                set d [distance $here $other_origin]
+                if {$d < $best_distance} {
+                    set best $other_net
+                    set best_distance $d
+                }
+            }
+            if {$best ne ""} {
+                $iterm disconnect
+                $iterm connect $best
+                incr moved
+                puts [format "moved %s/%s from %.0f um to %.0f um of its leaf" [[$iterm getInst] getName] \
+                    [[$iterm getMTerm] getName] [microns $current] [microns $best_distance]]
+            }
+        }
+    }
+    puts "$moved stray sinks moved"
+}

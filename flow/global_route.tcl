@@ -1,0 +1,89 @@
+# Global routing
+source flow/layout_common.tcl
+
+load_stage $::env(STAGE_DIR)/8_repair.odb
+set ::clock_tree_built 1
+read_constraints_once constraints/gienah_efc_func.sdc
+set block [ord::get_db_block]
+set reports $::env(STAGE_DIR)/9_global_route
+
+# Find the trunk nets
+# A clock net is part of the trunk when no register, macro or clock gate takes its clock
+set trunk {}
+set leaves 0
+set nets [lmap clock {clk_core clk_fab clk_dl} {[$block findBTerm $clock] getNet}]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    $net setSigType CLOCK
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master findMTerm SCD] ne "NULL"} {
+            set leaf 1
+        } elseif {[$master getName] eq $clock_gate_cell} {
+            set leaf 1
+            lappend nets [[$inst findITerm GCLK] getNet]
+        } elseif {[$inst findITerm X] ne "NULL"} {
+            lappend nets [[$inst findITerm X] getNet]
+        }
+    }
+    if {$leaf} {
+        incr leaves
+    } else {
+        lappend trunk $net
+    }
+}
+
+# Give the trunk double width and spacing on Metal4 and Metal5
+create_ndr -name $clock_trunk_rule \
+    -width [list Metal4:Metal5 $clock_trunk_width] \
+    -spacing [list Metal4:Metal5 $clock_trunk_spacing]
+foreach net $trunk {
+    assign_ndr -ndr $clock_trunk_rule -net [$net getName]
+}
+set handle [open ${reports}_trunk_nets.txt w]
+puts $handle [join [lmap net $trunk {$net getName}] "\n"]
+close $handle
+puts "[llength $trunk] trunk nets on $clock_trunk_rule, $leaves leaf nets"
+
+# Route
+# Keep trunk nets on Metal4 and Metal5, since the router applies the clock layers to nets that clock no register
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file ${reports}_congestion.rpt -verbose
+
+# Repair on the routed estimate
+# Long control nets and the clock skew read worse on routed wires than on placement estimates
+estimate_parasitics -global_routing
+slack_summary "routed estimate"
+global_route -start_incremental
+repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
+repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $repair_max_buffer_percent \
+    -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_max_buffer_percent \
+    -max_utilization $repair_max_utilization
+detailed_placement
+global_route -end_incremental -congestion_report_file ${reports}_congestion_repaired.rpt
+
+# Repair antennas
+repair_antennas [lindex $antenna_diode 0] -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_antennas -report_file ${reports}_antennas.txt
+check_placement -verbose
+global_connect
+
+# Report timing on the routed estimate
+estimate_parasitics -global_routing
+slack_summary "global route"
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 \
+    > ${reports}_setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 3 > ${reports}_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > ${reports}_checks.txt
+save_stage 9_global_route

@@ -1,0 +1,69 @@
+# Gienah-EFC settings from the clock tree on
+
+# Clock tree
+# Trunk nets above the leaf buffers run on Metal4 and Metal5 at twice the minimum width and spacing
+set clock_trunk_layers Metal4-Metal5
+set clock_trunk_rule clock_trunk
+set clock_trunk_width 0.40
+set clock_trunk_spacing 0.42
+set clock_spine_buffer sg13g2_buf_16
+set clock_junction_buffer sg13g2_buf_16
+set clock_tap_buffer sg13g2_buf_8
+set clock_leaf_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set clock_fanout 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 250
+set clock_stray_distance 150
+
+# Give a rib about this many sinks a tap, so that the tree below each tap is two levels deep
+set clock_tap_sinks 40
+
+# Delay the taps of ungated registers by about the clock gate and the gated tree below it, so that gated and
+# ungated registers arrive together. Each such tap sits behind two delay cells, and the trim after the tree gives
+# each tap the pair that brings it nearest the gated registers' mean arrival.
+set clock_delay_pairs {
+    {sg13g2_buf_2 sg13g2_dlygate4sd1_1}
+    {sg13g2_buf_2 sg13g2_dlygate4sd2_1}
+    {sg13g2_buf_2 sg13g2_dlygate4sd3_1}
+    {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
+    {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+    {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+}
+
+# Delay early clock gates towards the 90th percentile of the gates' mean arrivals, first with these delays at the
+# slow corner and then with the delays measured in place
+set clock_gate_percentile 0.9
+set clock_gate_tolerance 0.08
+set clock_delay_estimates {
+    sg13g2_buf_2 0.12
+    sg13g2_dlygate4sd1_1 0.33
+    sg13g2_dlygate4sd2_1 0.48
+    sg13g2_dlygate4sd3_1 0.72
+}
+
+# Estimate clock wires as Metal4, where the trunk runs, since the platform's clock wire is a minimum-width one at
+# about ten times the trunk's resistance
+set clock_estimate_layer Metal4
+
+# Repair after the tree
+set setup_margin 0.0
+set hold_margin 0.05
+set repair_max_buffer_percent 20
+set repair_max_utilization 75
+
+# Routing
+# Leave most of Metal2 and Metal3 to pin access and local wires, which halves the detailed router's time here
+set route_adjustments {Metal2 0.55 Metal3 0.40 Metal4 0.20 Metal5 0.20}
+set antenna_diode {sg13g2_antennanp A}
+set antenna_iterations 5
+set antenna_ratio_margin 20
+set antenna_route_rounds 3
+set route_end_iterations 64
+
+# Finishing
+# Plain fill only, because the kit's decap cells break M1.b beside some cells
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
+set layer_map $platform_dir/sg13g2.map
+set klayout_tech $platform_dir/sg13g2.lyt
+set extraction_rules $platform_dir/rcx_patterns.rules
