@@ -221,6 +221,8 @@ Responses
    * - a transfer to this slave whose address phase ended while ``rst_fab_n`` was asserted or in the two ``clk_fab`` cycles after it rose
      - ERROR, given in the first two cycles after the slave leaves reset
 
+The record of the last address phase is a flop without reset. At the first power-up, if ``ahb_hready`` stays low through the whole reset (a bus with this slave alone), its start value is unknown and the slave can give one ERROR response on the idle bus right after the reset, which no transfer receives. A reset that asserts inside an address cycle, after the master has seen ``ahb_hready`` high, counts that address phase as taken, so it ends with ERROR.
+
 An ERROR response is the usual two cycles, ``ahb_hresp`` high with ``ahb_hreadyout`` low and then high. Write data is taken in the data phase. A read returns the register's value including a write whose data phase ends with the read's address phase, so a read that directly follows a write to the same register returns the written value, and ``STATE`` bit 0 reads as 1 directly after a configuration write. The core registers return the core's value at the snapshot.
 
 The core is seen out of reset by the fabric side about 4 ``clk_fab`` cycles after ``rst_core_n`` rises, and seen in reset about 3 ``clk_fab`` cycles after it falls. A core register read whose address phase ends inside either window can get either outcome. A core reset that falls in the last two ``clk_fab`` cycles of a snapshot can also let the read end with OKAY and the word taken before the reset.

@@ -131,9 +131,6 @@ module efc_regs
     logic       write_fabric;
     logic       read_core;
 
-    // Every decode term is qualified by transfer, which holds a flop, so that no signal here depends on the bus
-    // inputs alone. Verilator 5.046 left such a signal at its first value when the bench drove the bus through a
-    // virtual interface, which opened every address to the fabric registers.
     always_comb begin
         transfer = ahb_hsel && ahb_hready && ahb_htrans[1] && !snapshot_wait;
         index = ahb_haddr[4:2];
