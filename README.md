@@ -14,12 +14,14 @@ The block is not signed off. The figures below come from the runs named in the l
 | Hold at every corner | slack at least 0 | -0.068 ns, 38 endpoints at the fast corner | route_first (sign-off timing) |
 | Full-frame drain | at most 1,099 cycles | 1,073 cycles | testbench workload run, CI on 171b96f |
 | Placed cells | about 32,000 planned, ceiling 64,000 | 47,068 with the lane FIFO depth at 4, its minimum | placement_a278e91 |
-| Utilization at the floorplan | 52% | 53.1% placed, 56% routed | placement_a278e91, route_first |
+| Utilization of the core | 52% | 53.1% placed, 56.3% routed | placement_a278e91, route_first (check-utilization) |
 | Data slew | at most 0.8 ns | 38 pins over, worst 0.993 ns | route_first (sign-off electrical) |
-| Clock slew | at most 0.4 ns | 0.288 ns worst, clk_core | route_first (flow report) |
-| Insertion delay per domain | at most 3.0 ns | 2.330, 1.335 and 1.060 ns (core, fabric, downlink) | route_first (flow report) |
-| Skew per domain, macro pins counted | at most 0.6 ns | 0.759 ns clk_core, 0.128 and 0.097 ns for the others | route_first (flow report) |
-| Clock trunks on Metal4 or Metal5 at 0.40 um | no exception | 654 segments over 5 um left on Metal2 and Metal3 | route_first |
+| Clock slew at every tree pin, both corners and modes | at most 0.4 ns | 0.288 ns worst, clk_core at the slow corner | route_first (check-clock-slew) |
+| Insertion delay per domain | at most 3.0 ns | 2.330, 1.335 and 1.060 ns (core, fabric, downlink), slow corner | route_first (check-clock-latency) |
+| Skew per domain, macro pins counted | at most 0.6 ns | 0.759 ns clk_core, 0.128 and 0.097 ns for the others | route_first (check-clock-latency) |
+| Clock trunks on Metal4 or Metal5 at 0.40 um | no exception | 2,312 exceptions: 5.3 mm of trunk wire on Metal2 and 10.4 mm on Metal3, against 120 mm on Metal4 and 82 mm on Metal5 | route_first (check-clock-trunks) |
+| Nothing on TopMetal2, TM2.bR spacing | none | no shape on TopMetal2 | route_first (check-top-metal2) |
+| Aging derate in every mode's constraints | 1.10 and 0.95 on cells, 5% on nets | held in func and shift | route_first (check-derate) |
 | Static IR drop per rail | at most 2% | not measured: the run could not read the netlist | route_first |
 | Routing | no marker, open or short | 0 markers, 0 opens, 0 shorts | route_first (sign-off routing) |
 | Antennas | none | 43 nets | route_first (sign-off antenna) |
@@ -41,7 +43,7 @@ Closed:
 
 Open:
 
-- Sign-off of the routed layout: antennas, hold at the fast corner, data and clock slew, core clock skew, trunk segments below Metal4, the reset exceptions, and power and IR, which did not run (signoff/pending). The routed layout must be rebuilt from the current commit.
+- Sign-off of the routed layout: antennas, hold at the fast corner, data slew, clock-pin slew at the typical corner (sign-off's 150 ps), core clock skew, trunk segments below Metal4, the reset exceptions, and power and IR, which did not run (signoff/pending). The routed layout must be rebuilt from the current commit.
 - Coverage has not been measured, and the RTL is not frozen, so the outline is not fixed yet.
 - DRC, LVS, equivalence, structure, crossings and gate-level simulation of the final netlist have not been run on the routed layout. The crossings and structure checks passed on an earlier placed netlist.
 - The placed cell count is about 47,000, over the planned 32,000 with the lane FIFO depth at the low end of its range, because the histograms, lane FIFOs, stored positions and head FIFOs that the specification needs take about 12,800 flops (runs/first_synthesis.rst).
