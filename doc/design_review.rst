@@ -118,12 +118,12 @@ Test names refer to the runs of the top-level testbench (``+test=NAME``) and to 
      - high
      - The plan's length bound took only the row or column difference against the previous event of an equal or higher bin. With that event on an earlier row (bound 13 bits for a row difference of 1 and the column in full) and a kept event of the same row at column 0 in between, the actual code was a column difference of 1,000 on the same row, 20 bits with ``K_ROW`` = ``K_COL`` = 0, so the bound failed and the truncation guard could cut the frame.
      - The bound on a row change also covers a same-row predecessor: ``max(EG(K_ROW, dr) + 10, EG(K_ROW, 0) + EG(K_COL, column))``.
-     - Lane scratch test of the bound against the actual length at every threshold; bench frame checks that the truncated count stays zero without uncorrectable words.
+     - Testbench frame checks in every run: the truncated count stays zero without uncorrectable words, and every frame matches the prediction word for word.
    * - RV1
      - high
      - A lane held back with ready low through two strobes was closed by force at the second, opened the latest frame, and then filed its held-back events and marker into that frame.
      - No forced close at the second strobe. After closing frame n a lane opens frame n+1 if its strobe was taken, so a held-back lane catches up one frame per marker.
-     - Bench run with the downlink stalled for three frames and released; lane scratch test.
+     - Bench run ``random`` (downlink stalled for three frames and released) and run ``markers`` (a lane catching up one frame per marker).
    * - RV2
      - high
      - 100 events of 33 bits in a frame that fits the bank took two accumulator cycles each, so the drain took 1,176 cycles against the required 1,100.
@@ -133,7 +133,7 @@ Test names refer to the runs of the top-level testbench (``+test=NAME``) and to 
      - high
      - With handed kept high during the read, the idle downlink side took the bank again after its last word and sent the frame twice. One shared count let a second handover overwrite the first.
      - A four-phase handshake (handed falls when the core sees held) and a count register for each bank.
-     - Bench run of queue resets; output queue scratch test.
+     - Bench run ``queue_reset``.
    * - RV4
      - medium
      - A marker a few cycles after the grace period closed the next frame, and events sent during the grace period after a lost marker were stored in the old frame.
@@ -143,7 +143,7 @@ Test names refer to the runs of the top-level testbench (``+test=NAME``) and to 
      - medium
      - A skipped strobe that used up a frame number gave an empty frame with another frame's time code.
      - A skipped strobe takes no frame number.
-     - Bench run with the downlink stalled past four frames.
+     - Bench run ``timecode`` (a stall with strobes skipped).
    * - RV6
      - medium
      - Lanes using the live configuration computed bounds with other parameters than the packer's, so the guard truncated a frame.
@@ -153,7 +153,7 @@ Test names refer to the runs of the top-level testbench (``+test=NAME``) and to 
      - medium
      - The drain could start before the last histogram triple arrived, keeping more events than the budget and leaving a phantom event for the next frame.
      - The drain starts only after the frame's last triple has been added.
-     - Lane and throttle scratch tests; case with ``EVENT_BUDGET`` below the count.
+     - Case with ``EVENT_BUDGET`` below the count; bench run ``throttle``.
    * - RV8
      - medium
      - An empty frame let the next drain's threshold search start while its own still ran.
@@ -163,39 +163,39 @@ Test names refer to the runs of the top-level testbench (``+test=NAME``) and to 
      - medium
      - A core reset on a bank handed long before but not yet taken contradicted the rule that a sampled handover is sent whole.
      - The rule is stated by taking: a frame not taken is dropped, a taken one is sent whole.
-     - Bench run of queue resets.
+     - Bench run ``queue_reset``.
    * - RV10
      - medium
      - The first access after ``rst_fab_n`` had two contradictory outcomes, and the ERROR after reset fired on another slave's wait state, giving a one-cycle ERROR to the next transfer.
      - A flop without reset records whether the last address phase selected this slave, and only then is the ERROR given.
-     - Bench run of register resets; register scratch test.
+     - Bench runs ``regs`` and ``crossings``.
    * - RV11
      - medium
      - A read directly after a write to the same register had no defined result.
      - The read returns the written value.
-     - Bench register map run.
+     - Bench run ``regs``.
    * - RV12
      - medium
      - A core register read just after ``rst_core_n`` had no defined outcome.
      - The windows in which either outcome is possible are stated.
-     - Bench register reset run.
+     - Bench run ``regs``.
    * - RV13
      - low
      - A core reset during a snapshot could return OKAY with a reset word.
      - The snapshot word has no reset, and the window is stated.
-     - Register scratch test.
+     - Bench run ``crossings`` (a reset in each cycle of the snapshot and of the configuration handshake).
    * - RV14
      - low
      - The configuration delay of about ten core cycles was wrong with the handshake busy.
      - The delay is given as about 250 ns, within the 2 us rule.
-     - Bench run of four consecutive writes.
+     - Bench run ``regs`` (four configuration writes on consecutive cycles).
    * - RV15
      - low
      - A fabric reset could change the held configuration while the core took it.
      - The held copy has no reset.
-     - Register scratch test.
+     - Bench run ``crossings`` (a reset in each cycle of the snapshot and of the configuration handshake).
    * - RV16
      - low
      - Gaps: the injection arm could be repeated by a later write, unmapped reads were unclear, and status names did not match the register map.
      - The arm is one-shot, unmapped reads give ERROR, and the names follow the register map.
-     - Bench register map run.
+     - Bench run ``regs``.

@@ -1124,7 +1124,7 @@ class efc_tb_env;
             fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, ahb_last_data, expected));
     endtask
 
-    // Configuration and status helpers
+    // Configuration and status tasks
 
     task write_config(logic [11:0] address, logic [31:0] value);
         real start = $realtime;
@@ -1205,7 +1205,7 @@ class efc_tb_env;
         ahb_check(ADDRESS_INGRESS, {16'(status_overflow), 16'(status_order)}, {where, ", INGRESS"});
     endtask
 
-    // Stimulus helpers
+    // Stimulus tasks
 
     task wait_core(int cycles);
         repeat (cycles) @(negedge bus.clk_core);
