@@ -61,3 +61,20 @@ signal with the same name was already created`` (both the naming fixed above), o
 17 clock pins over the 150 ps typical-corner clock slew, hold misses of up to 0.068 ns (38 endpoints, fast),
 removal in shift of up to 0.102 ns on ``rst_core_n`` to the core reset synchronizer, and two crossing exceptions
 of the SDC (lines 72 and 74) that match no path.
+
+The project's own checks were then run on this database with ``make -o`` on the final files, so that make did not
+rebuild them::
+
+   PASS  clk_core  21930 pins (4198 driver, 5032 input, 10 load, 1 port, 12689 sink), worst 0.288 ns at bucket_write_address[29]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_2), 0 over 0.4 ns
+   FAIL  clk_core  12689 sinks (10 macro pins), insertion 2.330 ns (limit 3.0), skew 0.759 ns (limit 0.6)
+   PASS  utilization 56.3% of the core, against 52% within 5 points
+   PASS  func: aging derates held
+   PASS  shift: aging derates held
+   PASS  no shape on TopMetal2
+   clock trunk check FAILED: 2312 exceptions
+
+The trunk report counts every clock net that drives no flop, latch or macro clock pin, 1,692 nets in all, with
+5,270 um of wire on Metal2, 10,425 um on Metal3, 120,032 um on Metal4 and 82,109 um on Metal5. It finds more
+nets than the flow's own list of trunk nets, which leaves out the clock-gate delay nets, the gated capture clocks
+and inner levels of the tool's trees, so those nets carry no trunk rule yet. The scan shift and four-state reset
+checks were run on the placed database and the RTL, not on this one.
