@@ -42,6 +42,33 @@ foreach net [$block getNets] {
 global_route -start_incremental
 clock_figures ${reports}_clocks_before.txt
 set leaf_nets [find_leaf_nets]
+
+# Move far leaf buffers to their registers
+# The tree builder placed some leaf buffers of a gate's tree on the far side of a macro from all of their
+# registers, and the long leaf net broke the clock pin slew limit at the typical corner
+set limit [database_units $clock_stray_distance]
+foreach net $leaf_nets {
+    set driver [[$net getFirstOutput] getInst]
+    set sinks [register_sinks $net]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]] || [llength $sinks] != [$net getITermCount] - 1} {
+        continue
+    }
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+        lassign [center_of [$iterm getInst]] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    set middle [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+    set here [center_of $driver]
+    if {[distance $here $middle] > $limit} {
+        set box [$driver getBBox]
+        $driver setLocation [expr {[lindex $middle 0] - [$box getDX] / 2}] [expr {[lindex $middle 1] - [$box getDY] / 2}]
+        puts [format "moved leaf buffer %s %.0f um to its registers" [$driver getName] \
+            [microns [distance $here $middle]]]
+    }
+}
 foreach clock {clk_core clk_fab clk_dl} {
     balance_leaves $clock $clock_skew_goal $clock_leaf_delays $clock_balance_rounds
 }
@@ -49,6 +76,20 @@ clock_figures ${reports}_clocks.txt
 
 # Repair slew, fanout, setup and hold
 repair_all $eco_setup_margin $eco_hold_margin
+
+# Repair hold again against the clocks as balanced
+# The input delays follow each clock's mean arrival, which the leaf balancing above moved after the constraints
+# were first read. One lane input missed hold by 2.5 ps in sign-off for that.
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $repair_max_buffer_percent \
+    -max_utilization $repair_max_utilization
+slack_summary "after hold again"
+
+# Repair slew on placement estimates, with the test pins free
+# A net that repair created has no extracted wire, so a buffer put on a long routed net looked able to drive the
+# rest of it: one run left 0.94 ns at two macro data pins and 1.04 ns on a scan enable net.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
 
 # Delay the resets into their synchronizers
 # In shift the tester drives each reset straight to its synchronizer flops, whose removal check at the fast corner
@@ -98,7 +139,7 @@ set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
-            && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+            && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }

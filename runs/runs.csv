@@ -11,3 +11,5 @@ route_first,2026-12-25,bc02557,final (routed and filled),0.193,0.000,-0.083,0,0,
 route_gate_copies,2026-12-25,20e3e73 / 0290545,sign-off (DRC stopped),-0.058,-0.058,-0.035,0,367,1349947,"frozen RTL; 53 clock gates copied; routed clk_core skew 0.403 ns; routed-database stage broke 215 trunk nets (opens, 367 Metal4/Metal5 minimum-area errors); sign-off figures"
 eco_trunk_reroute,2026-12-25,aaf9702 (stage without its setup margin and port names),sign-off,-0.116,-0.116,0.027,0,0,1352982,"routed-database stage of route_gate_copies again with trunk nets routed afresh: 0 opens, hold and removal met; clk_core 2.150 / 0.414 ns; 107 slew pins; 2,374 trunk exceptions; sign-off figures"
 trunk_layers,2026-12-25,0cdf1c1,detailed route of the trunk nets,,,,,0,,"copies of route_first's global-route database; trunk nets alone: 2,165 exceptions as routed, 0 with a Metal4-Metal5 pass of their own and the rule on every trunk net; whole design in one session: 2,053"
+release_a52df04,2026-12-25,a52df04,sign-off (make signoff from a clean checkout),0.130,0.000,-0.002,0,0,1352608,"SIGNOFF FAIL: record failed, open slack (hold -0.002 ns at lane3_eof), clocks (15 pins over 150 ps typical, worst 160 ps), electrical (31 pins, worst 0.938 ns); 2,121 trunk exceptions; 212 minutes"
+trunk_room,2026-12-26,a52df04 (trial scripts),detailed route of the trunk into kept room (stopped),,,,,1132,,"copy of release_a52df04's global route; trunk alone 0 markers, other nets around kept room 0 markers; trunk again into the room 8,850 markers (wires kept) and 3,455 / 1,180 / 1,132, then 869 when stopped (via landings kept too)"
