@@ -6,7 +6,7 @@ Gienah-EFC is the event formatter and compressor of a lightning imager's process
 
 ## Targets and results
 
-The block is not signed off. The RTL is frozen at commit e660929, and with it the outline: a core of 1,638.72 by 2,290.68 um in a die of 1,668.48 by 2,313.36 um (3.860 mm2). `make signoff` last ran from a clean checkout of commit a52df04 (run release_a52df04, runs/release_a52df04.rst). The layout figures below come from run eco_slew_hold: that run's database through detailed routing, then the routed-database stage of commit 8ced2f1, which is the stage of the current flow, and the finishing stages (runs/eco_slew_hold.rst). Sign-off ran on it in full except DRC, which passed on release_a52df04's layout. The function figures come from the sign-off command on the frozen RTL. Every miss stands in signoff/pending with its figure, and runs/signoff.csv holds the main figures of eco_slew_hold as `signoff run --record` wrote them.
+The block is not signed off. The RTL is frozen at commit e660929, and with it the outline: a core of 1,638.72 by 2,290.68 um in a die of 1,668.48 by 2,313.36 um (3.860 mm2). `make signoff` last ran from a clean checkout of commit a52df04 (run release_a52df04, runs/release_a52df04.rst). The layout figures below come from run eco_slew_hold: release_a52df04's database through detailed routing, then the routed-database stage of commit 8ced2f1, which is the stage of the current flow, and the finishing stages (runs/eco_slew_hold.rst). Sign-off ran on it in full except DRC, which passed on release_a52df04's layout. The function figures come from the sign-off command on the frozen RTL. Every miss stands in signoff/pending with its figure, and runs/signoff.csv holds the main figures of eco_slew_hold as `signoff run --record` wrote them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
