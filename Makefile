@@ -135,7 +135,8 @@ $(HASH)/global_route.sha: $(OUT)/8_repair.odb flow/global_route.tcl $(COMMON) $(
 	$(stamp)
 $(HASH)/detail_route.sha: $(OUT)/9_global_route.odb flow/detail_route.tcl $(COMMON) $(LAYOUT) FORCE
 	$(stamp)
-$(HASH)/eco.sha: $(OUT)/10_detail_route.odb flow/extract.tcl flow/eco.tcl flow/clock_trunk.tcl $(COMMON) $(LAYOUT) $(SDC) FORCE
+$(HASH)/eco.sha: $(OUT)/10_detail_route.odb flow/extract.tcl flow/eco.tcl flow/eco_slew.tcl flow/eco_common.tcl \
+    flow/clock_trunk.tcl $(COMMON) $(LAYOUT) $(SDC) FORCE
 	$(stamp)
 $(HASH)/finish.sha: $(OUT)/11_eco.odb flow/finish.tcl flow/clock_trunk.tcl $(COMMON) $(LAYOUT) $(SDC) FORCE
 	$(stamp)
@@ -157,9 +158,12 @@ $(OUT)/10_detail_route.odb: $(HASH)/detail_route.sha
 	$(STAGE) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(OUT)/10_detail_route.log
 
 # Repair the last slew, fanout and hold misses on the extracted wires, and route the touched nets again
+# Extract once more and repair slew on the new wires, which the first repair could only estimate
 $(OUT)/11_eco.odb: $(HASH)/eco.sha
 	$(STAGE) EXTRACT_STAGE=10_detail_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(OUT)/11_extract.log
 	$(STAGE) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(OUT)/11_eco.log
+	$(STAGE) EXTRACT_STAGE=11_eco_repair $(OPENROAD) flow/extract.tcl 2>&1 | tee $(OUT)/11_extract_repair.log
+	$(STAGE) $(OPENROAD) flow/eco_slew.tcl 2>&1 | tee $(OUT)/11_eco_slew.log
 
 $(OUT)/final.odb: $(HASH)/finish.sha
 	$(STAGE) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(OUT)/11_final.log

@@ -1,6 +1,7 @@
 # Repair on the routed database
 source flow/layout_common.tcl
 source flow/clock_trunk.tcl
+source flow/eco_common.tcl
 
 load_stage $::env(STAGE_DIR)/10_detail_route.odb
 set ::clock_tree_built 1
@@ -16,27 +17,8 @@ foreach corner {slow fast} {
 slack_summary "routed"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > ${reports}_checks_before.txt
 
-# Record each cell's master and place, and each net's pins
-# A net whose pins change or move loses its wires below, so that only those nets are routed again
-proc net_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] \
-            [$inst getOrient]]
-    }
-    return [lsort $pins]
-}
-set cells_before {}
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set nets_before {}
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set nets_before [$net getName] [net_signature $net]
-    }
-}
+# Record the layout before repair
+record_layout
 
 # Delay the early leaves of each clock tree
 global_route -start_incremental
@@ -133,47 +115,12 @@ foreach bterm [$block getBTerms] {
     puts "buffered [$bterm getName]"
 }
 
-# Legalize the new and resized cells only
-# Hold every unchanged cell in place while the detailed placer runs, then release it
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
-            && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-# Drop the wires of every changed net and of every trunk net
-# The router breaks a trunk net that it loads routed from the database and then touches: one run left 215 trunk
-# nets open, with a Metal4 segment missing between two vias, and 367 Metal4 and Metal5 pieces under the minimum
-# area. Trunk nets routed afresh in the same session come out whole.
-set changed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]
-            || [$net getNonDefaultRule] ne "NULL"} {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr changed
-    }
-}
-set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
-puts "$added cells added, $changed nets to route again"
+# Legalize the changes and drop their wires
+legalize_changes
+drop_changed_wires
 
 # Route the changed nets
 global_route -end_incremental -congestion_report_file ${reports}_congestion.rpt
 route_with_antennas $reports
 report_design_area
-save_stage 11_eco
+save_stage 11_eco_repair

@@ -34,7 +34,7 @@ layout passed, and this run changed about 2,200 of its nets.
      - +0.008 ns
    * - Data pins over their slew limit, slow corner
      - 31, worst 0.938 ns
-     - 10, worst 1.016 ns, one net
+     - 10, worst 1.016 ns, nine on one net
    * - Clock pins over 150 ps, typical corner
      - 15, worst 160 ps
      - 0
@@ -51,14 +51,16 @@ layout passed, and this run changed about 2,200 of its nets.
 Sign-off passed setup and hold in both modes at every corner (the worst hold is now +0.008 ns at a lane input),
 clock-pin slew at the typical corner, LVS, equivalence, RTL, routing, antennas, gate-level simulation, power
 (34.67 mW) and IR drop (0.47% on VSS). Its verdict was SIGNOFF FAIL, because the pending rows for slack and clocks,
-which this layout meets, were still in place, and electrical stayed open on one net. ``--record`` wrote
+which this layout meets, were still in place, and electrical stayed open. ``--record`` wrote
 runs/signoff.csv from this run. The project's own checks passed but for the clock trunks.
 
-The one net left over its slew limit is a scan enable net, ``net19484``, from ``fanout19487`` (a sg13g2_buf_1) at
+Nine of the ten pins over their slew limit are on a scan enable net, ``net19484``, from ``fanout19487`` (a sg13g2_buf_1) at
 (796, 909) to seven capture registers near it and to ``u_bucket_store.capture[275]`` and its antenna diode about
 340 um south. The placement estimate gives it 0.065 pF of wire and 0.617 ns, under the repair's target of 0.64 ns,
 while the extracted wire has 0.118 pF and sign-off reads 1.016 ns. The estimate-based pass needs a larger margin,
-or a pass on extracted wires, to catch such a net.
+or a pass on extracted wires, to catch such a net. The tenth pin is the output queue's
+``u_out_queue.u_bank_0.u_macro/A_DIN[18]`` at 0.742 ns against the macro's own limit of 0.595 ns at the slow
+corner. Its driver, a hold buffer below the bank, reaches the pin on the bank's far edge through 0.15 pF of wire.
 
 The moved leaf buffers lengthened the trunk to them, and the leaf balancing, which reads the extracted wires from
 before the move, did not see it, so skew of clk_core rose from 0.314 to 0.430 ns, inside the 0.6 ns limit. The 49

@@ -13,4 +13,5 @@ eco_trunk_reroute,2026-12-25,aaf9702 (stage without its setup margin and port na
 trunk_layers,2026-12-25,0cdf1c1,detailed route of the trunk nets,,,,,0,,"copies of route_first's global-route database; trunk nets alone: 2,165 exceptions as routed, 0 with a Metal4-Metal5 pass of their own and the rule on every trunk net; whole design in one session: 2,053"
 release_a52df04,2026-12-25,a52df04,sign-off (make signoff from a clean checkout),0.130,0.000,-0.002,0,0,1352608,"SIGNOFF FAIL: record failed, open slack (hold -0.002 ns at lane3_eof), clocks (15 pins over 150 ps typical, worst 160 ps), electrical (31 pins, worst 0.938 ns); 2,121 trunk exceptions; 212 minutes"
 trunk_room,2026-12-26,a52df04 (trial scripts),detailed route of the trunk into kept room (stopped),,,,,1132,,"copy of release_a52df04's global route; trunk alone 0 markers, other nets around kept room 0 markers; trunk again into the room 8,850 markers (wires kept) and 3,455 / 1,180 / 1,132, then 869 when stopped (via landings kept too)"
-eco_slew_hold,2026-12-26,8ced2f1 (routed-database stage) on release_a52df04's detailed route,sign-off without DRC,0.137,0.000,0.008,0,,1353354,"hold again after leaf balancing, slew on placement estimates, 46 far leaf buffers moved; clock pins at typical met; 10 slew pins on one scan enable net (1.016 ns); clk_core 2.266 / 0.430 ns; 2,170 trunk exceptions; DRC not run"
+eco_slew_hold,2026-12-26,8ced2f1 (routed-database stage) on release_a52df04's detailed route,sign-off without DRC,0.137,0.000,0.008,0,,1353354,"hold again after leaf balancing, slew on placement estimates, 46 far leaf buffers moved; clock pins at typical met; 10 slew pins, nine on one scan enable net (1.016 ns) and one output queue data pin (0.742 ns); clk_core 2.266 / 0.430 ns; 2,170 trunk exceptions; DRC not run"
+eco_extracted_slew,2026-12-26,commit after d31c998 (second routed-database pass) on eco_slew_hold's first pass,sign-off timing group only,0.137,0.000,0.008,0,,,"second pass on extracted wires: fanout19487 resized, one buffer at u_out_queue.u_bank_0.u_macro/A_DIN[18]; 0 slew pins over (10 before); DRC, LVS, routing and own checks not run"

@@ -1,0 +1,91 @@
+# Slew repair on the extracted ECO wires
+source flow/layout_common.tcl
+source flow/clock_trunk.tcl
+source flow/eco_common.tcl
+
+load_stage $::env(STAGE_DIR)/11_eco_repair.odb
+set ::clock_tree_built 1
+read_constraints_once constraints/gienah_efc_func.sdc
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+set reports $::env(STAGE_DIR)/11_eco_slew
+
+# Read the repaired wires' parasitics at both corners
+# The repair before this one buffered nets whose new pieces had no extracted wire yet, and judged them on placement
+# estimates. One scan enable net read 0.62 ns there and 1.02 ns in sign-off.
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(STAGE_DIR)/11_eco_repair.spef
+}
+slack_summary "repaired"
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > ${reports}_checks_before.txt
+record_layout
+
+# Repair slew and capacitance with the test pins free
+global_route -start_incremental
+repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
+
+# Buffer each load pin still over its limit
+# Repair reports but leaves alone a net whose wire is extracted rather than estimated. A hold buffer below an output
+# queue bank kept 0.67 ns at a data pin on the bank's far edge, against the macro's own 0.60 ns. A buffer beside the
+# pin takes the long wire, whose end then only has to meet the 0.8 ns limit.
+set slew_buffer_cell sg13g2_buf_4
+report_check_types -max_slew -violators > ${reports}_slew_left.txt
+set handle [open ${reports}_slew_left.txt]
+set violators {}
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+        dict set violators $name 1
+    }
+}
+close $handle
+set block [ord::get_db_block]
+foreach name [dict keys $violators] {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+    }
+    if {$inst eq "NULL"} {
+        error "no instance for slew violator $name"
+    }
+    set pin [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {![$pin isInputSignal]} {
+        continue
+    }
+    set net [$pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [dict exists $violators [string map {\\ {}} [$driver getName]]]} {
+        continue
+    }
+    set label [string map {[ _ ] {} . _ / _ $ _ \\ {}} $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $slew_buffer_cell] ${label}_slew_buffer]
+    set stub [odb::dbNet_create $block ${label}_slew_stub]
+    $pin disconnect
+    $pin connect $stub
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $stub
+    lassign [$pin getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "buffered [$pin getName] on [$net getName]"
+}
+read_constraints_once constraints/gienah_efc_func.sdc
+slack_summary "after slew"
+
+# Legalize the changes and route their nets again
+set touched 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+        incr touched
+    }
+}
+puts "$touched cells added or resized"
+if {$touched > 0} {
+    legalize_changes
+    drop_changed_wires
+    global_route -end_incremental -congestion_report_file ${reports}_congestion.rpt
+    route_with_antennas $reports
+}
+report_design_area
+save_stage 11_eco

@@ -6,7 +6,7 @@ Gienah-EFC is the event formatter and compressor of a lightning imager's process
 
 ## Targets and results
 
-The block is not signed off. The RTL is frozen at commit e660929, and with it the outline: a core of 1,638.72 by 2,290.68 um in a die of 1,668.48 by 2,313.36 um (3.860 mm2). `make signoff` last ran from a clean checkout of commit a52df04 (run release_a52df04, runs/release_a52df04.rst). The layout figures below come from run eco_slew_hold: release_a52df04's database through detailed routing, then the routed-database stage of commit 8ced2f1, which is the stage of the current flow, and the finishing stages (runs/eco_slew_hold.rst). Sign-off ran on it in full except DRC, which passed on release_a52df04's layout. The function figures come from the sign-off command on the frozen RTL. Every miss stands in signoff/pending with its figure, and runs/signoff.csv holds the main figures of eco_slew_hold as `signoff run --record` wrote them.
+The block is not signed off. The RTL is frozen at commit e660929, and with it the outline: a core of 1,638.72 by 2,290.68 um in a die of 1,668.48 by 2,313.36 um (3.860 mm2). `make signoff` last ran from a clean checkout of commit a52df04 (run release_a52df04, runs/release_a52df04.rst). The layout figures below come from run eco_slew_hold: release_a52df04's database through detailed routing, then the routed-database stage of commit 8ced2f1 and the finishing stages (runs/eco_slew_hold.rst). Sign-off ran on it in full except DRC, which passed on release_a52df04's layout. The data slew figure comes from run eco_extracted_slew, which added the second pass of the current routed-database stage, a slew repair on extracted wires, to eco_slew_hold's database (runs/eco_extracted_slew.rst); only the timing group of sign-off ran on it. The function figures come from the sign-off command on the frozen RTL. Every miss stands in signoff/pending with its figure, and runs/signoff.csv holds the main figures of eco_slew_hold as `signoff run --record` wrote them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -15,7 +15,7 @@ The block is not signed off. The RTL is frozen at commit e660929, and with it th
 | Full-frame drain | at most 1,099 cycles | 1,073 cycles | sign-off bench, frozen RTL |
 | Cells | about 32,000 planned, ceiling 64,000 | 48,818 synthesized, 53,845 routed with the tree, hold and repair cells (fill aside) | eco_slew_hold |
 | Utilization of the core | 52% | 56.3% routed | eco_slew_hold (check-utilization) |
-| Data slew | at most 0.8 ns, and the macros' own pin limits | 10 pins over at the slow corner, worst 1.016 ns, all on one scan enable net | eco_slew_hold (sign-off electrical) |
+| Data slew | at most 0.8 ns, and the macros' own pin limits | met at every corner in both modes | eco_extracted_slew (sign-off electrical) |
 | Clock slew at every tree pin, both corners and modes | at most 0.4 ns | 0.284 ns worst, slow corner | eco_slew_hold (check-clock-slew) |
 | Clock-pin slew at the typical corner (sign-off) | at most 150 ps | met | eco_slew_hold (sign-off clocks) |
 | Insertion delay per domain | at most 3.0 ns | 2.266, 1.238 and 1.192 ns (core, fabric, downlink), slow corner | eco_slew_hold (check-clock-latency) |
@@ -47,7 +47,6 @@ Closed:
 
 Open (signoff/pending):
 
-- Slew on one scan enable net of the bucket store's capture registers (1.016 ns). The routed-database stage's slew pass on placement estimates read 0.617 ns for it, against 1.016 ns on the extracted wire (runs/eco_slew_hold.rst).
 - Clock trunk segments on Metal2 and Metal3 (2,170). Three different attempts have missed: the trunk rule with the router's normal layer range, a trunk pass of its own after every other net was routed, and the trunk routed first with its room kept while the other nets were routed (runs/trunk_layers.rst, runs/trunk_room.rst). The last cleared the lower layers but had not converged on Metal4 when stopped. The target stays listed with this figure.
 - DRC has not run on eco_slew_hold's layout, and `make signoff` has not run from a clean checkout of the current flow, whose routed-database stage changed after release_a52df04.
 - The cell count is about 48,800 synthesized, over the planned 32,000 with the lane FIFO depth at the low end of its range, because the histograms, lane FIFOs, stored positions and head FIFOs that the specification needs take about 12,800 flops (runs/first_synthesis.rst).
