@@ -6,7 +6,7 @@ Gienah-EFC is the event formatter and compressor of a lightning imager's process
 
 ## Targets and results
 
-The block is not signed off. The RTL is frozen at commit e660929, and with it the outline: a core of 1,638.72 by 2,290.68 um in a die of 1,668.48 by 2,313.36 um (3.860 mm2). `make signoff` last ran from a clean checkout of commit 479b8f8 (run release_479b8f8, runs/release_479b8f8.rst). The sign-off command gave SIGNOFF PASS, and every project check passed but the clock-trunk report, which lists 2,141 exceptions, so `make signoff` failed. The figures below come from that run, and the flow has not changed since. Every miss stands in signoff/pending with its figure, and runs/signoff.csv holds the main figures as `signoff run --record` wrote them.
+The block is not signed off. The RTL is frozen at commit e660929, and with it the outline: a core of 1,638.72 by 2,290.68 um in a die of 1,668.48 by 2,313.36 um (3.860 mm2). `make signoff` last ran from a clean checkout of commit 479b8f8 (run release_479b8f8, runs/release_479b8f8.rst). The sign-off command gave SIGNOFF PASS, and every project check passed but the clock-trunk report, which lists 2,141 exceptions, so `make signoff` failed. The figures below come from that run, and the flow has not changed since. Every miss stands in signoff/pending with its figure, and runs/signoff.csv holds the main figures as `signoff run --record` wrote them in a second full sign-off run on the same layout, which also gave SIGNOFF PASS.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -43,7 +43,7 @@ Closed:
 - Coverage (99.2% of lines, 98.0% of branches) and mutants, both in CI. One mutant survives, and the reason it cannot be seen at the ports is given in doc/verification.rst.
 - The flow from a clean checkout through placement, as CI runs it, with the early sign-off and the floorplan check.
 - `make signoff` from a clean checkout (run release_479b8f8, built to detailed routing at commit d31c998, whose stages up to there are those of 479b8f8): every stage to GDS, the sign-off command and the project's own checks ran, in about 215 minutes.
-- On the routed layout the sign-off command passes, with its lock group not applicable in a clone outside the project's folder: setup and hold in both modes at every corner, slew, capacitance and fanout, clock-pin slew, LVS, DRC, equivalence with the synthesized netlist and with the RTL, crossings, structure, gate-level simulation, routing, antennas, the power grid, power, IR drop, macros, constraints, corners and the drain goal. The project's own checks pass for scan shift, four-state reset state, clock slew, insertion delay and skew, utilization, TopMetal2 and the aging derate.
+- On the routed layout the sign-off command passes: setup and hold in both modes at every corner, slew, capacitance and fanout, clock-pin slew, LVS, DRC, equivalence with the synthesized netlist and with the RTL, crossings, structure, gate-level simulation, routing, antennas, the power grid, power, IR drop, macros, constraints, corners and the drain goal. Its lock group does not apply in a clone outside the project's folder, and passes in the project's folder. The project's own checks pass for scan shift, four-state reset state, clock slew, insertion delay and skew, utilization, TopMetal2 and the aging derate.
 
 Open (signoff/pending):
 
