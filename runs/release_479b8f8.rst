@@ -21,7 +21,8 @@ The verdict of the sign-off command was SIGNOFF PASS::
    SIGNOFF PASS gienah_efc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 The lock group does not apply in a clone outside the project's own folder, where the locked limits cannot be
-compared. ``make signoff`` still failed, because the project's clock-trunk check failed::
+compared. A second ``signoff run --record`` on the same layout, beside the first, also gave SIGNOFF PASS and wrote
+runs/signoff.csv. ``make signoff`` still failed, because the project's clock-trunk check failed::
 
    1739 trunk nets: 7079 trunk segments, 4176 pin stubs, 21127 vias, 3 patches
    clock trunk check FAILED: 2141 exceptions
