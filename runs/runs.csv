@@ -15,5 +15,5 @@ release_a52df04,2026-12-25,a52df04,sign-off (make signoff from a clean checkout)
 trunk_room,2026-12-26,a52df04 (trial scripts),detailed route of the trunk into kept room (stopped),,,,,1132,,"copy of release_a52df04's global route; trunk alone 0 markers, other nets around kept room 0 markers; trunk again into the room 8,850 markers (wires kept) and 3,455 / 1,180 / 1,132, then 869 when stopped (via landings kept too)"
 eco_slew_hold,2026-12-26,8ced2f1 (routed-database stage) on release_a52df04's detailed route,sign-off without DRC,0.137,0.000,0.008,0,,1353354,"hold again after leaf balancing, slew on placement estimates, 46 far leaf buffers moved; clock pins at typical met; 10 slew pins, nine on one scan enable net (1.016 ns) and one output queue data pin (0.742 ns); clk_core 2.266 / 0.430 ns; 2,170 trunk exceptions; DRC not run"
 eco_extracted_slew,2026-12-26,commit after d31c998 (second routed-database pass) on eco_slew_hold's first pass,sign-off timing group only,0.137,0.000,0.008,0,,,"second pass on extracted wires: fanout19487 resized, one buffer at u_out_queue.u_bank_0.u_macro/A_DIN[18]; 0 slew pins over (10 before); DRC, LVS, routing and own checks not run"
-trunk_landings,2026-12-26,d31c998 (trial scripts),detailed route of the trunk into kept room (stopped),,,,,56,,"copy of release_a52df04's global route; every via landing kept, Metal4/Metal5 ones widened; trunk alone 0 markers, others around the room 0; trunk again with the whole signal range 0 markers but 5,681 trunk segments on Metal2/Metal3; with Metal4-Metal5 alone 2,796 / 290 / 146 / 82 / 56"
+trunk_landings,2026-12-26,d31c998 (trial scripts),detailed route of the trunk into kept room (stopped),,,,,56,,"copy of release_a52df04's global route; every via landing kept, Metal4/Metal5 ones widened; trunk alone 0 markers, others around the room 0; trunk again with the whole signal range 0 markers but 5,681 trunk segments on Metal2/Metal3; with Metal4-Metal5 alone 2,796 / 290 / 146 / 82 / 56 (stopped); trunk left in place and other nets routed around it: 22,508 / 3,222 / 2,518 / 1,046 / 1,031 (stopped)"
 release_479b8f8,2026-12-26,479b8f8,sign-off (make signoff from a clean checkout),0.137,0.000,0.008,0,0,1353370,"SIGNOFF PASS from the sign-off command; make signoff failed on the own clock-trunk check (2,141 exceptions); every other own check passed; about 215 minutes"

@@ -52,7 +52,35 @@ After iteration 4 the markers were spacing faults and shorts on Metal2 to Metal4
    Metal Spacing       10      9     21
    Short                3      3     10
 
-A likely cause of the slow end is that a net which the last session rips up can come back only on Metal4 and Metal5. A
+One more session was tried from the same global route: the trunk routed alone first (again 0 markers and no wire
+below Metal4, in 11 minutes), its wires left in place, and every other net routed in the next session with the
+trunk's guides held back, so that the router had no trunk net to route again. The markers stopped falling, almost
+all of them spacing faults on Metal4 and Metal5, and the session was stopped after 44 minutes::
+
+   [INFO DRT-0199]   Number of violations = 1031.
+   Viol/Layer      Metal2 Metal4 Metal5
+   Metal Spacing        7    781    241
+
+.. list-table::
+   :header-rows: 1
+
+   * - Other nets around the trunk left in place, markers after iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - trunk_landings
+     - 22,508
+     - 3,222
+     - 2,518
+     - 1,046
+     - 1,031
+
+The trunk's wires were not routed again in that session, and its spacing faults on Metal4 and Metal5 stayed.
+
+A likely cause of the slow end of the Metal4-Metal5 session is that a net which it rips up can come back only on
+Metal4 and Metal5. A
 session that routes the trunk on Metal4 and Metal5 and lets the nets it disturbs use every layer is what the router
 would need, and set_routing_layers sets one range for every net of a session. The attempt's scripts are not part of
 the flow, and the routed-database stage in this form never ran. The trunk target stays listed with the figure of

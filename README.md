@@ -47,7 +47,7 @@ Closed:
 
 Open (signoff/pending):
 
-- Clock trunk segments on Metal2 and Metal3 (2,141), which alone keep the block from sign-off. Four different attempts have missed: the trunk rule with the router's normal layer range, a trunk pass of its own after every other net was routed, and twice the trunk routed first with its room kept while the other nets were routed (runs/trunk_layers.rst, runs/trunk_room.rst, runs/trunk_landings.rst). The last kept every via landing of the trunk too. Routing the trunk again into its room then either converged with trunk wire on the lower layers or, on Metal4 and Metal5 alone, came down to 56 markers without converging. The target stays listed with this figure.
+- Clock trunk segments on Metal2 and Metal3 (2,141), which alone keep the block from sign-off. Four different attempts have missed: the trunk rule with the router's normal layer range, a trunk pass of its own after every other net was routed, and twice the trunk routed first with its room kept while the other nets were routed (runs/trunk_layers.rst, runs/trunk_room.rst, runs/trunk_landings.rst). The last kept every via landing of the trunk too. Routing the trunk again into its room then either converged with trunk wire on the lower layers or, on Metal4 and Metal5 alone, came down to 56 markers without converging, and the other nets routed around a trunk left in place stalled at about 1,000 spacing markers on Metal4 and Metal5. The target stays listed with this figure.
 - The cell count is about 48,800 synthesized, over the planned 32,000 with the lane FIFO depth at the low end of its range, because the histograms, lane FIFOs, stored positions and head FIFOs that the specification needs take about 12,800 flops (runs/first_synthesis.rst).
 - A run of long codes bunched at the end of a full frame can add up to about 70 cycles to the drain, because the queue takes one word a cycle (doc/plan.rst, Code FIFO and accumulator).
 
