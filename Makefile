@@ -131,12 +131,15 @@ $(HASH)/cts.sha: $(OUT)/6_place.odb flow/cts.tcl flow/clock_trunk.tcl $(COMMON) 
 	$(stamp)
 $(HASH)/repair.sha: $(OUT)/7_cts.odb flow/cts_repair.tcl $(COMMON) $(LAYOUT) $(SDC) FORCE
 	$(stamp)
-$(HASH)/global_route.sha: $(OUT)/8_repair.odb flow/global_route.tcl $(COMMON) $(LAYOUT) $(SDC) FORCE
+$(HASH)/global_route.sha: $(OUT)/8_repair.odb flow/global_route.tcl flow/clock_trunk.tcl $(COMMON) $(LAYOUT) $(SDC) \
+    FORCE
 	$(stamp)
-$(HASH)/detail_route.sha: $(OUT)/9_global_route.odb flow/detail_route.tcl $(COMMON) $(LAYOUT) FORCE
+$(HASH)/detail_route.sha: $(OUT)/9_global_route.odb flow/trunk_route.tcl flow/detail_route.tcl flow/trunk_routing.tcl \
+    $(COMMON) $(LAYOUT) FORCE
 	$(stamp)
 $(HASH)/eco.sha: $(OUT)/10_detail_route.odb flow/extract.tcl flow/eco.tcl flow/eco_slew.tcl flow/eco_common.tcl \
-    flow/clock_trunk.tcl $(COMMON) $(LAYOUT) $(SDC) FORCE
+    flow/clock_trunk.tcl flow/trunk_route.tcl flow/detail_route.tcl flow/trunk_routing.tcl $(COMMON) $(LAYOUT) $(SDC) \
+    FORCE
 	$(stamp)
 $(HASH)/finish.sha: $(OUT)/11_eco.odb flow/finish.tcl flow/clock_trunk.tcl $(COMMON) $(LAYOUT) $(SDC) FORCE
 	$(stamp)
@@ -154,16 +157,27 @@ $(OUT)/8_repair.odb: $(HASH)/repair.sha
 $(OUT)/9_global_route.odb: $(HASH)/global_route.sha
 	$(STAGE) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(OUT)/9_global_route.log
 
+# Route the clock trunk alone on empty upper layers, then every other net around its room
 $(OUT)/10_detail_route.odb: $(HASH)/detail_route.sha
-	$(STAGE) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(OUT)/10_detail_route.log
+	$(STAGE) INPUT=9_global_route OUTPUT=10_trunk $(OPENROAD) flow/trunk_route.tcl 2>&1 | tee $(OUT)/10_trunk.log
+	$(STAGE) INPUT=10_trunk OUTPUT=10_detail_route $(OPENROAD) flow/detail_route.tcl 2>&1 \
+	    | tee $(OUT)/10_detail_route.log
 
 # Repair the last slew, fanout and hold misses on the extracted wires, and route the touched nets again
 # Extract once more and repair slew on the new wires, which the first repair could only estimate
 $(OUT)/11_eco.odb: $(HASH)/eco.sha
 	$(STAGE) EXTRACT_STAGE=10_detail_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(OUT)/11_extract.log
 	$(STAGE) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(OUT)/11_eco.log
+	$(STAGE) INPUT=11_eco_changed OUTPUT=11_eco_trunk $(OPENROAD) flow/trunk_route.tcl 2>&1 \
+	    | tee $(OUT)/11_eco_trunk.log
+	$(STAGE) INPUT=11_eco_trunk OUTPUT=11_eco_repair $(OPENROAD) flow/detail_route.tcl 2>&1 \
+	    | tee $(OUT)/11_eco_route.log
 	$(STAGE) EXTRACT_STAGE=11_eco_repair $(OPENROAD) flow/extract.tcl 2>&1 | tee $(OUT)/11_extract_repair.log
 	$(STAGE) $(OPENROAD) flow/eco_slew.tcl 2>&1 | tee $(OUT)/11_eco_slew.log
+	$(STAGE) INPUT=11_eco_slew_changed OUTPUT=11_eco_slew_trunk $(OPENROAD) flow/trunk_route.tcl 2>&1 \
+	    | tee $(OUT)/11_eco_slew_trunk.log
+	$(STAGE) INPUT=11_eco_slew_trunk OUTPUT=11_eco $(OPENROAD) flow/detail_route.tcl 2>&1 \
+	    | tee $(OUT)/11_eco_slew_route.log
 
 $(OUT)/final.odb: $(HASH)/finish.sha
 	$(STAGE) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(OUT)/11_final.log

@@ -684,3 +684,98 @@ proc remove_idle_buffers {} {
     }
     puts "$removed idle clock buffers removed"
 }
+
+# Move far leaf buffers to their registers
+# The tree builder places some leaf buffers of a gate's tree on the far side of a macro from all of their registers,
+# and the long leaf net broke the clock pin slew limit at the typical corner
+proc move_far_leaf_buffers {leaf_nets limit} {
+    set limit [database_units $limit]
+    set moved 0
+    foreach net $leaf_nets {
+        set driver [[$net getFirstOutput] getInst]
+        set sinks [register_sinks $net]
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]] || [llength $sinks] != [$net getITermCount] - 1} {
+            continue
+        }
+        set x 0
+        set y 0
+        foreach iterm $sinks {
+            lassign [center_of [$iterm getInst]] sink_x sink_y
+            incr x $sink_x
+            incr y $sink_y
+        }
+        set middle [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+        set here [center_of $driver]
+        if {[distance $here $middle] > $limit} {
+            set box [$driver getBBox]
+            $driver setLocation [expr {[lindex $middle 0] - [$box getDX] / 2}] \
+                [expr {[lindex $middle 1] - [$box getDY] / 2}]
+            puts [format "moved leaf buffer %s %.0f um to its registers" [$driver getName] \
+                [microns [distance $here $middle]]]
+            incr moved
+        }
+    }
+    puts "$moved leaf buffers moved"
+}
+
+# Find the trunk nets
+# A clock net is part of the trunk when no register or macro takes its clock, so the nets into clock gates, delay
+# cells and inverters are trunk nets too. Return the trunk nets and the number of leaf nets.
+proc find_trunk_nets {} {
+    global clock_gate_cell
+    set block [ord::get_db_block]
+    set trunk {}
+    set leaves 0
+    set nets [lmap clock {clk_core clk_fab clk_dl} {[$block findBTerm $clock] getNet}]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        $net setSigType CLOCK
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master findMTerm SCD] ne "NULL"} {
+                set leaf 1
+            } elseif {[$master getName] eq $clock_gate_cell} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+            } elseif {[$inst findITerm X] ne "NULL"} {
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {[$inst findITerm Y] ne "NULL"} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+        if {$leaf} {
+            incr leaves
+        } else {
+            lappend trunk $net
+        }
+    }
+    return [list $trunk $leaves]
+}
+
+# Give trunk nets double width and spacing on Metal4 and Metal5
+# Return the number of nets that had no rule before
+proc assign_trunk_rule {trunk} {
+    global clock_trunk_rule clock_trunk_width clock_trunk_spacing
+    set block [ord::get_db_block]
+    if {[$block findNonDefaultRule $clock_trunk_rule] eq "NULL"} {
+        create_ndr -name $clock_trunk_rule \
+            -width [list Metal4:Metal5 $clock_trunk_width] \
+            -spacing [list Metal4:Metal5 $clock_trunk_spacing]
+    }
+    set added 0
+    foreach net $trunk {
+        if {[$net getNonDefaultRule] eq "NULL"} {
+            assign_ndr -ndr $clock_trunk_rule -net [$net getName]
+            incr added
+        }
+    }
+    return $added
+}

@@ -164,6 +164,7 @@ foreach {inst pin clock} $macro_pins {
     attach_macro $inst $pin $clock
 }
 remove_idle_buffers
+move_far_leaf_buffers [find_leaf_nets] $clock_stray_distance
 detailed_placement
 
 # Measure the tree with propagated clocks

@@ -1,23 +1,35 @@
 # Detailed routing
 source flow/layout_common.tcl
+source flow/trunk_routing.tcl
 
-load_stage $::env(STAGE_DIR)/9_global_route.odb
-set reports $::env(STAGE_DIR)/10_detail_route
+load_stage $::env(STAGE_DIR)/$::env(INPUT).odb
+set reports $::env(STAGE_DIR)/$::env(OUTPUT)
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 
-# Route and repair antennas
-route_with_antennas $reports
-save_stage 10_detail_route
+# Route every other net around the trunk's room, and repair antennas
+route_around_trunks $reports
 
-# Count the router's markers
-set markers 0
-if {[file exists ${reports}_drc.rpt]} {
-    set handle [open ${reports}_drc.rpt]
-    foreach line [split [read $handle] "\n"] {
-        if {[string match violation* [string trim $line]]} {
-            incr markers
-        }
-    }
-    close $handle
+# Attach the trunk wires again
+restore_trunks
+set trunk [trunk_nets]
+set open [unrouted_nets $trunk]
+puts "clock trunk: [llength $open] trunk nets without wire, [llength [stray_trunks $trunk]] with wire off the trunk\
+    layers"
+if {[llength $open]} {
+    error "[llength $open] trunk nets have no wire, [[lindex $open 0] getName] first"
 }
-puts "detailed route: $markers markers"
+set signal_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+        lappend signal_nets $net
+    }
+}
+set open [unrouted_nets $signal_nets]
+puts "detailed route: [llength $open] nets without wire"
+if {[llength $open]} {
+    error "[llength $open] nets have no wire, [[lindex $open 0] getName] first"
+}
+
+# Check antennas with the trunk in place
+check_antennas -report_file ${reports}_antennas.txt
+save_stage $::env(OUTPUT)

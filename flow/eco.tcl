@@ -23,34 +23,7 @@ record_layout
 # Delay the early leaves of each clock tree
 global_route -start_incremental
 clock_figures ${reports}_clocks_before.txt
-set leaf_nets [find_leaf_nets]
 
-# Move far leaf buffers to their registers
-# The tree builder placed some leaf buffers of a gate's tree on the far side of a macro from all of their
-# registers, and the long leaf net broke the clock pin slew limit at the typical corner
-set limit [database_units $clock_stray_distance]
-foreach net $leaf_nets {
-    set driver [[$net getFirstOutput] getInst]
-    set sinks [register_sinks $net]
-    if {![string match sg13g2_buf_* [[$driver getMaster] getName]] || [llength $sinks] != [$net getITermCount] - 1} {
-        continue
-    }
-    set x 0
-    set y 0
-    foreach iterm $sinks {
-        lassign [center_of [$iterm getInst]] sink_x sink_y
-        incr x $sink_x
-        incr y $sink_y
-    }
-    set middle [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
-    set here [center_of $driver]
-    if {[distance $here $middle] > $limit} {
-        set box [$driver getBBox]
-        $driver setLocation [expr {[lindex $middle 0] - [$box getDX] / 2}] [expr {[lindex $middle 1] - [$box getDY] / 2}]
-        puts [format "moved leaf buffer %s %.0f um to its registers" [$driver getName] \
-            [microns [distance $here $middle]]]
-    }
-}
 foreach clock {clk_core clk_fab clk_dl} {
     balance_leaves $clock $clock_skew_goal $clock_leaf_delays $clock_balance_rounds
 }
@@ -116,11 +89,11 @@ foreach bterm [$block getBTerms] {
 }
 
 # Legalize the changes and drop their wires
+# New clock nets above the leaves join the trunk. The changed nets are routed in the sessions that follow.
 legalize_changes
+lassign [find_trunk_nets] trunk leaves
+puts "[assign_trunk_rule $trunk] new trunk nets"
 drop_changed_wires
-
-# Route the changed nets
 global_route -end_incremental -congestion_report_file ${reports}_congestion.rpt
-route_with_antennas $reports
 report_design_area
-save_stage 11_eco_repair
+save_stage 11_eco_changed

@@ -49,10 +49,7 @@ proc legalize_changes {} {
     global_connect
 }
 
-# Drop the wires of every changed net and of every trunk net
-# The router breaks a trunk net that it loads routed from the database and then touches: one run left 215 trunk
-# nets open, with a Metal4 segment missing between two vias, and 367 Metal4 and Metal5 pieces under the minimum
-# area. Trunk nets routed afresh in the same session come out whole.
+# Drop the wires of every changed net
 proc drop_changed_wires {} {
     global cells_before nets_before
     set block [ord::get_db_block]
@@ -62,8 +59,7 @@ proc drop_changed_wires {} {
             continue
         }
         set name [$net getName]
-        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]
-                || [$net getNonDefaultRule] ne "NULL"} {
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]} {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }

@@ -72,7 +72,7 @@ foreach name [dict keys $violators] {
 read_constraints_once constraints/gienah_efc_func.sdc
 slack_summary "after slew"
 
-# Legalize the changes and route their nets again
+# Legalize the changes and drop their wires
 set touched 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -83,9 +83,10 @@ foreach inst [$block getInsts] {
 puts "$touched cells added or resized"
 if {$touched > 0} {
     legalize_changes
+    lassign [find_trunk_nets] trunk leaves
+    puts "[assign_trunk_rule $trunk] new trunk nets"
     drop_changed_wires
     global_route -end_incremental -congestion_report_file ${reports}_congestion.rpt
-    route_with_antennas $reports
 }
 report_design_area
-save_stage 11_eco
+save_stage 11_eco_slew_changed

@@ -1,5 +1,6 @@
 # Global routing
 source flow/layout_common.tcl
+source flow/clock_trunk.tcl
 
 load_stage $::env(STAGE_DIR)/8_repair.odb
 set ::clock_tree_built 1
@@ -7,50 +8,9 @@ read_constraints_once constraints/gienah_efc_func.sdc
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/9_global_route
 
-# Find the trunk nets
-# A clock net is part of the trunk when no register or macro takes its clock, so the nets into clock gates, delay
-# cells and inverters are trunk nets too
-set trunk {}
-set leaves 0
-set nets [lmap clock {clk_core clk_fab clk_dl} {[$block findBTerm $clock] getNet}]
-while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {$net eq "NULL"} {
-        continue
-    }
-    $net setSigType CLOCK
-    set leaf 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master findMTerm SCD] ne "NULL"} {
-            set leaf 1
-        } elseif {[$master getName] eq $clock_gate_cell} {
-            lappend nets [[$inst findITerm GCLK] getNet]
-        } elseif {[$inst findITerm X] ne "NULL"} {
-            lappend nets [[$inst findITerm X] getNet]
-        } elseif {[$inst findITerm Y] ne "NULL"} {
-            lappend nets [[$inst findITerm Y] getNet]
-        }
-    }
-    if {$leaf} {
-        incr leaves
-    } else {
-        lappend trunk $net
-    }
-}
-
-# Give the trunk double width and spacing on Metal4 and Metal5
-create_ndr -name $clock_trunk_rule \
-    -width [list Metal4:Metal5 $clock_trunk_width] \
-    -spacing [list Metal4:Metal5 $clock_trunk_spacing]
-foreach net $trunk {
-    assign_ndr -ndr $clock_trunk_rule -net [$net getName]
-}
+# Find the trunk nets and give them double width and spacing on Metal4 and Metal5
+lassign [find_trunk_nets] trunk leaves
+assign_trunk_rule $trunk
 set handle [open ${reports}_trunk_nets.txt w]
 puts $handle [join [lmap net $trunk {$net getName}] "\n"]
 close $handle
