@@ -23,7 +23,7 @@ record_layout
 # Delay the early leaves of each clock tree
 global_route -start_incremental
 clock_figures ${reports}_clocks_before.txt
-
+set leaf_nets [find_leaf_nets]
 foreach clock {clk_core clk_fab clk_dl} {
     balance_leaves $clock $clock_skew_goal $clock_leaf_delays $clock_balance_rounds
 }
