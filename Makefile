@@ -137,9 +137,13 @@ $(HASH)/global_route.sha: $(OUT)/8_repair.odb flow/global_route.tcl flow/clock_t
 $(HASH)/detail_route.sha: $(OUT)/9_global_route.odb flow/trunk_route.tcl flow/detail_route.tcl flow/trunk_routing.tcl \
     $(COMMON) $(LAYOUT) FORCE
 	$(stamp)
-$(HASH)/eco.sha: $(OUT)/10_detail_route.odb flow/extract.tcl flow/eco.tcl flow/eco_slew.tcl flow/eco_common.tcl \
-    flow/clock_trunk.tcl flow/trunk_route.tcl flow/detail_route.tcl flow/trunk_routing.tcl $(COMMON) $(LAYOUT) $(SDC) \
-    FORCE
+$(HASH)/eco.sha: $(OUT)/10_detail_route.odb flow/extract.tcl flow/eco.tcl flow/eco_common.tcl flow/clock_trunk.tcl \
+    $(COMMON) $(LAYOUT) $(SDC) FORCE
+	$(stamp)
+$(HASH)/eco_route.sha: $(OUT)/11_eco_changed.odb flow/eco_route.tcl flow/trunk_routing.tcl $(COMMON) $(LAYOUT) FORCE
+	$(stamp)
+$(HASH)/eco_slew.sha: $(OUT)/11_eco_repair.odb flow/extract.tcl flow/eco_slew.tcl flow/eco_common.tcl \
+    flow/clock_trunk.tcl flow/eco_route.tcl flow/trunk_routing.tcl $(COMMON) $(LAYOUT) $(SDC) FORCE
 	$(stamp)
 $(HASH)/finish.sha: $(OUT)/11_eco.odb flow/finish.tcl flow/clock_trunk.tcl $(COMMON) $(LAYOUT) $(SDC) FORCE
 	$(stamp)
@@ -163,20 +167,21 @@ $(OUT)/10_detail_route.odb: $(HASH)/detail_route.sha
 	$(STAGE) INPUT=10_trunk OUTPUT=10_detail_route $(OPENROAD) flow/detail_route.tcl 2>&1 \
 	    | tee $(OUT)/10_detail_route.log
 
-# Repair the last slew, fanout and hold misses on the extracted wires, and route the touched nets again
-# Extract once more and repair slew on the new wires, which the first repair could only estimate
-$(OUT)/11_eco.odb: $(HASH)/eco.sha
+# Repair the last slew, fanout and hold misses on the extracted wires, then route the changed nets again around the
+# trunk's room
+$(OUT)/11_eco_changed.odb: $(HASH)/eco.sha
 	$(STAGE) EXTRACT_STAGE=10_detail_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(OUT)/11_extract.log
 	$(STAGE) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(OUT)/11_eco.log
-	$(STAGE) INPUT=11_eco_changed OUTPUT=11_eco_trunk $(OPENROAD) flow/trunk_route.tcl 2>&1 \
-	    | tee $(OUT)/11_eco_trunk.log
-	$(STAGE) INPUT=11_eco_trunk OUTPUT=11_eco_repair $(OPENROAD) flow/detail_route.tcl 2>&1 \
+
+$(OUT)/11_eco_repair.odb: $(HASH)/eco_route.sha
+	$(STAGE) INPUT=11_eco_changed OUTPUT=11_eco_repair $(OPENROAD) flow/eco_route.tcl 2>&1 \
 	    | tee $(OUT)/11_eco_route.log
+
+# Extract once more and repair slew on the new wires, which the first repair could only estimate
+$(OUT)/11_eco.odb: $(HASH)/eco_slew.sha
 	$(STAGE) EXTRACT_STAGE=11_eco_repair $(OPENROAD) flow/extract.tcl 2>&1 | tee $(OUT)/11_extract_repair.log
 	$(STAGE) $(OPENROAD) flow/eco_slew.tcl 2>&1 | tee $(OUT)/11_eco_slew.log
-	$(STAGE) INPUT=11_eco_slew_changed OUTPUT=11_eco_slew_trunk $(OPENROAD) flow/trunk_route.tcl 2>&1 \
-	    | tee $(OUT)/11_eco_slew_trunk.log
-	$(STAGE) INPUT=11_eco_slew_trunk OUTPUT=11_eco $(OPENROAD) flow/detail_route.tcl 2>&1 \
+	$(STAGE) INPUT=11_eco_slew_changed OUTPUT=11_eco $(OPENROAD) flow/eco_route.tcl 2>&1 \
 	    | tee $(OUT)/11_eco_slew_route.log
 
 $(OUT)/final.odb: $(HASH)/finish.sha
