@@ -68,6 +68,26 @@ proc router_markers {report} {
     return $markers
 }
 
+# Rectangles that the router patched onto a wire
+# The path iterator skips them. Most fill out the minimum area at a via, about 0.57 um beyond it on Metal2 and
+# Metal3. Return each as its layer and corners.
+proc wire_patches {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set patches {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode != $odb::dbWireDecoder_RECT} {
+            continue
+        }
+        set index [$decoder getJunctionId]
+        lassign [$wire getCoord $index] x y
+        lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] dx1 dy1 dx2 dy2
+        lappend patches [list [$decoder getLayer] [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
+            [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]]
+    }
+    return $patches
+}
+
 # Trunk nets with wire off the trunk layers
 # A wire below the trunk layers that is longer than it is wide, or a wire on them narrower than the rule, counts.
 # Via landings and the router's patches are shorter than they are wide.
@@ -153,7 +173,8 @@ proc route_trunks {reports} {
 # routed and then touches (one run left 215 trunk nets open, with Metal4 pieces missing between vias), and a trunk
 # routed again into its room after the others stalled near 60 markers on Metal4 and Metal5, so the trunk is routed
 # once and never handed to the router with other nets. Without the via landings kept, the trunk's via stacks down
-# to its pins met 8,850 markers, mostly shorts on Metal2 and Metal3 against wires routed there first.
+# to its pins met 8,850 markers, mostly shorts on Metal2 and Metal3 against wires routed there first, and without
+# the router's patches kept, sign-off found 75 shorts and 399 spacing faults against them.
 proc reserve_trunks {} {
     global clock_trunk_layers clock_trunk_spacing
     set block [ord::get_db_block]
@@ -166,6 +187,7 @@ proc reserve_trunks {} {
     set kept 0
     set wide 0
     set landings 0
+    set patches 0
     foreach net [trunk_nets] {
         set wire [$net getWire]
         if {$wire eq "NULL"} {
@@ -214,11 +236,25 @@ proc reserve_trunks {} {
                     [expr {[$segment xMax] + $margin}] [expr {[$segment yMax] + $margin}]
             }
         }
+        foreach patch [wire_patches $wire] {
+            lassign $patch layer x1 y1 x2 y2
+            if {[$layer getRoutingLevel] <= 1} {
+                continue
+            }
+            set margin 0
+            if {[$layer getRoutingLevel] >= $bottom} {
+                set margin [expr {$spacing - [$layer getSpacing]}]
+            }
+            odb::dbObstruction_create $block $layer [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+                [expr {$x2 + $margin}] [expr {$y2 + $margin}]
+            incr patches
+        }
         odb::dbIntProperty_create $net trunk_wire [$wire getId]
         $wire detach
         incr kept
     }
-    puts "clock trunk: $kept trunk wires lifted, room kept by $wide wire and $landings landing obstructions"
+    puts "clock trunk: $kept trunk wires lifted, room kept by $wide wire, $landings landing and $patches patch\
+        obstructions"
 }
 
 # Attach the kept trunk wires again and give the room back
