@@ -78,7 +78,7 @@ Test names refer to the runs of the top-level testbench (``+test=NAME``) and to 
      - medium
      - The output queue flush with the east edge blocked the clock spine and left the write pins 1.3 mm from the packer.
      - The queue pair sits at least 40 um off the east edge with a corridor for the write bus and the clock.
-     - Floorplan check of macro positions and channels (passes in CI); clock-trunk report (2,141 exceptions in run release_479b8f8, open after four attempts).
+     - Floorplan check of macro positions and channels (passes in CI); clock-trunk report (88 exceptions in run release_f1305bd, all on trunk nets that the repair on the routed database changed, and none after detailed routing in run trunk_patches; open).
    * - DR14
      - medium
      - At a depth of 16 the west strip reached about 100% density once the histograms were placed there.

@@ -17,3 +17,6 @@ eco_slew_hold,2026-12-26,8ced2f1 (routed-database stage) on release_a52df04's de
 eco_extracted_slew,2026-12-26,commit after d31c998 (second routed-database pass) on eco_slew_hold's first pass,sign-off timing group only,0.137,0.000,0.008,0,,,"second pass on extracted wires: fanout19487 resized, one buffer at u_out_queue.u_bank_0.u_macro/A_DIN[18]; 0 slew pins over (10 before); DRC, LVS, routing and own checks not run"
 trunk_landings,2026-12-26,d31c998 (trial scripts),detailed route of the trunk into kept room (stopped),,,,,56,,"copy of release_a52df04's global route; every via landing kept, Metal4/Metal5 ones widened; trunk alone 0 markers, others around the room 0; trunk again with the whole signal range 0 markers but 5,681 trunk segments on Metal2/Metal3; with Metal4-Metal5 alone 2,796 / 290 / 146 / 82 / 56 (stopped); trunk left in place and other nets routed around it: 22,508 / 3,222 / 2,518 / 1,046 / 1,031 (stopped)"
 release_479b8f8,2026-12-26,479b8f8,sign-off (make signoff from a clean checkout),0.137,0.000,0.008,0,0,1353370,"SIGNOFF PASS from the sign-off command; make signoff failed on the own clock-trunk check (2,141 exceptions); every other own check passed; about 215 minutes"
+release_f1305bd,2026-12-26,f1305bd,sign-off (make signoff from the clock tree stage in a clone of release_479b8f8),-0.072,-0.072,0.019,0,401,1354100,"fifth trunk attempt: trunk routed alone and kept, other nets around its room; SIGNOFF FAIL (routing 75 shorts and 399 spacing faults against unkept trunk patches, DRC, LVS, setup one endpoint, typical clock-pin slew 227 ps, record); own clock-trunk check 88 exceptions, all on trunk nets changed by the repair on the routed database; other own checks pass"
+eco_trunk_nets,2026-12-26,f308a11 (and a trial script),routed-database repair: 51 changed trunk nets on Metal4-Metal5 (stopped),,,,,5,,"among finished wires 257 / 232 / 207 / 103 / 79 / 65 / 58 (stopped after about an hour); with 1,608 other nets lifted from their guides 42 / 20 / 15 / 12 / 10 / 10 then 5 to iteration 16, all against the kept trunk room on Metal4 (stopped)"
+trunk_patches,2026-12-26,0c4cf7d,detailed route (release_f1305bd trunk session reused),,,,0,0,,"room keeps 15,272 trunk patches; other nets 17,564 / 2,692 / 1,885 / 24 / 5 / 5 / 0 markers; sign-off routing and antenna groups pass; own clock-trunk check no exception; repair, GDS and the rest of sign-off not run"

@@ -6,7 +6,7 @@ Gienah-EFC is the event formatter and compressor of a lightning imager's process
 
 ## Targets and results
 
-The block is not signed off. The RTL is frozen at commit e660929, and with it the outline: a core of 1,638.72 by 2,290.68 um in a die of 1,668.48 by 2,313.36 um (3.860 mm2). `make signoff` last ran from a clean checkout of commit 479b8f8 (run release_479b8f8, runs/release_479b8f8.rst). The sign-off command gave SIGNOFF PASS, and every project check passed but the clock-trunk report, which lists 2,141 exceptions, so `make signoff` failed. The figures below come from that run, and the flow has not changed since. Every miss stands in signoff/pending with its figure, and runs/signoff.csv holds the main figures as `signoff run --record` wrote them in a second full sign-off run on the same layout, which also gave SIGNOFF PASS.
+The block is not signed off. The RTL is frozen at commit e660929, and with it the outline: a core of 1,638.72 by 2,290.68 um in a die of 1,668.48 by 2,313.36 um (3.860 mm2). The table below comes from run release_479b8f8 (runs/release_479b8f8.rst), `make signoff` from a clean checkout of commit 479b8f8, the last full run whose sign-off command gave SIGNOFF PASS. That run failed only on the project's clock-trunk report, with 2,141 exceptions, and runs/signoff.csv holds its main figures as `signoff run --record` wrote them. The flow has changed since, to route the clock trunk first and keep it (doc/plan.rst, Clock tree and power grid). Its first full run, release_f1305bd at commit f1305bd (runs/release_f1305bd.rst), gave SIGNOFF FAIL. The trunk's room had left out the router's patches, so other nets were routed over them (75 shorts), and the new clock tree missed setup by 0.072 ns and the typical-corner clock-pin slew at one flop. The room now keeps the patches, and detailed routing of the current flow passes the sign-off routing and antenna groups with no clock-trunk exception (run trunk_patches), but no full run of the current flow has been made. Every miss stands in signoff/pending with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,12 +42,14 @@ Closed:
 - The Python reference model with 40 directed cases, and the self-checking testbench, whose twelve runs pass on the RTL, the synthesized netlist and the final netlist.
 - Coverage (99.2% of lines, 98.0% of branches) and mutants, both in CI. One mutant survives, and the reason it cannot be seen at the ports is given in doc/verification.rst.
 - The flow from a clean checkout through placement, as CI runs it, with the early sign-off and the floorplan check.
-- `make signoff` from a clean checkout (run release_479b8f8, built to detailed routing at commit d31c998, whose stages up to there are those of 479b8f8): every stage to GDS, the sign-off command and the project's own checks ran, in about 215 minutes.
-- On the routed layout the sign-off command passes: setup and hold in both modes at every corner, slew, capacitance and fanout, clock-pin slew, LVS, DRC, equivalence with the synthesized netlist and with the RTL, crossings, structure, gate-level simulation, routing, antennas, the power grid, power, IR drop, macros, constraints, corners and the drain goal. Its lock group does not apply in a clone outside the project's folder, and passes in the project's folder. The project's own checks pass for scan shift, four-state reset state, clock slew, insertion delay and skew, utilization, TopMetal2 and the aging derate.
+- `make signoff` from a clean checkout of the earlier flow (run release_479b8f8, built to detailed routing at commit d31c998, whose stages up to there are those of 479b8f8): every stage to GDS, the sign-off command and the project's own checks ran, in about 215 minutes.
+- On that run's routed layout the sign-off command passes: setup and hold in both modes at every corner, slew, capacitance and fanout, clock-pin slew, LVS, DRC, equivalence with the synthesized netlist and with the RTL, crossings, structure, gate-level simulation, routing, antennas, the power grid, power, IR drop, macros, constraints, corners and the drain goal. Its lock group does not apply in a clone outside the project's folder, and passes in the project's folder. The project's own checks pass for scan shift, four-state reset state, clock slew, insertion delay and skew, utilization, TopMetal2 and the aging derate.
 
 Open (signoff/pending):
 
-- Clock trunk segments on Metal2 and Metal3 (2,141), which alone keep the block from sign-off. Four different attempts have missed: the trunk rule with the router's normal layer range, a trunk pass of its own after every other net was routed, and twice the trunk routed first with its room kept while the other nets were routed (runs/trunk_layers.rst, runs/trunk_room.rst, runs/trunk_landings.rst). The last kept every via landing of the trunk too. Routing the trunk again into its room then either converged with trunk wire on the lower layers or, on Metal4 and Metal5 alone, came down to 56 markers without converging, and the other nets routed around a trunk left in place stalled at about 1,000 spacing markers on Metal4 and Metal5. The target stays listed with this figure.
+- The clock trunk on Metal4 and Metal5 alone. The fifth attempt routes the trunk alone first, lifts its wires with their room kept, routes every other net around the room and attaches the same wires again. Detailed routing then leaves no trunk segment below Metal4 (run trunk_patches). The repair on the routed database still changes trunk nets: its leaf balancing puts delay cells ahead of leaf buffers (46 in run release_f1305bd), and the changed trunk nets did not route on Metal4 and Metal5 alone among the finished wires (runs/eco_trunk_nets.rst), so they are routed over the whole signal range and leave trunk segments below Metal4. The four earlier attempts are in runs/trunk_layers.rst, runs/trunk_room.rst and runs/trunk_landings.rst, and the last complete run of the earlier flow left 2,141 exceptions.
+- Routing, LVS and DRC of run release_f1305bd: 75 shorts and 399 spacing faults against the trunk's patches, which the room now keeps. A full run must confirm the fix.
+- Setup of -0.072 ns at one endpoint and 227 ps of clock-pin slew at the typical corner at `u_out_queue.write_address[0]`, both in run release_f1305bd with the leaf buffers moved in the clock tree stage. That flop's leaf net reaches it 190 um from its buffer, because the stray sinks are moved before the leaf buffers.
 - The cell count is about 48,800 synthesized, over the planned 32,000 with the lane FIFO depth at the low end of its range, because the histograms, lane FIFOs, stored positions and head FIFOs that the specification needs take about 12,800 flops (runs/first_synthesis.rst).
 - A run of long codes bunched at the end of a full frame can add up to about 70 cycles to the drain, because the queue takes one word a cycle (doc/plan.rst, Code FIFO and accumulator).
 
