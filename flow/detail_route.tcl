@@ -18,17 +18,7 @@ puts "clock trunk: [llength $open] trunk nets without wire, [llength [stray_trun
 if {[llength $open]} {
     error "[llength $open] trunk nets have no wire, [[lindex $open 0] getName] first"
 }
-set signal_nets {}
-foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial]} {
-        lappend signal_nets $net
-    }
-}
-set open [unrouted_nets $signal_nets]
-puts "detailed route: [llength $open] nets without wire"
-if {[llength $open]} {
-    error "[llength $open] nets have no wire, [[lindex $open 0] getName] first"
-}
+check_routed_nets
 
 # Check antennas with the trunk in place
 check_antennas -report_file ${reports}_antennas.txt

@@ -46,11 +46,7 @@ if {$pending > 0} {
 restore_trunks
 set trunk [trunk_nets]
 puts "clock trunk: [llength [stray_trunks $trunk]] trunk nets with wire off the trunk layers"
-set open [unrouted_nets $signal_nets]
-puts "detailed route: [llength $open] nets without wire"
-if {[llength $open]} {
-    error "[llength $open] nets have no wire, [[lindex $open 0] getName] first"
-}
+check_routed_nets
 
 # Check antennas with the trunk in place
 check_antennas -report_file ${reports}_antennas.txt

@@ -304,3 +304,18 @@ proc route_around_trunks {reports} {
     restore_guides $held
     puts "detailed route: [router_markers ${reports}_drc.rpt] markers"
 }
+
+# Stop on a routable net without wire
+proc check_routed_nets {} {
+    set signal_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} {
+            lappend signal_nets $net
+        }
+    }
+    set open [unrouted_nets $signal_nets]
+    puts "detailed route: [llength $open] nets without wire"
+    if {[llength $open]} {
+        error "[llength $open] nets have no wire, [[lindex $open 0] getName] first"
+    }
+}
