@@ -33,5 +33,17 @@ corner, found no exception::
 
 This is detailed routing only. The repair on the routed database, the GDS and the rest of the sign-off were not
 run on it, and the repair will route the trunk nets that it changes over the whole signal range
-(runs/eco_trunk_nets.rst). The clock-trunk report reads the wire paths, so it does not list the router's patches
-either.
+(runs/eco_trunk_nets.rst).
+
+The clock-trunk report reads the wire paths, so it does not list the router's patches either, and never has. Read
+from the wire encoding with flow/trunk_routing.tcl on this database, they are::
+
+   Metal2  0.2 x 0.57 um   6,172
+   Metal3  0.2 x 0.57 um   6,174
+   Metal4  0.2 um wide     about 2,400 (2,225 of 0.57 um, the rest 0.2 to 0.575 um long)
+   Metal5  0.2 x 0.575 um    523
+
+Each fills out the minimum area of a via landing. Those on Metal2 and Metal3 sit in the via stacks down to the pins.
+Those on Metal4 and Metal5 are narrower than the rule's 0.40 um and longer than wide, so the report would list them
+as exceptions under its own rule if it read them. The report's figures, here and in every earlier run, leave them
+out, and whether a via landing's patch counts as a trunk segment is not settled.
