@@ -6,7 +6,7 @@ Gienah-EFC is the event formatter and compressor of a lightning imager's process
 
 ## Targets and results
 
-The block is not signed off. The RTL is frozen at commit e660929, and with it the outline: a core of 1,638.72 by 2,290.68 um in a die of 1,668.48 by 2,313.36 um (3.860 mm2). The table below comes from run release_479b8f8 (runs/release_479b8f8.rst), `make signoff` from a clean checkout of commit 479b8f8, the last full run whose sign-off command gave SIGNOFF PASS. That run failed only on the project's clock-trunk report, with 2,141 exceptions, and runs/signoff.csv holds its main figures as `signoff run --record` wrote them. The flow has changed since, to route the clock trunk first and keep it (doc/plan.rst, Clock tree and power grid). Its first full run, release_f1305bd at commit f1305bd (runs/release_f1305bd.rst), gave SIGNOFF FAIL. The trunk's room had left out the router's patches, so other nets were routed over them (75 shorts), and the new clock tree missed setup by 0.072 ns and the typical-corner clock-pin slew at one flop. The room now keeps the patches, and detailed routing of the current flow passes the sign-off routing and antenna groups, and the project's clock-trunk report finds no exception in it (run trunk_patches), though that report misses the router's patches, but no full run of the current flow has been made. Every miss stands in signoff/pending with its figure.
+The block is not signed off. The RTL is frozen at commit e660929, and with it the outline: a core of 1,638.72 by 2,290.68 um in a die of 1,668.48 by 2,313.36 um (3.860 mm2). The table below comes from run release_479b8f8 (runs/release_479b8f8.rst), `make signoff` from a clean checkout of commit 479b8f8, the last full run whose sign-off command gave SIGNOFF PASS. That run failed only on the project's clock-trunk report, with 2,141 exceptions, and runs/signoff.csv holds its main figures as `signoff run --record` wrote them. The flow has changed since, to route the clock trunk first and keep it (doc/plan.rst, Clock tree and power grid). Its first full run, release_f1305bd at commit f1305bd (runs/release_f1305bd.rst), gave SIGNOFF FAIL. The trunk's room had left out the router's patches, so other nets were routed over them (75 shorts), and the new clock tree missed setup by 0.072 ns and the typical-corner clock-pin slew at one flop. The room now keeps the patches. Detailed routing of the current flow then passes the sign-off routing and antenna groups, and the project's clock-trunk report finds no exception in it (run trunk_patches), though that report reads wire paths only and misses the router's patches. No full run of the current flow has been made. Every miss stands in signoff/pending with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -49,7 +49,7 @@ Open (signoff/pending):
 
 - The clock trunk on Metal4 and Metal5 alone. The fifth attempt routes the trunk alone first, lifts its wires with their room kept, routes every other net around the room and attaches the same wires again. Detailed routing then leaves no trunk wire segment below Metal4 (run trunk_patches). The repair on the routed database still changes trunk nets: its leaf balancing puts delay cells ahead of leaf buffers (46 in run release_f1305bd), and the changed trunk nets did not route on Metal4 and Metal5 alone among the finished wires (runs/eco_trunk_nets.rst), so they are routed over the whole signal range and leave trunk segments below Metal4. The clock-trunk report reads wire paths only, so it has never listed the router's patches, which fill out the minimum area at via landings: about 2,900 of them lie on Metal4 and Metal5 at 0.2 um wide (runs/trunk_patches.rst). The four earlier attempts are in runs/trunk_layers.rst, runs/trunk_room.rst and runs/trunk_landings.rst, and the last complete run of the earlier flow left 2,141 exceptions.
 - Routing, LVS and DRC of run release_f1305bd: 75 shorts and 399 spacing faults against the trunk's patches, which the room now keeps. A full run must confirm the fix.
-- Setup of -0.072 ns at one endpoint and 227 ps of clock-pin slew at the typical corner at `u_out_queue.write_address[0]`, both in run release_f1305bd with the leaf buffers moved in the clock tree stage. That flop's leaf net reaches it 190 um from its buffer, because the stray sinks are moved before the leaf buffers.
+- Setup of -0.072 ns at one endpoint (`u_bucket_store.read_select[1]` to `u_merge.transport_drop[1]`, not traced yet), and 227 ps of clock-pin slew at the typical corner at `u_out_queue.write_address[0]`, both in run release_f1305bd with the leaf buffers moved in the clock tree stage. That flop's leaf net reaches it 190 um from its buffer, because the stray sinks are moved before the leaf buffers.
 - The cell count is about 48,800 synthesized, over the planned 32,000 with the lane FIFO depth at the low end of its range, because the histograms, lane FIFOs, stored positions and head FIFOs that the specification needs take about 12,800 flops (runs/first_synthesis.rst).
 - A run of long codes bunched at the end of a full frame can add up to about 70 cycles to the drain, because the queue takes one word a cycle (doc/plan.rst, Code FIFO and accumulator).
 
