@@ -165,6 +165,13 @@ foreach {inst pin clock} $macro_pins {
 }
 remove_idle_buffers
 move_far_leaf_buffers [find_leaf_nets] $clock_stray_distance
+
+# Move stray registers again towards the leaf buffers as moved
+# A leaf buffer that the tree builder left beside its gate moves to its registers only now, and a register hung
+# on a sibling leaf could then stay far from its own: one run left u_out_queue.write_address[0] 212 um from its
+# leaf buffer and 227 ps of clock pin slew at the typical corner, while two sibling leaves stood within 80 um.
+move_stray_sinks [find_leaf_nets] $clock_stray_distance
+remove_idle_buffers
 detailed_placement
 
 # Measure the tree with propagated clocks

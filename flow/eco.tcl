@@ -25,7 +25,7 @@ global_route -start_incremental
 clock_figures ${reports}_clocks_before.txt
 set leaf_nets [find_leaf_nets]
 foreach clock {clk_core clk_fab clk_dl} {
-    balance_leaves $clock $clock_skew_goal $clock_leaf_delays $clock_balance_rounds
+    balance_leaves $clock $eco_skew_goal $clock_leaf_delays $clock_balance_rounds
 }
 clock_figures ${reports}_clocks.txt
 

@@ -11,9 +11,6 @@ set reports $::env(STAGE_DIR)/9_global_route
 # Find the trunk nets and give them double width and spacing on Metal4 and Metal5
 lassign [find_trunk_nets] trunk leaves
 assign_trunk_rule $trunk
-set handle [open ${reports}_trunk_nets.txt w]
-puts $handle [join [lmap net $trunk {$net getName}] "\n"]
-close $handle
 puts "[llength $trunk] trunk nets on $clock_trunk_rule, $leaves leaf nets"
 
 # Route
@@ -30,8 +27,23 @@ global_route -congestion_iterations 50 -congestion_report_file ${reports}_conges
 estimate_parasitics -global_routing
 slack_summary "routed estimate"
 global_route -start_incremental
+
+# Delay the early leaves of each clock tree on the routed estimate
+# The delay cells go ahead of leaf buffers, so they change trunk nets. Placed here, the trunk is routed with them;
+# placed in the routed-database stage, they changed 51 trunk nets that no longer fitted on Metal4 and Metal5.
+clock_figures ${reports}_clocks_before.txt
+set leaf_nets [find_leaf_nets]
+foreach clock {clk_core clk_fab clk_dl} {
+    balance_leaves $clock $clock_skew_goal $clock_leaf_delays $clock_balance_rounds
+}
+clock_figures ${reports}_clocks.txt
 repair_all $setup_margin $hold_margin
 detailed_placement
+lassign [find_trunk_nets] trunk leaves
+puts "[assign_trunk_rule $trunk] new trunk nets, [llength $trunk] trunk nets, $leaves leaf nets"
+set handle [open ${reports}_trunk_nets.txt w]
+puts $handle [join [lmap net $trunk {$net getName}] "\n"]
+close $handle
 global_route -end_incremental -congestion_report_file ${reports}_congestion_repaired.rpt
 
 # Repair antennas

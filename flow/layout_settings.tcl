@@ -55,10 +55,12 @@ set clock_estimate_layer Metal4
 set setup_margin 0.0
 set hold_margin 0.05
 
-# Repair on the routed database
-# Bring every sink of a domain within this skew goal of the latest, with delay cells ahead of early leaf buffers
-# whose delays, at the slow corner, were measured on the first routed layout
+# Clock leaf balancing, on the global routes and again on the routed database
+# Bring every sink of a domain within the skew goal of the latest, with delay cells ahead of early leaf buffers
+# whose delays, at the slow corner, were measured on the first routed layout. The routed database has a looser
+# goal, still under the 0.6 ns limit, so that it changes the routed trunk only where the limit is at risk.
 set clock_skew_goal 0.50
+set eco_skew_goal 0.56
 set clock_balance_rounds 3
 set clock_leaf_delays {
     sg13g2_buf_2 0.133
