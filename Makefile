@@ -300,11 +300,14 @@ test-check-utilization: $(SIGNOFF_ODB)
 	$(OPENROAD) -python tests/cases/utilization_damage.py $(SIGNOFF_ODB) $(TESTS)/utilization_bad.odb
 	@$(call expect_failure,$(OPENROAD) -python scripts/check_utilization.py $(TESTS)/utilization_bad.odb,the utilization check)
 
-# Expect exceptions when an ordinary signal net, routed on the lower layers, is listed as a trunk
+# Expect exceptions when an ordinary signal net, routed on the lower layers, is listed as a trunk, and when a
+# trunk net carries a router rectangle too long for a patch
 test-check-clock-trunks: $(SIGNOFF_ODB) $(CHECKS)/clock/func_slow.tsv
 	@mkdir -p $(TESTS)
 	$(OPENROAD) -python tests/cases/clock_trunk_signal_net.py $(SIGNOFF_ODB) $(CHECKS)/clock/func_slow.tsv $(TESTS)/trunk_bad.tsv
 	@$(call expect_failure,$(OPENROAD) -python scripts/clock_trunks.py $(SIGNOFF_ODB) $(TESTS)/trunk_bad.tsv $(TESTS)/clock_trunks.txt,the clock trunk check)
+	$(OPENROAD) -python tests/cases/clock_trunk_long_patch.py $(SIGNOFF_ODB) $(CHECKS)/clock/func_slow.tsv $(TESTS)/trunk_long_patch.odb
+	@$(call expect_failure,$(OPENROAD) -python scripts/clock_trunks.py $(TESTS)/trunk_long_patch.odb $(CHECKS)/clock/func_slow.tsv $(TESTS)/clock_trunks_patch.txt,the clock trunk check on a long router rectangle)
 
 # Expect wide TopMetal2 straps 4 um apart to break both rules
 test-check-top-metal2: $(SIGNOFF_GDS)

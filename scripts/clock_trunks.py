@@ -12,11 +12,16 @@ TRUNK_LAYERS = ("Metal4", "Metal5")
 TRUNK_WIDTH_UM = 0.40
 STUB_LENGTH_UM = 5.0
 STUB_REACH_UM = 1.0
+PATCH_LENGTH_UM = 1.0
 RULE = (f"A trunk net is a clock tree net that drives no flop, latch or macro clock pin. Each of its wire segments "
         f"must lie on {' or '.join(TRUNK_LAYERS)} and be at least {TRUNK_WIDTH_UM:.2f} um wide. A segment below Metal4 "
         f"is a pin stub, and no exception, when it is at most {STUB_LENGTH_UM:.1f} um long and reaches to within "
         f"{STUB_REACH_UM:.1f} um of a pin on its net. Vias are listed by name. Lengths include the line-end "
-        f"extensions, and a segment shorter than it is wide (a router patch or a via's landing) is listed as a patch.")
+        f"extensions, and a segment shorter than it is wide (a via's landing) is listed as a patch. The rectangles "
+        f"that the router adds to a wire (minimum-area fills beside a via, at any width) are read from the wire's "
+        f"encoding, since its path shapes leave them out, and are listed as patches with their size; one longer "
+        f"than {PATCH_LENGTH_UM:.1f} um is an exception. Patches are counted by layer and size, and are not trunk "
+        f"segments: on {' and '.join(TRUNK_LAYERS)} they are narrower than {TRUNK_WIDTH_UM:.2f} um.")
 
 
 def pin_boxes(net, dbu):
@@ -71,6 +76,36 @@ def segments(net, dbu):
                 found.append(("via", via.getName() if via else "via", box))
             else:
                 found.append(("wire", item.getTechLayer().getName(), box))
+    return found + patches(wire, dbu)
+
+
+def patches(wire, dbu):
+    """The router's rectangles on a wire: ('rect', layer, box) in microns.
+
+    Each is encoded as four offsets from the wire's last point. In the Python binding dbWire.getCoord crashes, so
+    the last point is followed through the decoder instead.
+    """
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    found = []
+    last = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode == odb.dbWireDecoder.POINT:
+            last = decoder.getPoint()
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            last = decoder.getPoint_ext()[:2]
+        elif opcode == odb.dbWireDecoder.RECT:
+            if last is None:
+                raise RuntimeError("a rectangle comes before any point of its wire")
+            index = decoder.getJunctionId()
+            dx1, dy1, dx2, dy2 = (wire.getData(index + offset) for offset in range(4))
+            x, y = last[0], last[1]
+            found.append(("rect", decoder.getLayer().getName(),
+                          ((x + min(dx1, dx2)) / dbu, (y + min(dy1, dy2)) / dbu,
+                           (x + max(dx1, dx2)) / dbu, (y + max(dy1, dy2)) / dbu)))
     return found
 
 
@@ -122,6 +157,14 @@ def main():
                 where = f"({x1:.2f}, {y1:.2f}) to ({x2:.2f}, {y2:.2f})"
                 if kind == "via":
                     note = "via"
+                elif kind == "rect":
+                    if length > PATCH_LENGTH_UM:
+                        note = "EXCEPTION"
+                        exceptions.append(f"{name}: router rectangle on {layer} {width:.3f} x {length:.2f} um at "
+                                          f"{where}, longer than a patch")
+                    else:
+                        note = "patch"
+                        totals[f"patch {layer} {width:.2f} x {length:.2f}"] += 1
                 elif length < width + 0.01:
                     note = "patch"
                 elif layer in TRUNK_LAYERS and width >= TRUNK_WIDTH_UM - 1e-6:
@@ -133,7 +176,7 @@ def main():
                     reason = (f"on {layer}" if layer not in TRUNK_LAYERS else f"{width:.3f} um wide")
                     exceptions.append(f"{name}: {layer} {width:.3f} x {length:.2f} um at {where}, {reason}")
                 totals[note] += 1
-                if kind == "wire":
+                if kind != "via":
                     totals[f"{note} {layer}"] += 1
                     totals[f"length {layer}"] += length if note != "patch" else 0.0
                 report.append(f"    {note:9} {layer:10} width {width:6.3f} length {length:8.2f}  {where}")
@@ -148,6 +191,13 @@ def main():
     for layer in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"):
         if totals[f"length {layer}"]:
             print(f"  {layer:9} {totals[f'length {layer}']:9.1f} um of wire")
+    sizes = sorted(key for key in totals if key.count(" ") == 4 and key.startswith("patch "))
+    for key in sizes:
+        print(f"  {totals[key]:6d} router patches on {key[6:]} um")
+    if sizes:
+        patch_lines = ["", "Router patches by layer and size (um)", ""]
+        patch_lines += [f"{totals[key]:6d}  {key[6:]}" for key in sizes]
+        output_path.write_text(output_path.read_text() + "\n".join(patch_lines) + "\n")
     print(f"report in {output_path}")
     if not count:
         print("FAIL  no trunk net found")
