@@ -155,15 +155,17 @@ soft_blockage $column_left $column_top $column_right [expr {$column_top + $pair_
 soft_blockage [expr {$queue_left + $queue_width}] $queue_bottom $core_right $core_top
 
 # Place the clock pins
+# Each is 0.8 um deep, so that it holds the minimum metal area of 0.144 um2 at 0.2 um wide: the trunk reaches it
+# by a via stack from Metal4 alone, and run release_f1305bd found the 0.6 um pins under that area (M2.d, M3.d)
 set die_top $die_height
 set die_right $die_width
 set queue_channel [expr {$queue_bottom + $queue_height + $pin_channel / 2.0}]
 place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list [snap [expr {$queue_left - 20.0}] $site_width] $die_top] \
-    -pin_size {0.2 0.6} -force_to_die_boundary
+    -pin_size {0.2 0.8} -force_to_die_boundary
 place_pin -pin_name clk_dl -layer $pin_layer_horizontal -location [list $die_right [snap $queue_channel 0.42]] \
-    -pin_size {0.6 0.2} -force_to_die_boundary
+    -pin_size {0.8 0.2} -force_to_die_boundary
 place_pin -pin_name clk_fab -layer $pin_layer_vertical -location [list [snap [expr {$queue_left / 2.0}] $site_width] $die_top] \
-    -pin_size {0.2 0.6} -force_to_die_boundary
+    -pin_size {0.2 0.8} -force_to_die_boundary
 
 # Place lane pins in their bands on the west edge
 proc port_names {patterns} {
