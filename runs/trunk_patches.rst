@@ -47,3 +47,16 @@ Each fills out the minimum area of a via landing. Those on Metal2 and Metal3 sit
 Those on Metal4 and Metal5 are narrower than the rule's 0.40 um and longer than wide, so the report would list them
 as exceptions under its own rule if it read them. The report's figures, here and in every earlier run, leave them
 out, and whether a via landing's patch counts as a trunk segment is not settled.
+
+Since commit 2d70e91 the report reads those rectangles from each wire's encoding too and lists them as patches,
+with their layer and size; one longer than 1.0 um would be an exception. Run again on the same database and the
+same clock tree report, it gave::
+
+   1737 trunk nets: 12017 trunk segments, 0 pin stubs, 25405 vias, 15282 patches
+     Metal4     117168.1 um of wire
+     Metal5      91133.4 um of wire
+   clock trunk check passed: no exception
+
+with 2,400 patches on Metal4 and 526 on Metal5, all 0.2 um wide or less and at most 0.65 um long, and 12,346 on
+Metal2 and Metal3. The report counts them as via landings, not as trunk segments, and says so in its rule; under
+a reading of the width rule that takes in every shape of a trunk net, they are the open part of the trunk rule.
