@@ -31,16 +31,23 @@ global_route -start_incremental
 # Delay the early leaves of each clock tree on the routed estimate
 # The delay cells go ahead of leaf buffers, so they change trunk nets. Placed here, the trunk is routed with them;
 # placed in the routed-database stage, they changed 51 trunk nets that no longer fitted on Metal4 and Metal5.
+# The delay cells are routed before repair, which stopped on their unrouted nets (EST-0104).
 clock_figures ${reports}_clocks_before.txt
 set leaf_nets [find_leaf_nets]
 foreach clock {clk_core clk_fab clk_dl} {
     balance_leaves $clock $clock_skew_goal $clock_leaf_delays $clock_balance_rounds
 }
+lassign [find_trunk_nets] trunk leaves
+puts "[assign_trunk_rule $trunk] new trunk nets behind the delay cells"
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 clock_figures ${reports}_clocks.txt
+global_route -start_incremental
 repair_all $setup_margin $hold_margin
 detailed_placement
 lassign [find_trunk_nets] trunk leaves
-puts "[assign_trunk_rule $trunk] new trunk nets, [llength $trunk] trunk nets, $leaves leaf nets"
+puts "[assign_trunk_rule $trunk] new trunk nets after repair, [llength $trunk] trunk nets, $leaves leaf nets"
 set handle [open ${reports}_trunk_nets.txt w]
 puts $handle [join [lmap net $trunk {$net getName}] "\n"]
 close $handle
