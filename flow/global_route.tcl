@@ -27,31 +27,28 @@ global_route -congestion_iterations 50 -congestion_report_file ${reports}_conges
 estimate_parasitics -global_routing
 slack_summary "routed estimate"
 global_route -start_incremental
+repair_all $setup_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file ${reports}_congestion_repaired.rpt
 
 # Delay the early leaves of each clock tree on the routed estimate
 # The delay cells go ahead of leaf buffers, so they change trunk nets. Placed here, the trunk is routed with them;
 # placed in the routed-database stage, they changed 51 trunk nets that no longer fitted on Metal4 and Metal5.
-# The delay cells are routed before repair, which stopped on their unrouted nets (EST-0104).
+# They come after repair, because repair stops (EST-0104) once cells have been added outside it in the session.
+estimate_parasitics -global_routing
+global_route -start_incremental
 clock_figures ${reports}_clocks_before.txt
 set leaf_nets [find_leaf_nets]
 foreach clock {clk_core clk_fab clk_dl} {
     balance_leaves $clock $clock_skew_goal $clock_leaf_delays $clock_balance_rounds
 }
-lassign [find_trunk_nets] trunk leaves
-puts "[assign_trunk_rule $trunk] new trunk nets behind the delay cells"
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-clock_figures ${reports}_clocks.txt
-global_route -start_incremental
-repair_all $setup_margin $hold_margin
 detailed_placement
 lassign [find_trunk_nets] trunk leaves
-puts "[assign_trunk_rule $trunk] new trunk nets after repair, [llength $trunk] trunk nets, $leaves leaf nets"
+puts "[assign_trunk_rule $trunk] new trunk nets behind the delay cells, [llength $trunk] trunk nets, $leaves leaf nets"
 set handle [open ${reports}_trunk_nets.txt w]
 puts $handle [join [lmap net $trunk {$net getName}] "\n"]
 close $handle
-global_route -end_incremental -congestion_report_file ${reports}_congestion_repaired.rpt
+global_route -end_incremental -congestion_report_file ${reports}_congestion_balanced.rpt
 
 # Repair antennas
 repair_antennas [lindex $antenna_diode 0] -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
@@ -62,6 +59,7 @@ global_connect
 # Report timing on the routed estimate
 estimate_parasitics -global_routing
 slack_summary "global route"
+clock_figures ${reports}_clocks.txt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 \
     > ${reports}_setup_paths.txt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 3 > ${reports}_hold_paths.txt
