@@ -138,14 +138,16 @@ $(HASH)/detail_route.sha: $(OUT)/9_global_route.odb flow/trunk_route.tcl flow/de
     $(COMMON) $(LAYOUT) FORCE
 	$(stamp)
 $(HASH)/eco.sha: $(OUT)/10_detail_route.odb flow/extract.tcl flow/eco.tcl flow/eco_common.tcl flow/clock_trunk.tcl \
+    flow/corner_parasitics.tcl \
     $(COMMON) $(LAYOUT) $(SDC) FORCE
 	$(stamp)
 $(HASH)/eco_route.sha: $(OUT)/11_eco_changed.odb flow/eco_route.tcl flow/trunk_routing.tcl $(COMMON) $(LAYOUT) FORCE
 	$(stamp)
 $(HASH)/eco_slew.sha: $(OUT)/11_eco_repair.odb flow/extract.tcl flow/eco_slew.tcl flow/eco_common.tcl \
-    flow/clock_trunk.tcl flow/eco_route.tcl flow/trunk_routing.tcl $(COMMON) $(LAYOUT) $(SDC) FORCE
+    flow/clock_trunk.tcl flow/eco_route.tcl flow/trunk_routing.tcl flow/corner_parasitics.tcl $(COMMON) $(LAYOUT) $(SDC) FORCE
 	$(stamp)
-$(HASH)/finish.sha: $(OUT)/11_eco.odb flow/finish.tcl flow/clock_trunk.tcl $(COMMON) $(LAYOUT) $(SDC) FORCE
+$(HASH)/finish.sha: $(OUT)/11_eco.odb flow/finish.tcl flow/clock_trunk.tcl flow/corner_parasitics.tcl $(COMMON) \
+    $(LAYOUT) $(SDC) FORCE
 	$(stamp)
 $(HASH)/gds.sha: $(OUT)/final.odb flow/gds.tcl flow/stream_gds.py $(COMMON) $(LAYOUT) FORCE
 	$(stamp)

@@ -1,6 +1,7 @@
 # Repair on the routed database
 source flow/layout_common.tcl
 source flow/clock_trunk.tcl
+source flow/corner_parasitics.tcl
 source flow/eco_common.tcl
 
 load_stage $::env(STAGE_DIR)/10_detail_route.odb
@@ -11,9 +12,7 @@ set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/11_eco
 
 # Read the routed wires' parasitics at both corners
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(STAGE_DIR)/10_detail_route.spef
-}
+read_corner_spefs $::env(STAGE_DIR)/10_detail_route.spef
 slack_summary "routed"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > ${reports}_checks_before.txt
 

@@ -1,6 +1,7 @@
 # Slew repair on the extracted ECO wires
 source flow/layout_common.tcl
 source flow/clock_trunk.tcl
+source flow/corner_parasitics.tcl
 source flow/eco_common.tcl
 
 load_stage $::env(STAGE_DIR)/11_eco_repair.odb
@@ -12,9 +13,7 @@ set reports $::env(STAGE_DIR)/11_eco_slew
 # Read the repaired wires' parasitics at both corners
 # The repair before this one buffered nets whose new pieces had no extracted wire yet, and judged them on placement
 # estimates. One scan enable net read 0.62 ns there and 1.02 ns in sign-off.
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(STAGE_DIR)/11_eco_repair.spef
-}
+read_corner_spefs $::env(STAGE_DIR)/11_eco_repair.spef
 slack_summary "repaired"
 unset_case_analysis [get_ports {scan_en test_mode}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > ${reports}_checks_before.txt

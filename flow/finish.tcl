@@ -1,6 +1,7 @@
 # Fill and final database
 source flow/layout_common.tcl
 source flow/clock_trunk.tcl
+source flow/corner_parasitics.tcl
 
 load_stage $::env(STAGE_DIR)/11_eco.odb
 set reports $::env(STAGE_DIR)/11_final
@@ -22,9 +23,7 @@ read_constraints_once constraints/gienah_efc_func.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $::env(STAGE_DIR)/final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(STAGE_DIR)/final.spef
-}
+read_corner_spefs $::env(STAGE_DIR)/final.spef
 slack_summary final
 clock_figures ${reports}_clocks.txt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 \
