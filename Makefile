@@ -207,7 +207,8 @@ layout-image: $(OUT)/final.gds
 
 # Project's own sign-off checks
 # They judge the final database and GDS by default; give SIGNOFF_ODB, SIGNOFF_SPEF and SIGNOFF_GDS to judge an
-# earlier stage (an empty SIGNOFF_SPEF extracts a routed database and estimates a placed one)
+# earlier stage (an empty SIGNOFF_SPEF extracts a routed database and estimates a placed one). For SIGNOFF_SPEF
+# NAME.spef, the slow and fast corners read NAME_slow.spef and NAME_fast.spef.
 SIGNOFF_ODB ?= $(OUT)/final.odb
 SIGNOFF_SPEF ?= $(OUT)/final.spef
 SIGNOFF_GDS ?= $(OUT)/final.gds
@@ -233,9 +234,11 @@ signoff: $(SIGNOFF_ODB) $(SIGNOFF_GDS)
 own-checks: $(OWN_CHECKS)
 
 # Clock trees and constraints, one fresh timing session for each mode and corner
+# Each corner reads the copy of the SPEF whose capacitance the final stage scaled for it, as sign-off scales it
 $(CHECKS)/clock/%.tsv: $(SIGNOFF_ODB) $(SDC) scripts/clock_tree_report.tcl scripts/timing_session.tcl
 	@mkdir -p $(@D)
-	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) ODB=$(SIGNOFF_ODB) SPEF=$(SIGNOFF_SPEF) \
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) ODB=$(SIGNOFF_ODB) \
+	    SPEF=$(if $(SIGNOFF_SPEF),$(basename $(SIGNOFF_SPEF))_$(word 2,$(subst _, ,$*)).spef) \
 	    SDC=constraints/$(DESIGN)_$(word 1,$(subst _, ,$*)).sdc OUTPUT=$@ \
 	    $(OPENROAD) scripts/clock_tree_report.tcl > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
 	@grep -E "^(clk_|note)" $(@:.tsv=.log)
