@@ -316,7 +316,7 @@ Each lane owns a horizontal band. Its pins, input registers and FIFO sit in a we
 Clock tree and power grid
 -------------------------
 
-``clk_core`` enters the north edge west of the output queue, drops to the gap between the queue and lane 0's pair, and runs east on Metal5 to a spine on Metal4 in the gap between the bucket column and the east logic. Ribs on Metal5 run along each lane channel and into the east logic. No trunk crosses a macro on Metal4. Every trunk net above the leaf buffers is routed on Metal4 or Metal5 with a non-default rule of 0.40 um width (twice the minimum) and double spacing. The macros are clocked at leaf level beside their own flops, with no designed lead. Insertion delay is at most 3.0 ns and skew at most 0.6 ns in each domain, with the macro clock pins counted as sinks, and clock slew is at most 0.4 ns at every pin of each tree. ``clk_fab`` and ``clk_dl`` get small trees in their corners under the same rules. The trunk is routed before any other net, alone on Metal4 and Metal5. Its wires are then lifted with their room kept as routing obstructions, every other net is routed around that room, and the same wires are attached again. The repair on the routed database does the same for the nets it changes, except that a trunk net it changes is routed with them over the whole signal range.
+``clk_core`` enters the north edge west of the output queue, drops to the gap between the queue and lane 0's pair, and runs east on Metal5 to a spine on Metal4 in the gap between the bucket column and the east logic. Ribs on Metal5 run along each lane channel and into the east logic. No trunk crosses a macro on Metal4. Every trunk net above the leaf buffers is routed on Metal4 or Metal5 with a non-default rule of 0.40 um width (twice the minimum) and double spacing. The macros are clocked at leaf level beside their own flops, with no designed lead. Insertion delay is at most 3.0 ns and skew at most 0.6 ns in each domain, with the macro clock pins counted as sinks, and clock slew is at most 0.4 ns at every pin of each tree. ``clk_fab`` and ``clk_dl`` get small trees in their corners under the same rules. The trunk is routed before any other net, alone on Metal4 and Metal5. Its wires are then lifted with their room kept as routing obstructions, every other net is routed around that room, and the same wires are attached again. The delay cells that bring each domain's leaves within a skew goal of 0.50 ns go ahead of early leaf buffers at global routing, so that the trunk is routed with them. The repair on the routed database keeps the trunk's room for the nets it changes too; it adds leaf delay cells only past a skew of 0.56 ns, and a trunk net it changes is routed with the other changed nets over the whole signal range. It reads the routed parasitics with the capacitance at 1.12 times nominal at the slow corner and 0.88 at the fast one, as sign-off scales its extraction. The clock pins are 0.8 um deep, so that each holds the minimum metal area where the trunk's via stack lands on it.
 
 The grid has Metal1 rails, TopMetal1 stripes as the block's supply pins, and Metal5 stripes over the macros to reach their supply straps on Metal4. Metal5 elsewhere is kept for clock ribs and signals, and no shape of the block lies on TopMetal2. Static IR drop is at most 2% on each rail.
 
