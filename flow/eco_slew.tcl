@@ -15,21 +15,24 @@ set reports $::env(STAGE_DIR)/11_eco_slew
 # estimates. One scan enable net read 0.62 ns there and 1.02 ns in sign-off.
 read_corner_spefs $::env(STAGE_DIR)/11_eco_repair.spef
 slack_summary "repaired"
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > ${reports}_checks_before.txt
 record_layout
+
+# Repair slew and capacitance with the test pins free
 global_route -start_incremental
+repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
 
 # Upsize cells on setup paths, on the extracted wires
 # The first pass judges the nets of its new buffers without wire. In one run it closed a macro read path at
 # -0.016 ns that read -0.199 ns once extracted, behind a sg13g2_buf_1 that it had put on the long net to the capture
-# flop. Sizing alone leaves every wire as extracted.
+# flop. Sizing alone leaves every wire as extracted. It comes after the slew repair, which stopped on the stale
+# global routes of the sized cells' nets when it came first (RSZ-0074).
+read_constraints_once constraints/gienah_efc_func.sdc
 repair_timing -setup -setup_margin $eco_setup_margin -sequence sizeup,swap \
     -max_buffer_percent $repair_max_buffer_percent -max_utilization $repair_max_utilization
 slack_summary "after sizing"
-
-# Repair slew and capacitance with the test pins free
 unset_case_analysis [get_ports {scan_en test_mode}]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > ${reports}_checks_before.txt
-repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
 
 # Buffer each load pin still over its limit
 # Repair reports but leaves alone a net whose wire is extracted rather than estimated. A hold buffer below an output
