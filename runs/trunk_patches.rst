@@ -35,8 +35,8 @@ This is detailed routing only. The repair on the routed database, the GDS and th
 run on it, and the repair will route the trunk nets that it changes over the whole signal range
 (runs/eco_trunk_nets.rst).
 
-The clock-trunk report reads the wire paths, so it does not list the router's patches either, and never has. Read
-from the wire encoding with flow/trunk_routing.tcl on this database, they are::
+At the time of this run the clock-trunk report read the wire paths only, so it did not list the router's patches
+either, and never had. Read from the wire encoding with flow/trunk_routing.tcl on this database, they are::
 
    Metal2  0.2 x 0.57 um   6,172
    Metal3  0.2 x 0.57 um   6,174
