@@ -6,7 +6,7 @@ Gienah-EFC is the event formatter and compressor of a lightning imager's process
 
 ## Targets and results
 
-The block's layout from run release_db9c647 is signed off: that run (runs/release_db9c647.rst) gave SIGNOFF PASS from the sign-off command, and every one of the project's own checks passed in the same `make signoff`. The RTL is frozen at commit e660929, and with it the outline: a core of 1,638.72 by 2,290.68 um in a die of 1,668.48 by 2,313.36 um (3.860 mm2). The figures below come from that run, built with the flow of commit db9c647 in one build folder that was started again at the stage that changed as the flow was corrected (the record lists each start); every stage's inputs at db9c647 have the content with which that stage ran. runs/signoff.csv holds the main figures that the sign-off command's record group compares against. The clock trunk is routed first on Metal4 and Metal5 and kept while every other net is routed around it (doc/plan.rst, Clock tree and power grid). What stays open is listed under Status.
+The block's layout from run release_db9c647 is signed off: that run (runs/release_db9c647.rst) gave SIGNOFF PASS from the sign-off command, and every one of the project's own checks passed in the same `make signoff`. The RTL is frozen at commit e660929, and with it the outline: a core of 1,638.72 by 2,290.68 um in a die of 1,668.48 by 2,313.36 um (3.860 mm2). The figures below come from that run, built with the flow of commit db9c647 in one build folder that was started again at the stage that changed as the flow was corrected (the record lists each start); every stage's inputs at db9c647 have the content with which that stage ran. runs/signoff.csv holds its main figures as `signoff run --record` wrote them, in a second run of the groups that make them (bench, size, placement, slack, sdc, exceptions, constrained, power, routing) on the same layout, all of which passed again. The clock trunk is routed first on Metal4 and Metal5 and kept while every other net is routed around it (doc/plan.rst, Clock tree and power grid). What stays open is listed under Status.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
