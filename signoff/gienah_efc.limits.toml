@@ -97,3 +97,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_drain_cycles"
 max = 1099
+
+# outline fixed at RTL freeze from 52% utilization: die 1,668.48 x 2,313.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 3860000
