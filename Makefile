@@ -7,6 +7,7 @@ SHELL := /bin/bash
 DESIGN := gienah_efc
 OUT := build/$(DESIGN)
 HASH := $(OUT)/hash
+CHECKS := build/checks/$(DESIGN)
 PYTHON ?= python3
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
@@ -125,7 +126,7 @@ detail_route: $(OUT)/10_detail_route.odb
 eco: $(OUT)/11_eco.odb
 finish: $(OUT)/final.odb
 gds: $(OUT)/final.gds
-views: $(VIEWS)/$(DESIGN).gds
+views: $(VIEWS)/MANIFEST.txt
 
 $(HASH)/cts.sha: $(OUT)/6_place.odb flow/cts.tcl flow/clock_trunk.tcl $(COMMON) $(LAYOUT) $(SDC) FORCE
 	$(stamp)
@@ -151,7 +152,9 @@ $(HASH)/finish.sha: $(OUT)/11_eco.odb flow/finish.tcl flow/clock_trunk.tcl flow/
 	$(stamp)
 $(HASH)/gds.sha: $(OUT)/final.odb flow/gds.tcl flow/stream_gds.py $(COMMON) $(LAYOUT) FORCE
 	$(stamp)
-$(HASH)/views.sha: $(OUT)/final.gds flow/views.tcl flow/views_timing.tcl $(COMMON) $(LAYOUT) $(SDC) FORCE
+$(HASH)/views.sha: $(OUT)/final.gds flow/views.tcl flow/views_sdc.tcl flow/views_timing.tcl flow/views_report.tcl \
+    flow/views_manifest.py flow/corner_parasitics.tcl scripts/timing_session.tcl scripts/clock_trunks.py \
+    $(OUT)/scan_chains.json $(COMMON) $(LAYOUT) $(SDC) FORCE
 	$(stamp)
 
 $(OUT)/7_cts.odb: $(HASH)/cts.sha
@@ -193,13 +196,25 @@ $(OUT)/final.odb: $(HASH)/finish.sha
 $(OUT)/final.gds: $(HASH)/gds.sha
 	$(STAGE) PYTHON=$(PYTHON) $(OPENROAD) flow/gds.tcl 2>&1 | tee $(OUT)/11_gds.log
 
-# Hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC
-$(VIEWS)/$(DESIGN).gds: $(HASH)/views.sha
+# Hand-off views: GDS, LEF, netlists, SPEF and Liberty at both corners, SDC and timing reports of both modes,
+# clock-trunk report, scan chains and manifest
+# Each Liberty view and each timing report is written in a session of its own with one corner loaded
+RUN ?= local
+$(VIEWS)/MANIFEST.txt: $(HASH)/views.sha $(CHECKS)/clock/func_slow.tsv
+	rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)
 	$(STAGE) VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(OUT)/12_views.log
-	$(STAGE) VIEWS_DIR=$(VIEWS) CORNER=slow $(OPENROAD) flow/views_timing.tcl 2>&1 | tee $(OUT)/12_views_slow.log
-	$(STAGE) VIEWS_DIR=$(VIEWS) CORNER=fast $(OPENROAD) flow/views_timing.tcl 2>&1 | tee $(OUT)/12_views_fast.log
-	cp $(OUT)/final.gds $@
+	set -e; $(foreach mode,$(MODES),$(STAGE) VIEWS_DIR=$(VIEWS) MODE=$(mode) $(OPENROAD) flow/views_sdc.tcl 2>&1 \
+	    | tee $(OUT)/12_views_$(mode).log;)
+	set -e; $(foreach corner,$(CORNERS),$(STAGE) VIEWS_DIR=$(VIEWS) CORNER=$(corner) $(OPENROAD) flow/views_timing.tcl 2>&1 \
+	    | tee $(OUT)/12_views_$(corner).log;)
+	set -e; $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(STAGE) VIEWS_DIR=$(VIEWS) MODE=$(mode) CORNER=$(corner) \
+	    $(OPENROAD) flow/views_report.tcl 2>&1 | tee $(OUT)/12_views_$(mode)_$(corner).log;))
+	$(OPENROAD) -python scripts/clock_trunks.py $(OUT)/final.odb $(CHECKS)/clock/func_slow.tsv \
+	    $(VIEWS)/$(DESIGN)_clock_trunks.rpt
+	cp $(OUT)/scan_chains.json $(VIEWS)/$(DESIGN)_scan_chains.json
+	cp $(OUT)/final.gds $(VIEWS)/$(DESIGN).gds
+	$(PYTHON) flow/views_manifest.py $(VIEWS) $(RUN)
 
 # Picture of the routed layout in the kit's layer colours
 layout-image: $(OUT)/final.gds
@@ -212,7 +227,6 @@ layout-image: $(OUT)/final.gds
 SIGNOFF_ODB ?= $(OUT)/final.odb
 SIGNOFF_SPEF ?= $(OUT)/final.spef
 SIGNOFF_GDS ?= $(OUT)/final.gds
-CHECKS := build/checks/$(DESIGN)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 MODES := func shift
 CORNERS := slow fast

@@ -4,8 +4,8 @@
 # by 0.072 ns in sign-off (run release_f1305bd), on a path with long wires.
 set corner_cap_scale {slow 1.12 fast 0.88}
 
-# Write a copy of a SPEF for each corner with its capacitance unit scaled, and read it for that corner
-proc read_corner_spefs {spef} {
+# Write a copy of a SPEF for each corner with its capacitance unit scaled
+proc write_corner_spefs {spef} {
     global corner_cap_scale
     set handle [open $spef]
     set text [read $handle]
@@ -19,7 +19,16 @@ proc read_corner_spefs {spef} {
         set handle [open $scaled w]
         puts -nonewline $handle [string replace $text $unit [expr {$unit + 13}] "\n*C_UNIT $scale PF\n"]
         close $handle
-        read_spef -corner $corner $scaled
-        puts "read $scaled, capacitance at $scale times nominal"
+        puts "wrote $scaled, capacitance at $scale times nominal"
+    }
+}
+
+# Read the scaled copies, each for its corner
+proc read_corner_spefs {spef} {
+    global corner_cap_scale
+    write_corner_spefs $spef
+    dict for {corner scale} $corner_cap_scale {
+        read_spef -corner $corner [file rootname $spef]_$corner.spef
+        puts "read [file rootname $spef]_$corner.spef"
     }
 }

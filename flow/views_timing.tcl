@@ -3,22 +3,51 @@ source flow/layout_common.tcl
 
 # Load one corner alone, because with several loaded the fast view takes the slow clock-to-output
 set corner $::env(CORNER)
-set corner_name [expr {$corner eq "slow" ? $slow_corner : $fast_corner}]
+set corner_name [set ${corner}_corner]
+set views $::env(VIEWS_DIR)
 read_lef $tech_lef
 read_lef $cell_lef
 foreach master $macro_masters {
-    read_lef $sram_dir/lef/$master.lef
+    read_lef [macro_view $master lef]
 }
-read_liberty $platform_dir/lib/sg13g2_stdcell_$corner_name.lib
+read_liberty [set ${corner}_cell_lib]
 foreach master $macro_masters {
-    read_liberty [lindex [glob $sram_dir/lib/${master}_${corner}_*.lib] 0]
+    read_liberty [lindex [glob [file dirname [macro_view $master lib $slow_corner]]/${master}_${corner}_*.lib] 0]
 }
 read_db $::env(STAGE_DIR)/final.odb
-source $platform_dir/setRC.tcl
-set ::clock_tree_built 1
-read_constraints_once constraints/gienah_efc_func.sdc
-read_spef $::env(VIEWS_DIR)/$design.spef
+
+# Take the driving cell off the clock ports
+# The chip drives the clock ports with its own tree, and a driving cell here would count its delay into every arc of
+# the model, so hold at the chip would read better than it is
+set handle [open $views/${design}_func.sdc]
+set lines [split [read $handle] "\n"]
+close $handle
+set clock_ports {}
+foreach line $lines {
+    if {[regexp {^create_clock .*\[get_ports \{(\S+)\}\]$} $line -> port]} {
+        lappend clock_ports $port
+    }
+}
+set kept {}
+foreach line $lines {
+    if {[regexp {^set_driving_cell .*\[get_ports \{(\S+)\}\]$} $line -> port] && $port in $clock_ports} {
+        puts "dropped the driving cell of $port"
+        continue
+    }
+    lappend kept $line
+}
+if {[llength $kept] != [llength $lines] - [llength $clock_ports]} {
+    error "expected a driving cell on each of the clock ports $clock_ports"
+}
+set model_sdc $::env(STAGE_DIR)/12_views_model_$corner.sdc
+set handle [open $model_sdc w]
+puts $handle [join $kept "\n"]
+close $handle
+source $model_sdc
+
+# Read the parasitics after the loads, which a later set_load would leave untimed
+read_spef $views/${design}_$corner_name.spef
 
 # Write the timing model
-write_timing_model -library_name ${design}_$corner_name $::env(VIEWS_DIR)/${design}_$corner_name.lib
-puts "wrote $::env(VIEWS_DIR)/${design}_$corner_name.lib"
+write_timing_model -library_name ${design}_$corner_name $views/${design}_$corner_name.lib
+puts "wrote $views/${design}_$corner_name.lib"
