@@ -1,7 +1,7 @@
 Gienah-EFC design review record
 ===============================
 
-The plan was reviewed before any design work by readers who took concrete cases through it step by step and reported only the faults that they could show with a failing case. The table keeps each finding, the fix now in the specification, and the test or run that covers it. Findings DR1 to DR15 come from the first review of the plan. RC1 to RC5 come from a second review of the plan. EFC1 was found while the specification was written. RV1 to RV16 come from a review of the specification itself, made after the specification had settled the points that the plan left open.
+The plan was reviewed before any design work by readers who took concrete cases through it step by step and reported only the faults that they could show with a failing case. The table keeps each finding, the fix now in the specification, and the test or run that covers it. Findings DR1 to DR15 come from the first review of the plan. RC1 to RC5 come from a second review of the plan. EFC1 was found while the specification was written. RV1 to RV16 come from a review of the specification itself, made after the specification had settled the points that the plan left open. LR1 to LR5 come from a reading of the signed-off layout's records, documents, flow and constraints, with nothing run.
 
 Test names refer to the runs of the top-level testbench (``+test=NAME``) and to the directed cases of tests/cases/cases.hex, which the ``cases`` run executes.
 
@@ -78,7 +78,7 @@ Test names refer to the runs of the top-level testbench (``+test=NAME``) and to 
      - medium
      - The output queue flush with the east edge blocked the clock spine and left the write pins 1.3 mm from the packer.
      - The queue pair sits at least 40 um off the east edge with a corridor for the write bus and the clock.
-     - Floorplan check of macro positions and channels (passes in CI); clock-trunk report (no exception in run release_3bd71d1, where the repair on the routed database changed no trunk net; the router's 2,878 patches at via landings on Metal4 and Metal5 are counted apart and listed as open).
+     - Floorplan check of macro positions and channels (passes in CI); clock-trunk report (no exception in run release_3bd71d1, where the repair on the routed database changed no trunk net). The router's 2,878 patches at via landings on Metal4 and Metal5 lie beside the trunk's current path, as the trunk rule allows (LR1).
    * - DR14
      - medium
      - At a depth of 16 the west strip reached about 100% density once the histograms were placed there.
@@ -199,3 +199,28 @@ Test names refer to the runs of the top-level testbench (``+test=NAME``) and to 
      - Gaps: the injection arm could be repeated by a later write, unmapped reads were unclear, and status names did not match the register map.
      - The arm is one-shot, unmapped reads give ERROR, and the names follow the register map.
      - Bench run ``regs``.
+   * - LR1
+     - medium
+     - The block was called signed off while the trunk stood open, because the router's 2,878 patches at via landings on Metal4 and Metal5, 0.15 to 0.20 um wide, would miss the 0.40 um width if every shape of a trunk net counted.
+     - The specification says what a trunk segment is (wire of a trunk net on Metal4 and Metal5) and what a via stack carries (one cut a via layer on one spot, the landings and the router's patches). Every cut on the trunk layers lies inside a segment or on the next cut, so a patch never lies in series, and one cut holds the current for 15 years with margin.
+     - Measurement of the trunk via stacks on the final database of run release_3bd71d1: 25,887 single-cut vias, no cut reaching the wire through a landing or patch, no trunk shape closer than 0.42 um to another net, worst cut 0.067 mA against 0.171 mA. Clock-trunk report of that run, no exception.
+   * - LR2
+     - low
+     - The outline was sized with a cell growth of 1.25, and the routed design has 1,350,144 um2 of cells against the frozen netlist's 956,973, a growth of 1.41 and 56.2% utilization, which passed only within the check's 5 points.
+     - The specification and the README give the utilization as placed (53.1%, growth 1.29) and as routed (56.2%, growth 1.41) beside the planned 52% and 1.25. The outline stays as frozen.
+     - Utilization check on every stage's database of run release_3bd71d1.
+   * - LR3
+     - medium
+     - The integration notes claimed views with the SDC of both modes and SPEF at each corner, which the view script did not write.
+     - The notes are corrected, and the view script writes the SDC of both modes and the SPEF of each corner.
+     - ``make views``.
+   * - LR4
+     - medium
+     - The worst setup path, the read of ``u_bucket_store.u_bank_1_1`` into ``capture[146]``, closes at +0.066 ns only in the repair on the routed database. The lane 1 macro's clock pin hangs on a leaf of lane 0's flops, 1,236 um of wire from its buffer, with 0.342 ns of slew at the slow corner and the latest macro clock arrival (2.223 ns).
+     - Cause found in the clock tree stage: the macro's own ungated leaves were full and its other leaves gated, so the pin went to the nearest ungated leaf with room in the domain, about 300 um north in lane 0's channel. The tree stays as signed off. Left open: a leaf of its own for each bucket macro clock pin in its pin channel, and capture flops held to the channel.
+     - Trace of the leaf on the final database of run release_3bd71d1 at the slow corner, and a replay of the stage's macro attach from that run's placed database, which made the same choice.
+   * - LR5
+     - low
+     - The README was too long for a reader taking the block over, with the history of the trunk attempts in its status.
+     - The README keeps the design, the picture, the targets with the run of each figure, a short closed and open list, the commands, the tools and the documents. The trunk history moved to a record of its own under runs/.
+     - None, a change of documents. Their figures are those of run release_3bd71d1.

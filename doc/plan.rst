@@ -292,7 +292,57 @@ The outline is a rectangle about 1.4 times as tall as wide, sized for 52% utiliz
    * - Die (a margin of 14.88 um east and west and 11.34 um north and south)
      - 1,668.48 um
      - 2,313.36 um
-     - 3.860 mm2 The lanes' pins are on the west edge in lane order, lane 0 to the north, the downlink on the east, and AHB-Lite, the time code, ``clk_fab``, ``clk_core`` (west of the queue) and the resets on the north. Scan ports and ``test_mode`` are on the south edge.
+     - 3.860 mm2
+
+The cells grew more than the plan allowed for. Measured in run release_3bd71d1 with the project's utilization check (``openroad -python scripts/check_utilization.py``) on each stage's database, the placed design has a growth of 1.29 over the frozen netlist's cells and the routed design 1.41, against the planned 1.25. The scan stage's mux-D flops alone account for 0.20 of it, placement buffering for 0.09 and the clock tree for 0.10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Cells
+     - Cell area
+     - Growth
+     - Utilization
+   * - Frozen netlist at the floorplan
+     - 38,514
+     - 956,973 um2
+     - 1.00
+     - 45.7%
+   * - Planned after placement, tree and repair
+     -
+     - 1,196,216 um2
+     - 1.25
+     - 52.1%
+   * - Scan flops in
+     - 38,156
+     - 1,145,104 um2
+     - 1.20
+     - 50.7%
+   * - Placed
+     - 47,156
+     - 1,232,596 um2
+     - 1.29
+     - 53.1%
+   * - Clock tree
+     - 52,004
+     - 1,324,775 um2
+     - 1.38
+     - 55.5%
+   * - Repair after the tree
+     - 53,140
+     - 1,342,790 um2
+     - 1.40
+     - 56.0%
+   * - Routed (final)
+     - 53,684
+     - 1,350,144 um2
+     - 1.41
+     - 56.2%
+
+Utilization is cells and macros (759,332 um2) over the core (3,753,783 um2), with fill left out. The outline stays as frozen. The routed design at 56.2% lies within the check's 5 points either side of 52%, and the placement, tree and routing closed in it.
+
+The lanes' pins are on the west edge in lane order, lane 0 to the north, the downlink on the east, and AHB-Lite, the time code, ``clk_fab``, ``clk_core`` (west of the queue) and the resets on the north. Scan ports and ``test_mode`` are on the south edge.
 
 ::
 
@@ -316,7 +366,13 @@ Each lane owns a horizontal band. Its pins, input registers and FIFO sit in a we
 Clock tree and power grid
 -------------------------
 
-``clk_core`` enters the north edge west of the output queue, drops to the gap between the queue and lane 0's pair, and runs east on Metal5 to a spine on Metal4 in the gap between the bucket column and the east logic. Ribs on Metal5 run along each lane channel and into the east logic. No trunk crosses a macro on Metal4. Every trunk net above the leaf buffers is routed on Metal4 or Metal5 with a non-default rule of 0.40 um width (twice the minimum) and double spacing. The macros are clocked at leaf level beside their own flops, with no designed lead. Insertion delay is at most 3.0 ns and skew at most 0.6 ns in each domain, with the macro clock pins counted as sinks, and clock slew is at most 0.4 ns at every pin of each tree. ``clk_fab`` and ``clk_dl`` get small trees in their corners under the same rules. The trunk is routed before any other net, alone on Metal4 and Metal5. Its wires are then lifted with their room kept as routing obstructions, every other net is routed around that room, and the same wires are attached again. The delay cells that bring each domain's leaves within a skew goal of 0.50 ns go ahead of early leaf buffers at global routing, so that the trunk is routed with them. The repair on the routed database keeps the trunk's room for the nets it changes too; it adds leaf delay cells only past a skew of 0.56 ns, and a trunk net it changes is routed with the other changed nets over the whole signal range. It reads the routed parasitics with the capacitance at 1.12 times nominal at the slow corner and 0.88 at the fast one, as sign-off scales its extraction. The clock pins are 0.8 um deep, so that each holds the minimum metal area where the trunk's via stack lands on it.
+``clk_core`` enters the north edge west of the output queue, drops to the gap between the queue and lane 0's pair, and runs east on Metal5 to a spine on Metal4 in the gap between the bucket column and the east logic. Ribs on Metal5 run along each lane channel and into the east logic. No trunk crosses a macro on Metal4. The macros are clocked at leaf level beside their own flops, with no designed lead. Insertion delay is at most 3.0 ns and skew at most 0.6 ns in each domain, with the macro clock pins counted as sinks, and clock slew is at most 0.4 ns at every pin of each tree. ``clk_fab`` and ``clk_dl`` get small trees in their corners under the same rules.
+
+A trunk net is a clock net that drives no flop, latch or macro clock pin, so it runs above the leaf buffers. Its trunk segments are its wire segments on Metal4 and Metal5. Every trunk segment must be 0.40 um wide (twice the minimum) and keep 0.42 um (double spacing) from every other net, and a trunk net has no wire segment below Metal4. The trunk reaches the pins of its buffers, gates and delay cells on Metal1, and the clock ports' pins on Metal2 and Metal3, through via stacks, which are not trunk segments. A via stack has one cut on each via layer it crosses, all of its cuts on one spot, and the kit's landing enclosure on each layer between them. On Metal2 to Metal5 the router adds a patch at a landing to bring it to the layer's minimum area of 0.144 um2, 0.15 to 0.20 um wide and at most 0.58 um long. Each cut on Metal4 or Metal5 must lie inside a trunk segment or on the cut of the next via of its stack. The current then passes from the cut straight into the 0.40 um wire or through the thickness of the landing, so no landing or patch lies in series along the trunk. Landings and patches on Metal4 and Metal5 keep the 0.42 um spacing as well.
+
+One cut a via is enough for a 15-year life. The kit's process specification gives average current limits for 11 years at 105 C: 0.4 mA a cut on Via1 to Via4, 2 mA/um on Metal4 and Metal5 over 0.3 um wide and 0.6 mA on lines 0.2 to 0.3 um wide. Black's law with a current exponent of 2 and an activation energy of 0.9 eV, the high end for aluminium wiring, scales them by 0.43 for 15 years at 125 C. A trunk cut may therefore carry 0.171 mA on average and a trunk segment 0.342 mA. The average current of a trunk net is taken in one direction as C x V x f, with C the capacitance of the whole net (its wire and load pins), V at 1.32 V and f the clock's frequency. That bounds every segment and cut of the net, and the stack at the driver carries all of it. A clock net's current reverses every half period, which is further margin that is not counted. The kit gives no RMS or peak limit, so those currents are reported but not judged. A cut is 20 ohm in the extraction (9 ohm typical in the kit), so a stack from Metal1 to Metal5 adds 80 ohm, as much as about 310 um of trunk wire, and the extracted timing with the aging derate includes it. A patch beside the current path adds no resistance, and even in series a 0.20 by 0.58 um patch would add 0.15 ohm over the 0.40 um wire. The double spacing, on segments, landings and patches alike, lowers the coupling to neighbouring wires, so a switching neighbour moves the trunk's edges less. In run release_3bd71d1 every trunk via has one cut, every cut on Metal4 and Metal5 lies inside a segment or on the next cut, no trunk shape on those layers lies closer than 0.42 um to another net, and the worst net (``clk_core_head_clock``, 0.360 pF) carries 0.067 mA at 1.32 V, 39% of the cut limit.
+
+The trunk is routed before any other net, alone on Metal4 and Metal5. Its wires, via landings and patches are then lifted with their room kept as routing obstructions, every other net is routed around that room, and the same wires are attached again. The delay cells that bring each domain's leaves within a skew goal of 0.50 ns go ahead of early leaf buffers at global routing, so that the trunk is routed with them. The repair on the routed database keeps the trunk's room for the nets it changes too. It adds leaf delay cells only past a skew of 0.56 ns, and a trunk net it changes is routed with the other changed nets over the whole signal range. It reads the routed parasitics with the capacitance at 1.12 times nominal at the slow corner and 0.88 at the fast one, as sign-off scales its extraction. The clock pins are 0.8 um deep, so that each holds the minimum metal area where the trunk's via stack lands on it.
 
 The grid has Metal1 rails, TopMetal1 stripes as the block's supply pins, and Metal5 stripes over the macros to reach their supply straps on Metal4. Metal5 elsewhere is kept for clock ribs and signals, and no shape of the block lies on TopMetal2. Static IR drop is at most 2% on each rail.
 

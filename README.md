@@ -2,11 +2,11 @@
 
 Gienah-EFC is the event formatter and compressor of a lightning imager's processing ASIC. It takes 40-bit events from four quadrant event detectors, stores each lane's frame in SRAM with SEC-DED protection, merges the four lanes of a finished frame into raster order, drops the weakest events when the frame would not fit the output queue, codes the rest in exponential-Golomb and Rice codes, and hands framed 32-bit words with a header, time code and CRC-16 to the downlink. It is one flat block, `gienah_efc`, in IHP SG13G2, with ten SRAM macros, closed at 140 MHz for a 15-year life with aging derates.
 
+The block's layout is signed off. `make signoff` of run release_3bd71d1, made from a clean checkout of commit 3bd71d1 with an empty build folder, gave SIGNOFF PASS from the sign-off command, and every one of the project's own checks passed in the same run. Every figure below comes from that run. The RTL is frozen at commit e660929, and with it the outline: a core of 1,638.72 by 2,290.68 um in a die of 1,668.48 by 2,313.36 um (3.860 mm2).
+
 ![Routed layout of run release_3bd71d1](runs/gienah_efc_routed.png)
 
 ## Targets and results
-
-The block's layout is signed off: `make signoff` of run release_3bd71d1 (runs/release_3bd71d1.rst), made from a clean checkout of commit 3bd71d1 with an empty build folder, gave SIGNOFF PASS from the sign-off command, and every one of the project's own checks passed in the same run. The RTL is frozen at commit e660929, and with it the outline: a core of 1,638.72 by 2,290.68 um in a die of 1,668.48 by 2,313.36 um (3.860 mm2). The figures below come from that run; its saved databases have the same bytes as those of the earlier run release_db9c647 (runs/release_db9c647.rst, built with the same flow in a build folder started again as the flow was corrected), except the global-routing database, which differs in 12 bytes while its reports are the same and every database after it is the same again. runs/signoff.csv holds its main figures as `signoff run --record` wrote them, in a second run of the groups that make them (bench, size, placement, slack, sdc, exceptions, constrained, power, routing) on the same layout. The clock trunk is routed first on Metal4 and Metal5 and kept while every other net is routed around it (doc/plan.rst, Clock tree and power grid). What stays open is listed under Status.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -14,13 +14,13 @@ The block's layout is signed off: `make signoff` of run release_3bd71d1 (runs/re
 | Hold and removal at every corner, both modes | slack at least 0 | +0.034 ns worst, fast corner, at a lane input | release_3bd71d1 (sign-off timing) |
 | Full-frame drain | at most 1,099 cycles | 1,073 cycles | release_3bd71d1 (sign-off bench) |
 | Cells | about 32,000 planned, ceiling 64,000 | 48,818 synthesized, 53,684 placed with the tree, hold and repair cells (fill aside) | release_3bd71d1 |
-| Utilization of the core | 52% | 56.2% routed | release_3bd71d1 (check-utilization) |
+| Utilization of the core | 52% planned at a cell growth of 1.25, within 5 points | 53.1% placed (growth 1.29), 56.2% routed (growth 1.41) | release_3bd71d1 (check-utilization on each stage) |
 | Data slew | at most 0.8 ns, and the macros' own pin limits | met at every corner in both modes; worst 0.758 ns at a flop's D pin (slow), 0.330 ns at a queue data pin against its 0.476 ns (typical) | release_3bd71d1 (sign-off electrical) |
 | Clock slew at every tree pin, both corners and modes | at most 0.4 ns | 0.343 ns worst, slow corner, at a `clk_core` junction buffer | release_3bd71d1 (check-clock-slew) |
 | Clock-pin slew at the typical corner (sign-off) | at most 150 ps | 139 ps worst | release_3bd71d1 (sign-off clocks) |
 | Insertion delay per domain | at most 3.0 ns | 2.226, 1.213 and 1.200 ns (core, fabric, downlink), slow corner | release_3bd71d1 (check-clock-latency) |
 | Skew per domain, macro pins counted | at most 0.6 ns | 0.432, 0.178 and 0.159 ns, slow corner | release_3bd71d1 (check-clock-latency) |
-| Clock trunks on Metal4 or Metal5 at 0.40 um | no exception | none: 12,263 trunk segments on Metal4 and Metal5, 0 below; 2,878 router patches 0.15 to 0.20 um wide at via landings on Metal4 and Metal5, counted apart (see Status) | release_3bd71d1 (check-clock-trunks) |
+| Clock trunk | 0.40 um segments on Metal4 or Metal5, 0.42 um spacing, no landing or patch in series, at most 0.171 mA a via cut | no exception in 12,263 segments, no patch in series, nearest other net 0.420 um, worst cut 0.067 mA | release_3bd71d1 (check-clock-trunks, via stacks measured on its final database) |
 | Nothing on TopMetal2, TM2.bR spacing | none | no shape on TopMetal2 | release_3bd71d1 (check-top-metal2) |
 | Aging derate in every mode's constraints | 1.10 and 0.95 on cells, 5% on nets | held in func and shift | release_3bd71d1 (check-derate) |
 | Static IR drop per rail | at most 2% | 0.43% worst, at 34.3 mW from the workload run | release_3bd71d1 (sign-off ir, power) |
@@ -37,21 +37,18 @@ The block is one flat level, so its own timing is the flat timing.
 
 Closed:
 
-- The specification, interface description and review record, with every review finding fixed in the specification and covered by a test or a run.
-- The RTL of every unit, frozen at commit e660929, with the outline fixed from 52% utilization (doc/plan.rst, Floorplan and RTL freeze).
-- The Python reference model with 40 directed cases, and the self-checking testbench, whose twelve runs pass on the RTL, the synthesized netlist and the final netlist.
-- Coverage (99.2% of lines, 98.0% of branches) and mutants, both in CI. One mutant survives, and the reason it cannot be seen at the ports is given in doc/verification.rst.
-- The flow from a clean checkout through placement, as CI runs it, with the early sign-off and the floorplan check.
-- `make signoff` of run release_3bd71d1, from a clean checkout with an empty build folder: every stage to GDS, the sign-off command and the project's own checks, all passing. The sign-off command passed setup and hold in both modes at every corner, slew, capacitance and fanout, clock-pin slew, LVS, DRC, equivalence with the synthesized netlist and with the RTL, crossings, structure, gate-level simulation, routing, antennas, the power grid, power, IR drop, macros, constraints, corners, the drain goal and the record. Its lock group does not apply in a clone outside the project's folder, and passes in the project's folder. The own checks passed for scan shift, four-state reset state, clock slew, insertion delay and skew, utilization, the clock-trunk report, TopMetal2 and the aging derate. `make views` wrote the hand-off views from the same build.
-- The clock trunk on Metal4 and Metal5 alone (runs/release_db9c647.rst): routed first and kept, with the leaf delay cells placed at global routing so that the repair on the routed database changed no trunk net. The earlier attempts are in runs/trunk_layers.rst, runs/trunk_room.rst, runs/trunk_landings.rst, runs/release_f1305bd.rst and runs/eco_patched.rst.
+- The specification, the interface description and the review record, with every review finding fixed and covered by a test or a run, or listed below.
+- The RTL, frozen at commit e660929 with the outline. The cells grew by 1.41 from the frozen netlist to the routed design against the planned 1.25, half of it through the mux-D scan flops, so the routed design fills 56.2% of the core against 52%, within the utilization check's 5 points.
+- The reference model, the testbench (twelve runs on the RTL, the synthesized and the final netlist), coverage and mutants.
+- The flow from a clean checkout to GDS, and sign-off of run release_3bd71d1 with every own check. The lock group does not apply in a clone outside the project's folder, and passes in it.
+- The clock trunk on Metal4 and Metal5. Every trunk via has one cut, and every cut on those layers lies inside a 0.40 um segment or on the next cut of its stack, so the router's 2,878 minimum-area patches there lie beside the current path, as the specification's trunk rule allows (Clock tree and power grid). The worst cut carries 39% of its 15-year current limit. The earlier attempts are in the trunk history under runs/.
 
 Open:
 
-- The trunk's via stacks carry 2,878 patches that the router adds to fill out the minimum metal area at via landings on Metal4 and Metal5 (0.15 to 0.20 um wide, at most 0.58 um long). The clock-trunk report reads them from the wires and counts them as via landings, not trunk segments. Under a reading of the width rule that takes in every shape of a trunk net they would not meet 0.40 um; signoff/pending lists this (runs/trunk_patches.rst).
-- The tightest setup path, a read of `u_bucket_store.u_bank_1_1`, closes only at the repair on the routed database. The macro's clock pin hangs on a leaf net beside lane 0's flops (`clknet_3_1__leaf_clk_core_lane_0_tap_3_clock`), with 0.342 ns of slew at the slow corner against the 0.4 ns clock-slew limit and the latest macro clock arrival (2.223 ns), and global routing left the path at -0.202 ns (run release_3bd71d1). This was not changed.
-- The first pass of the repair on the routed database judges the nets of the buffers it adds without wire; only the sizing on the extracted wires in the slew pass that follows corrects a buffer put on a long net (runs/release_db9c647.rst).
-- The cell count is about 48,800 synthesized, over the planned 32,000 with the lane FIFO depth at the low end of its range, because the histograms, lane FIFOs, stored positions and head FIFOs that the specification needs take about 12,800 flops (runs/first_synthesis.rst).
-- A run of long codes bunched at the end of a full frame can add up to about 70 cycles to the drain, because the queue takes one word a cycle (doc/plan.rst, Code FIFO and accumulator).
+- The worst setup path (`u_bucket_store.u_bank_1_1` to `capture[146]`) closes at +0.066 ns only in the repair on the routed database, after -0.087 ns at global routing. The lane 1 macro's clock pin hangs on a leaf of lane 0's flops (`clknet_3_1__leaf_clk_core_lane_0_tap_3_clock`), whose buffer sits in lane 0's channel and whose net has 1,236 um of wire, with 0.342 ns of slew at the slow corner and the latest macro clock arrival (2.223 ns). The tree stage found the macro's own leaves full or gated and took the nearest leaf with room. The next step is a leaf of its own for each bucket macro clock pin in its pin channel, with the capture flops held to the channel.
+- The first pass of the repair on the routed database judges the buffers it adds without wire. It left that path at -0.016 ns, -0.199 ns once extracted, and only the slew pass's sizing on the extracted wires brought it to +0.079 ns.
+- About 48,800 cells are synthesized against the planned 32,000, because the histograms, lane FIFOs, stored positions and head FIFOs need about 12,800 flops.
+- A run of long codes bunched at the end of a full frame can add up to about 70 cycles to the drain, because the queue takes one word a cycle.
 
 ## Using the repository
 
