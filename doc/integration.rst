@@ -28,7 +28,7 @@ Views
    * - ``gienah_efc_func.sdc``, ``gienah_efc_shift.sdc``
      - the constraints of each mode as written out whole by the timer, with no sourced file, the clocks propagated and the aging derate included
    * - ``gienah_efc_slow_1p08V_125C.lib``, ``gienah_efc_fast_1p32V_m40C.lib``
-     - timing models, each written in a session with its corner alone, from the func constraints without the driving cell on the clock ports
+     - timing models, each written in a session with its corner alone, from the func constraints without driving cells or port delays, with the block's derates in the inputs' setup and hold arcs
    * - ``reports/timing_func_slow.rpt``, ``reports/timing_func_fast.rpt``, ``reports/timing_shift_slow.rpt``, ``reports/timing_shift_fast.rpt``
      - setup and hold summaries per clock group and the worst paths of each, with the derate of every arc shown
    * - ``gienah_efc_clock_trunks.rpt``
@@ -38,7 +38,11 @@ Views
    * - ``MANIFEST.txt``
      - every file with the commit and run that made it
 
-The timing models leave out the clock driver that the constraints put on each clock port, because its delay would be counted into every arc and hold at the chip would read better than it is. Your own clock tree drives those ports.
+The timing models leave out the drivers that the constraints put on the ports, because your timer adds your own driver's delay at each pin and would count it twice. On a clock port that delay would enter every arc, and hold at the chip would read better than it is. Each input arc is a single value, taken with an ideal edge at the pin, so that with a driver's slow edge at the pin the block's first stages take a little longer than the model says. At the slow corner this reads an input's setup up to 0.03 ns smaller and its hold up to 0.02 ns larger than the block's own timing with an ``sg13g2_buf_4`` driver.
+
+The clock-to-output arcs carry no derate, and your timer derates them as cell delays. The clock tree arcs give the insertion delay without derate, and the derated figures are in the table under Clocks. The inputs' setup and hold arcs are checks, which a timer does not derate, so they already hold the block's derates (1.10 and 0.95 on cells, 1.05 and 0.95 on nets). Do not put a check derate on the block's cell. Without this the slow model read an input's setup up to 0.41 ns and its hold up to 0.23 ns smaller than the block's own timing (runs/liberty_views.rst). Each output has one arc from the clock, written from its latest launch path. The supply pins appear as plain pins, without pg_pin groups.
+
+Each mode's constraints name one reference register for each clock's port budgets, the one nearest the mean arrival at both corners. Sign-off chooses it at each corner alone, so the view's constraints can differ from sign-off's by a few ps at a port. At the fast corner the worst input hold reads 0.032 ns in the view's report against 0.034 ns in sign-off.
 
 Outline and pins
 ----------------
