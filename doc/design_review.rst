@@ -73,12 +73,12 @@ Test names refer to the runs of the top-level testbench (``+test=NAME``) and to 
      - high
      - A designed macro clock lead came to about 0.7 ns with buffering, over the 0.6 ns skew.
      - Macros are clocked at leaf level with no lead, capture flops sit at the DOUT pins, and input hold is closed with delay cells in the pin channels.
-     - Routed timing of the macro read and input-hold paths at both corners, and the skew script with macro pins as sinks. In run release_3bd71d1 both paths met at every corner (the macro read path is the worst setup path, at +0.066 ns), and the core skew was 0.432 ns with the ten macro clock pins as sinks.
+     - Routed timing of the macro read and input-hold paths at both corners, and the skew script with macro pins as sinks. In run release_1_0 both paths met at every corner (the macro read path is the worst setup path, at +0.066 ns), and the core skew was 0.432 ns with the ten macro clock pins as sinks.
    * - DR13
      - medium
      - The output queue flush with the east edge blocked the clock spine and left the write pins 1.3 mm from the packer.
      - The queue pair sits at least 40 um off the east edge with a corridor for the write bus and the clock.
-     - Floorplan check of macro positions and channels (passes in CI); clock-trunk report (no exception in run release_3bd71d1, where the repair on the routed database changed no trunk net). The router's 2,878 patches at via landings on Metal4 and Metal5 lie beside the trunk's current path, as the trunk rule allows (LR1).
+     - Floorplan check of macro positions and channels (passes in CI); clock-trunk report (no exception in run release_1_0, where the repair on the routed database changed no trunk net). The router's 2,878 patches at via landings on Metal4 and Metal5 lie beside the trunk's current path, as the trunk rule allows (LR1).
    * - DR14
      - medium
      - At a depth of 16 the west strip reached about 100% density once the histograms were placed there.
@@ -88,7 +88,7 @@ Test names refer to the runs of the top-level testbench (``+test=NAME``) and to 
      - low
      - A stall copy driving 64 enables broke the fanout limit of 8, and a clock gate driving 16 flops broke the 0.4 ns clock slew.
      - A buffer tree for each stall copy, and a buffer after each clock gate.
-     - Placed and routed timing of the stall path (met in run release_3bd71d1); clock slew script at every gate output (0.343 ns worst in that run, at a trunk junction buffer).
+     - Placed and routed timing of the stall path (met in run release_1_0); clock slew script at every gate output (0.343 ns worst in that run, at a trunk junction buffer).
    * - RC1
      - high
      - 1,024 events in one bin with bounds of 8 bits each (8,192 bits) put the threshold above that bin, so every event was dropped although about 1,000 fitted.
@@ -212,8 +212,8 @@ Test names refer to the runs of the top-level testbench (``+test=NAME``) and to 
    * - LR3
      - medium
      - The integration notes claimed views with the SDC of both modes and SPEF at each corner, which the view script did not write.
-     - The notes are corrected, and the view script writes the SDC of both modes and the SPEF of each corner.
-     - ``make views``.
+     - The notes are corrected, and the view script writes the SDC of both modes and the SPEF of each corner, with Liberty views that carry the block's derates in their setup and hold arcs.
+     - ``make views`` of run release_1_0, and the comparison of its Liberty views with the block's own timing (runs/liberty_views.rst).
    * - LR4
      - medium
      - The worst setup path, the read of ``u_bucket_store.u_bank_1_1`` into ``capture[146]``, closes at +0.066 ns only in the repair on the routed database. The lane 1 macro's clock pin hangs on a leaf of lane 0's flops, 1,236 um of wire from its buffer, with 0.342 ns of slew at the slow corner and the latest macro clock arrival (2.223 ns).

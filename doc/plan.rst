@@ -370,7 +370,7 @@ Clock tree and power grid
 
 A trunk net is a clock net that drives no flop, latch or macro clock pin, so it runs above the leaf buffers. Its trunk segments are its wire segments on Metal4 and Metal5. Every trunk segment must be 0.40 um wide (twice the minimum) and keep 0.42 um (double spacing) from every other net, and a trunk net has no wire segment below Metal4. The trunk reaches the pins of its buffers, gates and delay cells on Metal1, and the clock ports' pins on Metal2 and Metal3, through via stacks, which are not trunk segments. A via stack has one cut on each via layer it crosses, all of its cuts on one spot, and the kit's landing enclosure on each layer between them. On Metal2 to Metal5 the router adds a patch at a landing to bring it to the layer's minimum area of 0.144 um2, 0.15 to 0.20 um wide and at most 0.58 um long. Each cut on Metal4 or Metal5 must lie inside a trunk segment or on the cut of the next via of its stack. The current then passes from the cut straight into the 0.40 um wire or through the thickness of the landing, so no landing or patch lies in series along the trunk. Landings and patches on Metal4 and Metal5 keep the 0.42 um spacing as well.
 
-One cut a via is enough for a 15-year life. The kit's process specification gives average current limits for 11 years at 105 C: 0.4 mA a cut on Via1 to Via4, 2 mA/um on Metal4 and Metal5 over 0.3 um wide and 0.6 mA on lines 0.2 to 0.3 um wide. Black's law with a current exponent of 2 and an activation energy of 0.9 eV, the high end for aluminium wiring, scales them by 0.43 for 15 years at 125 C. A trunk cut may therefore carry 0.171 mA on average and a trunk segment 0.342 mA. The average current of a trunk net is taken in one direction as C x V x f, with C the capacitance of the whole net (its wire and load pins), V at 1.32 V and f the clock's frequency. That bounds every segment and cut of the net, and the stack at the driver carries all of it. A clock net's current reverses every half period, which is further margin that is not counted. The kit gives no RMS or peak limit, so those currents are reported but not judged. A cut is 20 ohm in the extraction (9 ohm typical in the kit), so a stack from Metal1 to Metal5 adds 80 ohm, as much as about 310 um of trunk wire, and the extracted timing with the aging derate includes it. A patch beside the current path adds no resistance, and even in series a 0.20 by 0.58 um patch would add 0.15 ohm over the 0.40 um wire. The double spacing, on segments, landings and patches alike, lowers the coupling to neighbouring wires, so a switching neighbour moves the trunk's edges less. In run release_3bd71d1 every trunk via has one cut, every cut on Metal4 and Metal5 lies inside a segment or on the next cut, no trunk shape on those layers lies closer than 0.42 um to another net, and the worst net (``clk_core_head_clock``, 0.360 pF) carries 0.067 mA at 1.32 V, 39% of the cut limit.
+One cut a via is enough for a 15-year life. The kit's SG13G2 Process Specification (Rev. 1.2, section Maximum Current Densities) gives average current limits for 11 years at 105 C: 0.4 mA a cut on Via1 to Via4, 2 mA/um on Metal4 and Metal5 over 0.3 um wide and 0.6 mA on lines 0.2 to 0.3 um wide. Black's law with a current exponent of 2 and an activation energy of 0.9 eV, the high end for aluminium wiring, scales them by 0.43 for 15 years at 125 C. A trunk cut may therefore carry 0.171 mA on average and a trunk segment 0.342 mA. The average current of a trunk net is taken in one direction as C x V x f, with C the capacitance of the whole net (its wire and load pins), V at 1.32 V and f the clock's frequency. That bounds every segment and cut of the net, and the stack at the driver carries all of it. A clock net's current reverses every half period, which is further margin that is not counted. The kit gives no RMS or peak limit, so those currents are reported but not judged. A cut is 20 ohm in the extraction (9 ohm typical in the kit), so a stack from Metal1 to Metal5 adds 80 ohm, as much as about 310 um of trunk wire, and the extracted timing with the aging derate includes it. A patch beside the current path adds no resistance, and even in series a 0.20 by 0.58 um patch would add 0.15 ohm over the 0.40 um wire. The double spacing, on segments, landings and patches alike, lowers the coupling to neighbouring wires, so a switching neighbour moves the trunk's edges less. In run release_3bd71d1 every trunk via has one cut, every cut on Metal4 and Metal5 lies inside a segment or on the next cut, no trunk shape on those layers lies closer than 0.42 um to another net, and the worst net (``clk_core_head_clock``, 0.360 pF) carries 0.067 mA at 1.32 V, 39% of the cut limit.
 
 The trunk is routed before any other net, alone on Metal4 and Metal5. Its wires, via landings and patches are then lifted with their room kept as routing obstructions, every other net is routed around that room, and the same wires are attached again. The delay cells that bring each domain's leaves within a skew goal of 0.50 ns go ahead of early leaf buffers at global routing, so that the trunk is routed with them. The repair on the routed database keeps the trunk's room for the nets it changes too. It adds leaf delay cells only past a skew of 0.56 ns, and a trunk net it changes is routed with the other changed nets over the whole signal range. It reads the routed parasitics with the capacitance at 1.12 times nominal at the slow corner and 0.88 at the fast one, as sign-off scales its extraction. The clock pins are 0.8 um deep, so that each holds the minimum metal area where the trunk's via stack lands on it.
 

@@ -23,3 +23,4 @@ trunk_patches,2026-12-26,0c4cf7d,detailed route (release_f1305bd trunk session r
 eco_patched,2026-12-26,63e0642,sign-off (make signoff from the routed-database repair on the trunk_patches detailed routing),-0.044,-0.044,0.015,0,3,1353907,"routing and LVS clean (patches kept); SIGNOFF FAIL: setup one endpoint (sign-off scales slow capacitance by 1.12, the flow read nominal), typical clock-pin slew 227 ps, DRC M2.d 2 and M3.d 1 at the clock pins, record; own clock-trunk check 89 exceptions on the 51 trunk nets the repair changed; other own checks pass"
 release_db9c647,2026-12-26,db9c647,sign-off (make signoff; synthesis reused and stages started again as the flow changed),0.066,0.000,0.034,0,0,1350144,"SIGNOFF PASS from the sign-off command and every own check passed (make signoff exit 0); no trunk net changed by the repair on the routed database; clock-trunk report no exception, 2,878 router patches at via landings on Metal4 and Metal5 counted apart"
 release_3bd71d1,2026-12-26,3bd71d1,sign-off (make signoff from a clean checkout with an empty build folder),0.066,0.000,0.034,0,0,1350144,"SIGNOFF PASS from the sign-off command and every own check passed (make signoff exit 0, 3 h 47 min); databases byte for byte those of release_db9c647 except 12 bytes of the global-routing database; views, picture and recorded figures the same"
+release_1_0,2026-12-27,d05ed7c,sign-off (make signoff from a clean checkout with the lock applying; make views; signoff run --release),0.066,0.000,0.034,0,0,1350144,"release 1.0: SIGNOFF PASS (30 groups, lock and outline goal included) and every own check passed (make signoff exit 0, 4 h 6 min); signoff run --release SIGNOFF PASS, nothing open; databases byte for byte those of release_3bd71d1 except the global-routing one; make views 16 files with manifest; Liberty views within 0.03 ns of the block's derated timing"

@@ -101,7 +101,7 @@ Currents
    clk_fab: 22 trunk nets, worst clknet_0__31301__tree_0_0 0.1100 pF, 0.0096 mA at 1.32 V
    clk_dl: 14 trunk nets, worst clknet_0_clk_dl_tap_1_clock 0.1736 pF, 0.0092 mA at 1.32 V
 
-The kit's limits come from its process specification (Maximum Current Densities), which gives average currents
+The kit's limits come from its SG13G2 Process Specification (Rev. 1.2, section Maximum Current Densities), which gives average currents
 for 11 years at 105 C. The technology LEF carries the same figures (``DCCURRENTDENSITY AVERAGE`` 2 on Metal4 and
 Metal5, 0.4 on Via1 to Via4). The worst net is the head net of ``clk_core`` (``clk_core_head/X``, a
 ``sg13g2_buf_16``, driving the six junction buffers), with 0.104 pF of pins and 0.256 pF of wire. Its charge
