@@ -366,7 +366,7 @@ Each lane owns a horizontal band. Its pins, input registers and FIFO sit in a we
 Clock tree and power grid
 -------------------------
 
-``clk_core`` enters the north edge west of the output queue, drops to the gap between the queue and lane 0's pair, and runs east on Metal5 to a spine on Metal4 in the gap between the bucket column and the east logic. Ribs on Metal5 run along each lane channel and into the east logic. No trunk crosses a macro on Metal4. The macros are clocked at leaf level beside their own flops, with no designed lead. Insertion delay is at most 3.0 ns and skew at most 0.6 ns in each domain, with the macro clock pins counted as sinks, and clock slew is at most 0.4 ns at every pin of each tree. ``clk_fab`` and ``clk_dl`` get small trees in their corners under the same rules.
+``clk_core`` enters the north edge west of the output queue, drops to the gap between the queue and lane 0's pair, and runs east on Metal5 to a spine on Metal4 in the gap between the bucket column and the east logic. Ribs on Metal5 run along each lane channel and into the east logic. No trunk crosses a macro on Metal4. Every macro clock pin has a leaf of its own (see `Macro clocks`_). Insertion delay is at most 3.0 ns and skew at most 0.6 ns in each domain, with the macro clock pins counted as sinks, and clock slew is at most 0.4 ns at every pin of each tree. ``clk_fab`` and ``clk_dl`` get small trees in their corners under the same rules.
 
 A trunk net is a clock net that drives no flop, latch or macro clock pin, so it runs above the leaf buffers. Its trunk segments are its wire segments on Metal4 and Metal5. Every trunk segment must be 0.40 um wide (twice the minimum) and keep 0.42 um (double spacing) from every other net, and a trunk net has no wire segment below Metal4. The trunk reaches the pins of its buffers, gates and delay cells on Metal1, and the clock ports' pins on Metal2 and Metal3, through via stacks, which are not trunk segments. A via stack has one cut on each via layer it crosses, all of its cuts on one spot, and the kit's landing enclosure on each layer between them. On Metal2 to Metal5 the router adds a patch at a landing to bring it to the layer's minimum area of 0.144 um2, 0.15 to 0.20 um wide and at most 0.58 um long. Each cut on Metal4 or Metal5 must lie inside a trunk segment or on the cut of the next via of its stack. The current then passes from the cut straight into the 0.40 um wire or through the thickness of the landing, so no landing or patch lies in series along the trunk. Landings and patches on Metal4 and Metal5 keep the 0.42 um spacing as well.
 
@@ -375,6 +375,43 @@ One cut a via is enough for a 15-year life. The kit's SG13G2 Process Specificati
 The trunk is routed before any other net, alone on Metal4 and Metal5. Its wires, via landings and patches are then lifted with their room kept as routing obstructions, every other net is routed around that room, and the same wires are attached again. The delay cells that bring each domain's leaves within a skew goal of 0.50 ns go ahead of early leaf buffers at global routing, so that the trunk is routed with them. The repair on the routed database keeps the trunk's room for the nets it changes too. It adds leaf delay cells only past a skew of 0.56 ns, and a trunk net it changes is routed with the other changed nets over the whole signal range. It reads the routed parasitics with the capacitance at 1.12 times nominal at the slow corner and 0.88 at the fast one, as sign-off scales its extraction. The clock pins are 0.8 um deep, so that each holds the minimum metal area where the trunk's via stack lands on it.
 
 The grid has Metal1 rails, TopMetal1 stripes as the block's supply pins, and Metal5 stripes over the macros to reach their supply straps on Metal4. Metal5 elsewhere is kept for clock ribs and signals, and no shape of the block lies on TopMetal2. Static IR drop is at most 2% on each rail.
+
+Macro clocks
+~~~~~~~~~~~~
+
+Each macro clock pin (the eight bucket ``A_CLK`` pins, and the output queue's core pins ``A_CLK`` and downlink pins ``B_CLK``) is driven by a leaf buffer that carries that pin alone. The buffer stands in the channel that the pin faces, within 50 um of the pin. It hangs on the nearest ungated register tap of the pin's rib, below that tap's delay cells: a bucket on its lane's register taps, a queue core pin on the queue rib's register taps and a queue downlink pin on a ``clk_dl`` register tap. A junction or a clock-gate tap is never used, because it sits ahead of the delay cells and would clock the pin 0.6 ns or more before the domain's latest sink. The capture flops stay behind their bank's clock gate and the launch flops on their own leaves. If no register tap exists for a pin, or its buffer cannot be placed within 50 um, the clock tree stage stops with an error that names the pin. The leaf balancing at global routing and on the routed database treats these leaves like any other.
+
+The arrival of a macro pin (M) is set against the latest sink of its domain (L) by the paths through the macro. All of them are judged with the aging derate, and the table gives what each path gains when M moves earlier and its least margin in run release_1_0, where the macros shared leaves with flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Earlier M
+     - Least slack in release_1_0, slow
+     - Least slack in release_1_0, fast
+   * - Read, ``A_CLK`` or ``B_CLK`` through ``DOUT`` to the capture flops (setup)
+     - gains
+     - 0.066 ns
+     - 4.389 ns
+   * - Hold at the macro inputs (``DIN``, ``BM``, ``ADDR`` and the enables)
+     - gains
+     - 0.177 ns after repair
+     - 0.057 ns after repair
+   * - Write, launch flops to the macro inputs (setup)
+     - loses
+     - 4.130 ns
+     - 5.744 ns
+   * - Hold at the capture flops
+     - loses
+     - 4.793 ns
+     - 1.705 ns
+
+The kit asks 1.08 to 1.25 ns of hold on ``A_DIN`` and ``A_BM`` at the slow corner, rising with the slew at the clock pin (about 1.09 ns at the 0.04 ns that a macro leaf gives), and 0.42 ns at the fast corner. Before repair the input hold is worst at the slow corner: the worst hold ahead of the first repair after the tree of release_1_0 was -0.773 ns there. Repair then adds delay cells until both corners pass, and the fast corner is left the closest (0.057 ns against 0.177 ns at the slow one in release_1_0). An earlier macro helps the fast corner by about 0.45 times what it gives at the slow one. The read setup and the input hold both want the macro early. The write setup has over 4 ns to spare, and the capture hold over 1.7 ns. The only early bound is therefore the skew limit. Skew counts the macro pins as sinks, so a pin must not arrive more than 0.6 ns before L at either corner.
+
+The leaf balancing at global routing delays a macro leaf whose pin arrives more than 0.42 ns before L at the slow corner (a goal of 0.40 ns and a tolerance of 0.02 ns), and any other leaf past 0.52 ns. Between global routing and release_1_0's final database the gap between the macro pins and the latest sink grew by up to 0.10 ns, so a macro pin reaches the routed database about 0.52 ns before L at the most. The repair on the routed database delays a leaf only past 0.58 ns, so it does not change a macro leaf's trunk net, and the 0.6 ns limit keeps about 0.08 ns. A pin whose register tap is later than the aim arrives with its tap plus one leaf buffer, which is still earlier than the flops below that tap. Clock arrivals at the fast corner are 0.41 to 0.46 times their slow values, so a window that holds at the slow corner holds at the fast one, and a macro pin, being early, never sets the insertion delay.
+
+The delay cells of the balancing at global routing come after that stage's hold repair, so a macro pin that they move later can leave hold at its inputs short until the repair on the routed database, which repairs it with the rest.
 
 Scan and clock gating
 ---------------------

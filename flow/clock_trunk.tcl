@@ -160,76 +160,92 @@ proc clock_source {net} {
     error "clock net [$net getName] has no port within 64 cells"
 }
 
-# Registers wired to a macro's signal pins
-proc macro_registers {inst} {
-    set registers {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-            continue
-        }
-        foreach other [$net getITerms] {
-            set master [[$other getInst] getMaster]
-            if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm SCD] ne "NULL"} {
-                lappend registers [$other getInst]
-            }
-        }
-    }
-    return [lsort -unique $registers]
-}
-
-# Hang a macro clock pin on an ungated leaf net
-# Take the leaf of the macro's own registers where one has room under the fanout limit, or else the nearest
-# ungated leaf with room, so the macro is clocked with its flops and has no designed lead
-proc attach_macro {inst pin clock} {
-    global clock_fanout
-    set box [$pin getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set own {}
-    foreach register [macro_registers $inst] {
-        lappend own [[$register findITerm CLK] getNet]
-    }
+# Give a macro clock pin a leaf buffer of its own
+# The buffer stands in the channel that the pin faces and hangs on the nearest of the given register taps, below
+# the tap's delay cells. A junction or a gate tap sits ahead of those cells and would clock the macro 0.6 ns or more
+# before the domain's latest register.
+proc macro_leaf {inst pin taps} {
+    global clock_leaf_buffers macro_leaf_offset
+    set block [ord::get_db_block]
+    set label [$inst getName]/[[$pin getMTerm] getName]
+    lassign [pin_center $pin] pin_x pin_y
     set best ""
-    foreach candidates [list [lsort -unique $own] $::leaf_nets] {
-        set best_distance 0
-        foreach net $candidates {
-            if {[llength [$net getITerms]] - 1 >= $clock_fanout || [clock_source $net] ne [list $clock 0]} {
-                continue
-            }
-            lassign [center_of [[$net getFirstOutput] getInst]] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
+    set best_distance 0
+    foreach name $taps {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "register tap $name of $label is missing"
         }
-        if {$best ne ""} {
-            break
+        set distance [distance [center_of [[$net getFirstOutput] getInst]] [list $pin_x $pin_y]]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
         }
     }
     if {$best eq ""} {
-        error "no ungated $clock leaf with room for [$inst getName]/[[$pin getMTerm] getName]"
+        error "no register tap to clock $label"
     }
-    $pin connect $best
-    puts [format "%s/%s on %s, %.1f um from its driver%s" [$inst getName] [[$pin getMTerm] getName] [$best getName] \
-        [microns $best_distance] [expr {$best in $own ? ", with its own registers" : ""}]]
+
+    # Face the channel
+    set master [[ord::get_db] findMaster [lindex $clock_leaf_buffers 0]]
+    set box [$inst getBBox]
+    set offset [database_units $macro_leaf_offset]
+    if {$pin_y - [$box yMin] > [$box yMax] - $pin_y} {
+        set y [expr {[$box yMax] + $offset}]
+    } else {
+        set y [expr {[$box yMin] - $offset - [$master getHeight]}]
+    }
+    set name [string map {. _} [$inst getName]]_[[$pin getMTerm] getName]_leaf
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_clock]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $output
+    $pin connect $output
+    $buffer setLocation [expr {$pin_x - [$master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    lappend ::macro_leaves [list $buffer $pin]
+    puts [format "%s on its own leaf %s, fed from %s %.1f um away" $label $name [$best getName] \
+        [microns $best_distance]]
+}
+
+# Check that each macro leaf buffer stands near its pin
+proc check_macro_leaves {reach} {
+    foreach leaf $::macro_leaves {
+        lassign $leaf buffer pin
+        set distance [microns [distance [center_of $buffer] [pin_center $pin]]]
+        set label [[$pin getInst] getName]/[[$pin getMTerm] getName]
+        if {$distance > $reach} {
+            error [format "the leaf buffer of %s stands %.1f um from the pin, over %.1f um" $label $distance $reach]
+        }
+        puts [format "%s leaf buffer %.1f um from the pin" $label $distance]
+    }
+}
+
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc drives_macro {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Leaf nets of the tree
+# A leaf net clocks a register or a macro
 proc find_leaf_nets {} {
     set nets {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set clock [$inst findITerm CLK]
-        if {$clock eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
-            continue
-        }
-        set net [$clock getNet]
-        if {$net ne "NULL"} {
-            dict set nets [$net getName] $net
+    foreach {net leaf} [walk_clock_trees] {
+        if {$leaf} {
+            lappend nets $net
         }
     }
-    return [dict values $nets]
+    return $nets
 }
 
 # Pin of the timer for a database pin
@@ -293,6 +309,7 @@ proc clock_figures {report} {
 }
 
 # Mean arrival at the registers below a tap
+# Macro pins are left out, because their own leaves clock them ahead of the registers
 proc tap_arrival {net} {
     set sum 0.0
     set count 0
@@ -306,7 +323,9 @@ proc tap_arrival {net} {
             }
             set inst [$iterm getInst]
             set master [$inst getMaster]
-            if {[$master isBlock] || [$master findMTerm SCD] ne "NULL"} {
+            if {[$master isBlock]} {
+                continue
+            } elseif {[$master findMTerm SCD] ne "NULL"} {
                 set sum [expr {$sum + [get_property [timer_pin $iterm] arrival_max_rise]}]
                 incr count
             } elseif {[$master getName] eq $::clock_gate_cell} {
@@ -370,9 +389,10 @@ proc delay_choice {deficit delays {length 0}} {
     return $best
 }
 
-# Nets of the clock trees
-# Walk each tree from its port through buffers, delay cells and clock gates
-proc clock_tree_nets {} {
+# Walk the clock trees
+# Follow each tree from its port through buffers, delay cells, inverters and clock gates, and return each net with
+# whether it clocks a register or a macro
+proc walk_clock_trees {} {
     set block [ord::get_db_block]
     set found {}
     set nets [lmap clock {clk_core clk_fab clk_dl} {[$block findBTerm $clock] getNet}]
@@ -382,20 +402,30 @@ proc clock_tree_nets {} {
         if {$net eq "NULL"} {
             continue
         }
-        lappend found $net
+        set leaf 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[[$inst getMaster] getName] eq $::clock_gate_cell} {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master findMTerm SCD] ne "NULL"} {
+                set leaf 1
+            } elseif {[$master getName] eq $::clock_gate_cell} {
                 lappend nets [[$inst findITerm GCLK] getNet]
-            } elseif {[$inst findITerm X] ne "NULL" && [$inst findITerm SCD] eq "NULL"} {
+            } elseif {[$inst findITerm X] ne "NULL"} {
                 lappend nets [[$inst findITerm X] getNet]
+            } elseif {[$inst findITerm Y] ne "NULL"} {
+                lappend nets [[$inst findITerm Y] getNet]
             }
         }
+        lappend found $net $leaf
     }
     return $found
+}
+
+proc clock_tree_nets {} {
+    return [dict keys [walk_clock_trees]]
 }
 
 # Tree of a leaf net
@@ -428,7 +458,9 @@ proc move_stray_sinks {leaf_nets limit} {
     set limit [database_units $limit]
     set leaves {}
     foreach net $leaf_nets {
-        dict set leaves [$net getName] [list $net [leaf_tree $net] [center_of [[$net getFirstOutput] getInst]]]
+        if {![drives_macro $net]} {
+            dict set leaves [$net getName] [list $net [leaf_tree $net] [center_of [[$net getFirstOutput] getInst]]]
+        }
     }
     set moved 0
     dict for {name leaf} $leaves {
@@ -574,9 +606,9 @@ proc buffer_gate_outputs {master} {
 }
 
 # Delay early leaves
-# On the extracted wires, put delay cells ahead of each leaf buffer of a domain whose earliest sink arrives more than
-# the goal before the domain's latest sink, so that every sink arrives within the goal. Each later round measures the
-# cells in place and adds one more cell where a leaf is still early.
+# Put delay cells ahead of each leaf buffer of a domain whose earliest sink arrives more than the goal before the
+# domain's latest sink, so that every sink arrives within the goal. A macro leaf may have a goal of its own. Each
+# later round measures the cells in place and adds one more cell where a leaf is still early.
 proc leaf_arrivals {clock} {
     set leaves {}
     foreach net $::leaf_nets {
@@ -596,16 +628,20 @@ proc leaf_arrivals {clock} {
     return $leaves
 }
 
-proc balance_leaves {clock goal delays rounds} {
+proc balance_leaves {clock goal delays rounds {macro_goal ""}} {
     set block [ord::get_db_block]
     set leaves [leaf_arrivals $clock]
     set latest [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 2}]]
-    set floor [expr {$latest - $goal}]
     set cells {}
     for {set round 0} {$round < $rounds} {incr round} {
         set delayed 0
         foreach leaf $leaves {
             lassign $leaf net earliest last
+            if {$macro_goal ne "" && [drives_macro $net]} {
+                set floor [expr {$latest - $macro_goal}]
+            } else {
+                set floor [expr {$latest - $goal}]
+            }
             if {$earliest >= $floor - 0.02} {
                 continue
             }
@@ -629,7 +665,7 @@ proc balance_leaves {clock goal delays rounds} {
             incr delayed
         }
         puts [format "%s round %d: latest sink %.3f ns, %d of %d leaves delayed towards %.3f ns" $clock $round \
-            $latest $delayed [llength $leaves] $floor]
+            $latest $delayed [llength $leaves] [expr {$latest - $goal}]]
         if {!$delayed} {
             break
         }
@@ -722,35 +758,10 @@ proc move_far_leaf_buffers {leaf_nets limit} {
 # A clock net is part of the trunk when no register or macro takes its clock, so the nets into clock gates, delay
 # cells and inverters are trunk nets too. Return the trunk nets and the number of leaf nets.
 proc find_trunk_nets {} {
-    global clock_gate_cell
-    set block [ord::get_db_block]
     set trunk {}
     set leaves 0
-    set nets [lmap clock {clk_core clk_fab clk_dl} {[$block findBTerm $clock] getNet}]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        if {$net eq "NULL"} {
-            continue
-        }
+    foreach {net leaf} [walk_clock_trees] {
         $net setSigType CLOCK
-        set leaf 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master isBlock] || [$master findMTerm SCD] ne "NULL"} {
-                set leaf 1
-            } elseif {[$master getName] eq $clock_gate_cell} {
-                lappend nets [[$inst findITerm GCLK] getNet]
-            } elseif {[$inst findITerm X] ne "NULL"} {
-                lappend nets [[$inst findITerm X] getNet]
-            } elseif {[$inst findITerm Y] ne "NULL"} {
-                lappend nets [[$inst findITerm Y] getNet]
-            }
-        }
         if {$leaf} {
             incr leaves
         } else {

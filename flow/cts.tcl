@@ -157,11 +157,24 @@ foreach net [clock_tree_nets] {
     }
 }
 
-# Move stray registers and hang the macros on the leaves of their own registers
+# Move stray registers
 set leaf_nets [find_leaf_nets]
 move_stray_sinks $leaf_nets $clock_stray_distance
+
+# Give each macro clock pin a leaf of its own on a register tap of its rib
+# A bucket takes its lane's taps, the queue's core pins the queue rib's, and its downlink pins the downlink's
+set macro_leaves {}
 foreach {inst pin clock} $macro_pins {
-    attach_macro $inst $pin $clock
+    if {$clock eq "clk_dl"} {
+        set rib clk_dl
+    } elseif {$inst in $queues} {
+        set rib clk_core_queue
+    } elseif {[regexp {u_bank_(\d)_\d} [$inst getName] -> lane]} {
+        set rib clk_core_lane_$lane
+    } else {
+        error "no rib for [$inst getName]/[[$pin getMTerm] getName]"
+    }
+    macro_leaf $inst $pin [lsearch -all -inline -regexp $register_taps "^${rib}_tap_\\d+_clock\$"]
 }
 remove_idle_buffers
 move_far_leaf_buffers [find_leaf_nets] $clock_stray_distance
@@ -173,6 +186,7 @@ move_far_leaf_buffers [find_leaf_nets] $clock_stray_distance
 move_stray_sinks [find_leaf_nets] $clock_stray_distance
 remove_idle_buffers
 detailed_placement
+check_macro_leaves $macro_leaf_reach
 
 # Measure the tree with propagated clocks
 set_propagated_clock [all_clocks]

@@ -40,7 +40,7 @@ global_route -start_incremental
 clock_figures ${reports}_clocks_before.txt
 set leaf_nets [find_leaf_nets]
 foreach clock {clk_core clk_fab clk_dl} {
-    balance_leaves $clock $clock_skew_goal $clock_leaf_delays $clock_balance_rounds
+    balance_leaves $clock $clock_skew_goal $clock_leaf_delays $clock_balance_rounds $macro_skew_goal
 }
 detailed_placement
 lassign [find_trunk_nets] trunk leaves

@@ -16,6 +16,10 @@ set clock_cluster_diameter 60
 set clock_buffer_distance 250
 set clock_stray_distance 100
 
+# Macro clock leaves stand just past the macro's halo in the channel that its pins face
+set macro_leaf_offset 6.0
+set macro_leaf_reach 50.0
+
 # Copy a clock gate for each group of its registers that spans at most this half perimeter, with at least this
 # many registers a copy
 set clock_gate_span 600.0
@@ -61,6 +65,10 @@ set hold_margin 0.05
 # goal, still under the 0.6 ns limit, so that it changes the routed trunk only where the limit is at risk.
 set clock_skew_goal 0.50
 set eco_skew_goal 0.56
+
+# Hold macro clock pins within 0.40 ns of the latest sink on the global routes, since they stand at the early edge
+# by design and moved up to 0.1 ns further from it by the routed database
+set macro_skew_goal 0.40
 set clock_balance_rounds 3
 set clock_leaf_delays {
     sg13g2_buf_2 0.133

@@ -1,4 +1,5 @@
 # Macro clock attach of run release_3bd71d1, replayed from its placed database
+# Run it from a checkout of commit 86a767f, whose clock tree stage still hung each macro on a shared leaf
 source flow/layout_common.tcl
 set_thread_count 4
 set ::env(STAGE_DIR) build/gienah_efc
