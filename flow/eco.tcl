@@ -11,7 +11,11 @@ set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/11_eco
 
-# Read the routed wires' parasitics at both corners
+# Read the routed wires' parasitics at both corners over placement estimates
+# Repair estimates each net that it adds or changes from its pins' places and keeps the extracted wires of the
+# rest. Read alone, the extraction left new nets without wire: one macro read path closed here at -0.016 ns behind
+# a new sg13g2_buf_1 and read -0.199 ns once that net was routed and extracted.
+estimate_parasitics -placement
 read_corner_spefs $::env(STAGE_DIR)/10_detail_route.spef
 slack_summary "routed"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > ${reports}_checks_before.txt

@@ -24,14 +24,19 @@ global_route -start_incremental
 repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
 
 # Upsize cells on setup paths, on the extracted wires
-# The first pass judges the nets of its new buffers without wire. In one run it closed a macro read path at
-# -0.016 ns that read -0.199 ns once extracted, behind a sg13g2_buf_1 that it had put on the long net to the capture
-# flop. Sizing alone leaves every wire as extracted. It comes after the slew repair, which stopped on the stale
-# global routes of the sized cells' nets when it came first (RSZ-0074).
+# Sizing alone leaves every wire as extracted. It comes after the slew repair, which stopped on the stale global
+# routes of the sized cells' nets when it came first (RSZ-0074).
 read_constraints_once constraints/gienah_efc_func.sdc
 repair_timing -setup -setup_margin $eco_setup_margin -sequence sizeup,swap \
     -max_buffer_percent $repair_max_buffer_percent -max_utilization $repair_max_utilization
 slack_summary "after sizing"
+
+# Repair hold again
+# The slew repair can size a hold delay cell up to a buffer. One run lost 0.3 ns at an output queue data pin that
+# way and left it at -0.211 ns.
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $repair_max_buffer_percent \
+    -max_utilization $repair_max_utilization
+slack_summary "after hold"
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Buffer each load pin still over its limit

@@ -79,9 +79,9 @@ set clock_leaf_delays {
 # that the flow extracts, which cost up to 35 ps of hold
 set eco_hold_margin 0.06
 
-# Leave setup margin too, because sign-off takes 1.12 times the nominal capacitance at the slow corner, which cost
-# one decoder path 0.23 ns against the flow's own figure
-set eco_setup_margin 0.15
+# Aim setup 0.10 ns above the block's goal of +0.15 ns, for the change from the repair's estimates of the wires it
+# adds to the routed and extracted ones
+set eco_setup_margin 0.25
 set reset_delay_cell sg13g2_dlygate4sd3_1
 set port_buffer_cell sg13g2_buf_4
 set repair_max_buffer_percent 20
