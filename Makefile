@@ -319,14 +319,31 @@ test-check-utilization: $(SIGNOFF_ODB)
 	$(OPENROAD) -python tests/cases/utilization_damage.py $(SIGNOFF_ODB) $(TESTS)/utilization_bad.odb
 	@$(call expect_failure,$(OPENROAD) -python scripts/check_utilization.py $(TESTS)/utilization_bad.odb,the utilization check)
 
-# Expect exceptions when an ordinary signal net, routed on the lower layers, is listed as a trunk, and when a
-# trunk net carries a router rectangle too long for a patch
+# Expect exceptions when an ordinary signal net, routed on the lower layers, is listed as a trunk, when a trunk net
+# carries a router rectangle too long for a patch, when a stripe of another net runs 0.30 um beside a trunk segment,
+# when a second Via4 sticks out of its Metal4 segment, when a second Via2 reaches its stack through the landings,
+# and when clk_core runs at 500 MHz, each from its own part of the check
 test-check-clock-trunks: $(SIGNOFF_ODB) $(CHECKS)/clock/func_slow.tsv
 	@mkdir -p $(TESTS)
 	$(OPENROAD) -python tests/cases/clock_trunk_signal_net.py $(SIGNOFF_ODB) $(CHECKS)/clock/func_slow.tsv $(TESTS)/trunk_bad.tsv
+	cp $(CHECKS)/clock/func_slow.sdc $(TESTS)/trunk_bad.sdc
 	@$(call expect_failure,$(OPENROAD) -python scripts/clock_trunks.py $(SIGNOFF_ODB) $(TESTS)/trunk_bad.tsv $(TESTS)/clock_trunks.txt,the clock trunk check)
+	@grep -m1 "^EXCEPTION  layer and width:" $(TESTS)/clock_trunks.txt || (echo "FAIL: no layer exception"; exit 1)
 	$(OPENROAD) -python tests/cases/clock_trunk_long_patch.py $(SIGNOFF_ODB) $(CHECKS)/clock/func_slow.tsv $(TESTS)/trunk_long_patch.odb
 	@$(call expect_failure,$(OPENROAD) -python scripts/clock_trunks.py $(TESTS)/trunk_long_patch.odb $(CHECKS)/clock/func_slow.tsv $(TESTS)/clock_trunks_patch.txt,the clock trunk check on a long router rectangle)
+	@grep -m1 "^EXCEPTION  layer and width:" $(TESTS)/clock_trunks_patch.txt || (echo "FAIL: no patch exception"; exit 1)
+	$(OPENROAD) -python tests/cases/clock_trunk_spacing.py $(SIGNOFF_ODB) $(CHECKS)/clock/func_slow.tsv $(TESTS)/trunk_spacing.odb
+	@$(call expect_failure,$(OPENROAD) -python scripts/clock_trunks.py $(TESTS)/trunk_spacing.odb $(CHECKS)/clock/func_slow.tsv $(TESTS)/clock_trunks_spacing.txt,the clock trunk check on another net too close)
+	@grep -m1 "^EXCEPTION  spacing:" $(TESTS)/clock_trunks_spacing.txt || (echo "FAIL: no spacing exception"; exit 1)
+	$(OPENROAD) -python tests/cases/clock_trunk_cut_offset.py $(SIGNOFF_ODB) $(CHECKS)/clock/func_slow.tsv $(TESTS)/trunk_cut_offset.odb
+	@$(call expect_failure,$(OPENROAD) -python scripts/clock_trunks.py $(TESTS)/trunk_cut_offset.odb $(CHECKS)/clock/func_slow.tsv $(TESTS)/clock_trunks_cut.txt,the clock trunk check on a cut outside its segment)
+	@grep -m1 "^EXCEPTION  cut placement:" $(TESTS)/clock_trunks_cut.txt || (echo "FAIL: no cut placement exception"; exit 1)
+	$(OPENROAD) -python tests/cases/clock_trunk_series_via.py $(SIGNOFF_ODB) $(CHECKS)/clock/func_slow.tsv $(TESTS)/trunk_series.odb
+	@$(call expect_failure,$(OPENROAD) -python scripts/clock_trunks.py $(TESTS)/trunk_series.odb $(CHECKS)/clock/func_slow.tsv $(TESTS)/clock_trunks_series.txt,the clock trunk check on a landing in series)
+	@grep -m1 "^EXCEPTION  series:" $(TESTS)/clock_trunks_series.txt || (echo "FAIL: no series exception"; exit 1)
+	$(PYTHON) tests/cases/clock_trunk_fast_clock.py $(CHECKS)/clock/func_slow.tsv $(TESTS)/trunk_fast.tsv
+	@$(call expect_failure,$(OPENROAD) -python scripts/clock_trunks.py $(SIGNOFF_ODB) $(TESTS)/trunk_fast.tsv $(TESTS)/clock_trunks_fast.txt,the clock trunk check on a faster clock)
+	@grep -m1 "^EXCEPTION  current:" $(TESTS)/clock_trunks_fast.txt || (echo "FAIL: no current exception"; exit 1)
 
 # Expect wide TopMetal2 straps 4 um apart to break both rules
 test-check-top-metal2: $(SIGNOFF_GDS)
