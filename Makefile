@@ -152,9 +152,9 @@ $(HASH)/finish.sha: $(OUT)/11_eco.odb flow/finish.tcl flow/clock_trunk.tcl flow/
 	$(stamp)
 $(HASH)/gds.sha: $(OUT)/final.odb flow/gds.tcl flow/stream_gds.py $(COMMON) $(LAYOUT) FORCE
 	$(stamp)
-$(HASH)/views.sha: $(OUT)/final.gds flow/views.tcl flow/views_sdc.tcl flow/views_timing.tcl flow/views_report.tcl \
-    flow/views_manifest.py flow/corner_parasitics.tcl scripts/timing_session.tcl scripts/clock_trunks.py \
-    $(OUT)/scan_chains.json $(COMMON) $(LAYOUT) $(SDC) FORCE
+$(HASH)/views.sha: $(OUT)/final.gds flow/views.tcl flow/views_sdc.tcl flow/views_timing.tcl flow/views_supply.tcl \
+    flow/views_report.tcl flow/views_manifest.py flow/corner_parasitics.tcl scripts/timing_session.tcl \
+    scripts/clock_trunks.py $(OUT)/scan_chains.json $(COMMON) $(LAYOUT) $(SDC) FORCE
 	$(stamp)
 
 $(OUT)/7_cts.odb: $(HASH)/cts.sha

@@ -1,5 +1,6 @@
 # Liberty view of one corner
 source flow/layout_common.tcl
+source flow/views_supply.tcl
 
 # Load one corner alone, because with several loaded the fast view takes the slow clock-to-output
 set corner $::env(CORNER)
@@ -115,7 +116,7 @@ foreach derates {with without} {
     }
 }
 
-# Write the view
+# Write the view with its supply pins
 set largest 0.0
 foreach item $checks {
     lassign $item index pin related check edge model
@@ -124,6 +125,7 @@ foreach item $checks {
     regexp {^(\s*)} [lindex $lines $index] -> indent
     lset lines $index [format {%svalues("%.5f");} $indent [expr {$model + $change}]]
 }
+set lines [supply_pins $lines [set ${corner}_cell_lib]]
 set handle [open $library w]
 puts -nonewline $handle [join $lines "\n"]
 close $handle
