@@ -17,6 +17,7 @@ read_corner_spefs $::env(STAGE_DIR)/11_eco_repair.spef
 slack_summary "repaired"
 unset_case_analysis [get_ports {scan_en test_mode}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > ${reports}_checks_before.txt
+report_check_types -max_slew -violators > ${reports}_slew_before.txt
 record_layout
 
 # Repair slew and capacitance with the test pins free
@@ -39,22 +40,28 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $repair_ma
 slack_summary "after hold"
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# Buffer each load pin still over its limit
-# Repair reports but leaves alone a net whose wire is extracted rather than estimated. A hold buffer below an output
-# queue bank kept 0.67 ns at a data pin on the bank's far edge, against the macro's own 0.60 ns. A buffer beside the
-# pin takes the long wire, whose end then only has to meet the 0.8 ns limit.
+# Buffer each pin still over its slew limit
+# Repair reports but leaves alone a net whose wire is extracted rather than estimated, and once it has looked at
+# such a net the session no longer sees the miss, so the pins are taken from the reports before repair too. A hold
+# buffer below an output queue bank kept 0.67 ns at a data pin on the bank's far edge, against the macro's own
+# 0.60 ns: a buffer beside the pin takes the long wire, whose end then only has to meet the 0.8 ns limit. A flop
+# in lane 0's rows drove 530 um of wire to lane 1's channel and kept 0.82 ns at its own output: a strong buffer
+# beside the driver takes the whole net.
 set slew_buffer_cell sg13g2_buf_4
+set slew_driver_cell sg13g2_buf_8
 report_check_types -max_slew -violators > ${reports}_slew_left.txt
-set handle [open ${reports}_slew_left.txt]
 set violators {}
-foreach line [split [read $handle] "\n"] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-        dict set violators $name 1
+foreach report [list ${reports}_slew_before.txt ${reports}_slew_left.txt] {
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            dict set violators $name 1
+        }
     }
+    close $handle
 }
-close $handle
 set block [ord::get_db_block]
-foreach name [dict keys $violators] {
+proc violator_pin {block name} {
     set slash [string last / $name]
     set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} {
@@ -63,11 +70,46 @@ foreach name [dict keys $violators] {
     if {$inst eq "NULL"} {
         error "no instance for slew violator $name"
     }
-    set pin [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-    if {![$pin isInputSignal]} {
+    return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+}
+proc unchanged {net} {
+    set name [$net getName]
+    return [expr {[dict exists $::nets_before $name] && [dict get $::nets_before $name] eq [net_signature $net]}]
+}
+
+# Buffer the drivers first
+set buffered {}
+foreach name [dict keys $violators] {
+    set pin [violator_pin $block $name]
+    set net [$pin getNet]
+    if {[$pin isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK" || ![unchanged $net]} {
         continue
     }
+    set label [string map {[ _ ] {} . _ / _ $ _ \\ {}} $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $slew_driver_cell] ${label}_slew_driver]
+    set output [odb::dbNet_create $block ${label}_slew_net]
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+            $load disconnect
+            $load connect $output
+        }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    lassign [$pin getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set buffered [$net getName] 1
+    puts "buffered the driver [$pin getName] of [$net getName]"
+}
+
+# Then the loads
+foreach name [dict keys $violators] {
+    set pin [violator_pin $block $name]
     set net [$pin getNet]
+    if {![$pin isInputSignal] || $net eq "NULL" || ![unchanged $net] || [dict exists $buffered [$net getName]]} {
+        continue
+    }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [dict exists $violators [string map {\\ {}} [$driver getName]]]} {
         continue
