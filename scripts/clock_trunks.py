@@ -206,8 +206,9 @@ class Trunk:
                 continue
             width = min(second[2] - second[0], second[3] - second[1])
             length = max(second[2] - second[0], second[3] - second[1])
-            # A path shape barely longer than wide is a via's landing, not a segment
-            if length - width <= dbu // 100:
+            # A path shape barely longer than wide is a via's landing, unless it is drawn at the trunk's width: the
+            # router joins two stacked vias a grid step apart with such a piece, and it is wire of the net
+            if length - width <= dbu // 100 and not (first in TRUNK_LAYERS and width == round(TRUNK_WIDTH_UM * dbu)):
                 self.squares.append((first, second))
             else:
                 self.segments[first].append(second)
