@@ -228,22 +228,22 @@ Test names refer to the runs of the top-level testbench (``+test=NAME``) and to 
      - high
      - A macro leaf fed from the queue junction or a clock-gate tap skips the rib's two delay cells (at least 0.59 ns), so the pin arrives by 1.60 ns against the latest sink at 2.226 ns, over the 0.6 ns skew. The leaf balancing found leaves by a flop's ``CLK`` pin and would not see a macro leaf. The downlink clock has no junction.
      - Each macro leaf hangs on an ungated register tap of its rib below the tap's delay cells, never a junction or a gate tap, and the balancing finds leaves by a walk of the clock trees that counts macro pins (Clock tree and power grid, Macro clocks).
-     - Skew per domain with the macro pins as sinks at both corners and in both modes, check-clock-latency of run release_1_1.
+     - Skew per domain with the macro pins as sinks at both corners and in both modes, check-clock-latency of run slew_driver (runs/release_44aeed1.rst).
    * - R11-2
      - medium
      - The plan traded read against write timing at the fast corner. The write setup has over 4 ns to spare, and input hold binds at the slow corner before repair (1.079 ns asked on ``A_DIN``, -0.773 ns before the first repair in release 1.0), so both read and hold want the macro early, and the only early bound is the skew limit.
      - The specification derives the arrival window from the skew limit and from the read, write and hold paths at both corners.
-     - Macro read, write and input-hold paths at both corners on the final layout of run release_1_1 (runs/release_1_1.rst).
+     - Macro read, write and input-hold paths at both corners on the final layout of run slew_driver (runs/release_44aeed1.rst).
    * - R11-3
      - medium
      - Holding the capture flops at the pin does not help: ``capture[146]`` already sits in the channel, 312 um from its pin, and moving it there moves the wire onto the decoder stage into ``u_merge.transport_*``, the class that was worst before the repair in 1.0.
      - The read path is closed with the macro clock alone, and the capture flops are left where placement puts them. The worst-endpoint table names the decoder class.
-     - The 20 worst setup endpoints by class before and after, runs/release_1_1.rst.
+     - The 20 worst setup endpoints by class of runs release_1_0 and slew_driver (runs/worst_endpoints.rst).
    * - R11-4
      - medium
      - A leaf carrying "the macro's own read or write registers" cannot be built: the capture flops sit behind their bank's clock gate, and the launch flops' inputs already cross the die, so a lead on their leaf comes out of those paths.
      - Each macro leaf carries its pin alone, and no register is moved onto it.
-     - The clock tree stage's log of each macro leaf, run release_1_1.
+     - The clock tree stage's log of each macro leaf, run release_44aeed1.
    * - R11-5
      - low
      - A README that opens with the release would break the rule that it opens with what the design is.
@@ -253,14 +253,14 @@ Test names refer to the runs of the top-level testbench (``+test=NAME``) and to 
      - medium
      - The balancing leaves a leaf alone within 0.02 ns of its floor, so a macro pin could stay 0.52 ns before the latest sink at global routing. In release 1.0 the gap between the queue's pins and the latest sink grew by 0.097 ns from global routing to the final database, so such a pin could reach 0.617 ns, over the limit and over the routed repair's 0.58 ns trigger, which would then change a macro leaf's trunk net on the routed database.
      - Macro leaves get a goal of 0.40 ns at global routing (acting past 0.42 ns), and the specification states the real bands and the reserve of about 0.08 ns that is left.
-     - The balancing lines of the global-routing and routed-database logs of run release_1_1 (no macro leaf delayed on the routed database), and check-clock-latency at both corners.
+     - The balancing lines of the global-routing and routed-database logs of run release_44aeed1 (no leaf delayed on the routed database), and check-clock-latency of run slew_driver at both corners.
    * - R11-7
      - low
      - The balancing at global routing runs after that stage's hold repair. On the trial it delayed only the bank 2.x and 3.x macro leaves (bank 3 by 0.232 ns), which left hold at the macro inputs at -0.064 ns (slow) and -0.044 ns (fast) until the routed database.
      - A repair before the balancing stopped on the new cells' nets in an earlier flow (EST-0104), so the order stays. The specification says that such hold misses are left to the repair on the routed database, whose hold repair covers them.
-     - Hold after the first pass of the repair on the routed database and at sign-off, run release_1_1.
+     - Hold after the first pass of the repair on the routed database (192 hold buffers) and at sign-off, run slew_driver.
    * - R11-8
      - low
      - The plan quoted 1.079 ns as the largest hold that the kit asks at the macro inputs, but that is the table's entry at 0.008 ns of clock slew. The requirement grows with the clock pin's slew to 1.246 ns. After repair the fast corner, not the slow one, has the least input-hold slack in release 1.0 (0.057 against 0.177 ns).
      - The specification gives the range with the figure at a macro leaf's slew, and says which corner is closest before and after repair.
-     - Macro input-hold paths at both corners on the final layout of run release_1_1.
+     - Macro input-hold paths at both corners on the final layout of run slew_driver.

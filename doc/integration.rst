@@ -40,7 +40,7 @@ Views
 
 The timing models leave out the drivers that the constraints put on the ports, because your timer adds your own driver's delay at each pin and would count it twice. On a clock port that delay would enter every arc, and hold at the chip would read better than it is. Each input arc is a single value, taken with an ideal edge at the pin, so that with a driver's slow edge at the pin the block's first stages take a little longer than the model says. At the slow corner this reads an input's setup up to 0.03 ns smaller and its hold up to 0.02 ns larger than the block's own timing with an ``sg13g2_buf_4`` driver.
 
-The clock-to-output arcs carry no derate, and your timer derates them as cell delays. The clock tree arcs give the insertion delay without derate, and the derated figures are in the table under Clocks. The inputs' setup and hold arcs are checks, which a timer does not derate, so they already hold the block's derates (1.10 and 0.95 on cells, 1.05 and 0.95 on nets). Do not put a check derate on the block's cell. Without this the slow model read an input's setup up to 0.41 ns and its hold up to 0.23 ns smaller than the block's own timing (runs/liberty_views.rst). Each output has one arc from the clock, written from its latest launch path. The supply pins are pg_pin groups, VDD as primary power at the corner's supply in the voltage map (1.08 V slow, 1.32 V fast) and VSS as primary ground at 0 V. Every signal pin and bus names VDD as its related power pin and VSS as its related ground pin.
+The clock-to-output arcs carry no derate, and your timer derates them as cell delays. The clock tree arcs give the insertion delay without derate, and the derated figures are in the table under Clocks. The inputs' setup and hold arcs are checks, which a timer does not derate, so they already hold the block's derates (1.10 and 0.95 on cells, 1.05 and 0.95 on nets). Do not put a check derate on the block's cell. Without this the slow model read an input's setup up to 0.41 ns and its hold up to 0.23 ns smaller than the block's own timing (runs/liberty_views.rst). Each output has one arc from the clock, written from its latest launch path. In the views of release_1_0 the supply pins are plain pins. Views written by ``make views`` from commit 313cd96 on carry them as pg_pin groups, VDD as primary power at the corner's supply in the voltage map (1.08 V slow, 1.32 V fast) and VSS as primary ground at 0 V, and every signal pin and bus names VDD as its related power pin and VSS as its related ground pin.
 
 Each mode's constraints name one reference register for each clock's port budgets, the one nearest the mean arrival at both corners. Sign-off chooses it at each corner alone, so the view's constraints can differ from sign-off's by a few ps at a port. At the fast corner the worst input hold reads 0.032 ns in the view's report against 0.034 ns in sign-off.
 

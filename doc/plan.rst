@@ -413,6 +413,8 @@ The leaf balancing at global routing delays a macro leaf whose pin arrives more 
 
 The delay cells of the balancing at global routing come after that stage's hold repair, so a macro pin that they move later can leave hold at its inputs short until the repair on the routed database, which repairs it with the rest.
 
+In run slew_driver the macro pins arrived 0.27 to 0.40 ns before the latest sink at the slow corner and 0.11 to 0.22 ns at the fast one. The worst read setup was +0.403 ns, the least input hold +0.112 ns at the slow corner and +0.062 ns at the fast one, and the least write setup +5.023 ns (runs/release_44aeed1.rst).
+
 Scan and clock gating
 ---------------------
 

@@ -24,6 +24,12 @@ set path_classes {
                            {{* (out)}}
     {merge select}         {u_merge.head*/Q}
                            {*}
+    {throttle}             {u_throttle.*/Q}
+                           {*}
+    {packer}               {u_packer.*/Q}
+                           {*}
+    {lane}                 {g_lane*.u_lane.*/Q}
+                           {g_lane*.u_lane.*/D}
     {other}                {*}
                            {*}
 }
