@@ -24,3 +24,6 @@ eco_patched,2026-12-26,63e0642,sign-off (make signoff from the routed-database r
 release_db9c647,2026-12-26,db9c647,sign-off (make signoff; synthesis reused and stages started again as the flow changed),0.066,0.000,0.034,0,0,1350144,"SIGNOFF PASS from the sign-off command and every own check passed (make signoff exit 0); no trunk net changed by the repair on the routed database; clock-trunk report no exception, 2,878 router patches at via landings on Metal4 and Metal5 counted apart"
 release_3bd71d1,2026-12-26,3bd71d1,sign-off (make signoff from a clean checkout with an empty build folder),0.066,0.000,0.034,0,0,1350144,"SIGNOFF PASS from the sign-off command and every own check passed (make signoff exit 0, 3 h 47 min); databases byte for byte those of release_db9c647 except 12 bytes of the global-routing database; views, picture and recorded figures the same"
 release_1_0,2026-12-27,d05ed7c,sign-off (make signoff from a clean checkout with the lock applying; make views; signoff run --release),0.066,0.000,0.034,0,0,1350144,"release 1.0: SIGNOFF PASS (30 groups, lock and outline goal included) and every own check passed (make signoff exit 0, 4 h 6 min); signoff run --release SIGNOFF PASS, nothing open; databases byte for byte those of release_3bd71d1 except the global-routing one; make views 16 files with manifest; Liberty views within 0.03 ns of the block's derated timing"
+eco_estimates_replay,2026-12-27,86a767f,repair on the routed database of release_1_0 (first pass with wire estimates; stopped after the slew pass's routing),0.084,0.000,0.159,,0,,"first pass +0.086 ns held at +0.084 ns once its changes were routed and extracted (release_1_0: -0.016 and -0.199 ns); the slew pass sized a hold delay cell to a buffer and left hold at -0.211 ns, which no later step repaired"
+release_44aeed1,2026-12-27,44aeed1,sign-off (make signoff from a clean checkout with the lock applying; make views),0.288,0.000,0.060,0,0,1347811,"SIGNOFF FAIL, 28 groups passed with DRC and LVS: electrical (0.835 ns data slew at slow on g_lane[1].u_lane.hist_bank's 530 um net) and record (setup moved from +0.066 ns); own clock-trunk check 8 exceptions on two Via3/Via4 pairs 5 nm apart, the rest passed; make views stopped at the trunk report; 12 macro leaves 7.5 to 9.6 um from their pins"
+slew_driver,2026-12-27,e44279e,"slew pass to sign-off on release_44aeed1's repaired database; sign-off and own checks at 9ec3436",0.288,0.000,0.060,0,0,1347840,"SIGNOFF PASS, 30 groups with lock, goals and record (DRC with the kit's extra rules, LVS); every own check passed; the slew pass buffered g_lane[1].u_lane.hist_bank's flop with an sg13g2_buf_8 (worst data slew 0.762 ns); make views wrote every view; not a release: built from release_44aeed1's repaired database"

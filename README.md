@@ -2,7 +2,9 @@
 
 Gienah-EFC is the event formatter and compressor of a lightning imager's processing ASIC. It takes 40-bit events from four quadrant event detectors, stores each lane's frame in SRAM with SEC-DED protection, merges the four lanes of a finished frame into raster order, drops the weakest events when the frame would not fit the output queue, codes the rest in exponential-Golomb and Rice codes, and hands framed 32-bit words with a header, time code and CRC-16 to the downlink. It is one flat block, `gienah_efc`, in IHP SG13G2, with ten SRAM macros, closed at 140 MHz for a 15-year life with aging derates.
 
-Release 1.0 is commit d05ed7c. Run release_1_0 made it from a clean checkout of that commit with an empty build folder and the locked limits beside it: `make signoff` gave SIGNOFF PASS from the sign-off command with every one of the project's own checks passing, `make views` wrote the hand-off views, and `signoff run --release` on the same layout gave SIGNOFF PASS with nothing open (runs/release_1_0.rst). Every figure below comes from that run. Later commits change only documents and records. The RTL is frozen at commit e660929, and with it the outline: a core of 1,638.72 by 2,290.68 um in a die of 1,668.48 by 2,313.36 um (3.860 mm2).
+Release 1.0 is commit d05ed7c. Run release_1_0 made it from a clean checkout of that commit with an empty build folder and the locked limits beside it: `make signoff` gave SIGNOFF PASS from the sign-off command with every one of the project's own checks passing, `make views` wrote the hand-off views, and `signoff run --release` on the same layout gave SIGNOFF PASS with nothing open (runs/release_1_0.rst). The table of targets and results below comes from that run. The RTL is frozen at commit e660929, and with it the outline: a core of 1,638.72 by 2,290.68 um in a die of 1,668.48 by 2,313.36 um (3.860 mm2).
+
+Release 1.1 is not made yet. It gives every macro clock pin a leaf of its own, which moves the worst setup slack from +0.066 to +0.288 ns. Its first full run, release_44aeed1 from a clean checkout of commit 44aeed1, failed sign-off on one net's data slew and the project's clock-trunk check on two via stacks, and both are fixed since. Run slew_driver repeated the slew pass of the repair and everything after it on that run's repaired database at commit e44279e, and was judged at commit 9ec3436 (SIGNOFF PASS, 30 groups with the lock, goals and record, and every own check passing). Its figures are in the second table below, and runs/release_44aeed1.rst gives both runs. The next step is the release run itself from a clean checkout of the commit that holds these fixes.
 
 ![Routed layout of run release_1_0](runs/gienah_efc_routed.png)
 
@@ -35,26 +37,48 @@ Release 1.0 is commit d05ed7c. Run release_1_0 made it from a clean checkout of 
 
 The block is one flat level, so its own timing is the flat timing.
 
+### Layout for release 1.1
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup at 140 MHz, slow corner, 1.10 late cell derate | at least +0.15 ns, the release's aim | +0.288 ns, merge select (`u_merge.head[49]` to `u_merge.remaining[13]`); decoder paths from +0.290 ns, macro reads from +0.403 ns | slew_driver (sign-off timing; runs/worst_endpoints.rst) |
+| Setup in mode shift, slow corner | at least +0.15 ns | +3.485 ns, a status snapshot bound | slew_driver (sign-off timing) |
+| Hold and removal at every corner, both modes | slack at least 0 | +0.060 ns worst, fast corner | slew_driver (sign-off timing) |
+| Macro clock pins | a leaf of their own within 50 um, within 0.6 ns of the latest sink | 12 leaves, 7.5 to 9.6 um from their pins; 0.27 to 0.40 ns before the latest sink (slow) | release_44aeed1 (tree stage log), slew_driver (runs/measure/macro_paths.tcl) |
+| Data slew | at most 0.8 ns, and the macros' own pin limits | met at every corner in both modes, worst 0.762 ns (slow); release_44aeed1 missed it at 0.835 ns on one net, since buffered | slew_driver (sign-off electrical) |
+| Clock slew at every tree pin, both corners and modes | at most 0.4 ns | 0.317 ns worst, slow corner | slew_driver (check-clock-slew) |
+| Clock-pin slew at the typical corner (sign-off) | at most 150 ps | 147 ps worst | release_44aeed1 (sign-off clocks); slew_driver passed the same check |
+| Insertion delay per domain | at most 3.0 ns | 2.151, 1.213 and 1.216 ns (core, fabric, downlink), slow corner | slew_driver (check-clock-latency) |
+| Skew per domain, macro pins counted | at most 0.6 ns | 0.396, 0.178 and 0.273 ns, slow corner | slew_driver (check-clock-latency) |
+| Clock trunk, the whole rule | 0.40 um segments on Metal4 or Metal5, 0.42 um spacing, cuts inside a segment or on the next cut, nothing in series, at most 0.171 mA a cut | no exception in 12,168 segments, nearest other net 0.420 um, worst cut 0.0626 mA | slew_driver (check-clock-trunks) |
+| Static IR drop, power | at most 2% | 0.48% at 34.41 mW | release_44aeed1 (sign-off ir, power); slew_driver passed both |
+| Cells and utilization | ceiling 64,000; 52% within 5 points | 53,556 placed, 56.1% of the core | release_44aeed1 (sign-off placement); slew_driver (check-utilization) |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 groups passed (DRC with the kit's extra rules, LVS, lock, goals and record among them); worst data slew 0.762 ns (slow) | slew_driver |
+
 ## Status
 
 Closed:
 
-- The specification, the interface description and the review record, with every review finding fixed and covered by a test or a run, or listed below.
+- The specification, the interface description and the review record, with every review finding fixed and covered by a test or a run, or listed below. R11-1 to R11-8 cover the macro clock leaves.
 - The RTL, frozen at commit e660929 with the outline. The cells grew by 1.41 from the frozen netlist to the routed design against the planned 1.25, half of it through the mux-D scan flops, so the routed design fills 56.2% of the core against 52%, within the utilization check's 5 points.
 - The reference model, the testbench (twelve runs on the RTL, the synthesized and the final netlist), coverage and mutants.
-- Release 1.0, run release_1_0: the flow from a clean checkout of commit d05ed7c to GDS, the sign-off command with the locked limits applying (SIGNOFF PASS, 30 groups passed, with the outline goal), every own check, and `signoff run --release` on the same layout (SIGNOFF PASS, nothing open).
-- The hand-off views of that run (doc/integration.rst): GDS, abstract, netlists with and without supply pins, SPEF and Liberty at both corners, the SDC and timing reports of both modes, the clock-trunk report, the scan chains and a manifest. The Liberty views hold the block's derates in their setup and hold arcs and agree with the block's own timing to 0.03 ns.
-- The clock trunk on Metal4 and Metal5. Every trunk via has one cut, and every cut on those layers lies inside a 0.40 um segment or on the next cut of its stack, so the router's 2,878 minimum-area patches there lie beside the current path, as the specification's trunk rule allows (Clock tree and power grid). The worst cut carries 39% of its 15-year current limit. The earlier attempts are in the trunk history under runs/.
+- Release 1.0, run release_1_0: the flow from a clean checkout of commit d05ed7c to GDS, the sign-off command with the locked limits applying (SIGNOFF PASS, 30 groups passed, with the outline goal), every own check, and `signoff run --release` on the same layout (SIGNOFF PASS, nothing open), with its hand-off views (doc/integration.rst).
+- Macro clocking: each macro clock pin has a leaf buffer of its own in its pin channel, fed from a register tap of its rib below the tap's delay cells, and the tree stage stops with the pin's name where none fits. The leaf balancing sees these leaves. The specification derives the macro clock arrival from the read, write and hold paths at both corners (Clock tree and power grid, Macro clocks).
+- The repair on the routed database estimates the wire of each net that it adds or changes. Replayed on release 1.0's routed database, its first pass read +0.086 ns and the same path +0.084 ns once routed and extracted, where it had read -0.016 and -0.199 ns (runs/eco_wire_estimates.rst). The slew pass repairs hold again and buffers a driver that misses its own slew limit.
+- The clock-trunk check of `make signoff` judges the whole trunk rule of the specification on every run (segments, spacing, cut placement, no landing or patch in series, current against the 15-year limit), and each part fails on a bad input of its own in tests/cases/.
+- The Liberty views carry the supply pins as pg_pin groups, with related power and ground pins on every signal pin.
 
 Open:
 
-- The worst setup path (`u_bucket_store.u_bank_1_1` to `capture[146]`) closes at +0.066 ns only in the repair on the routed database, after -0.087 ns at global routing. The lane 1 macro's clock pin hangs on a leaf of lane 0's flops (`clknet_3_1__leaf_clk_core_lane_0_tap_3_clock`), whose buffer sits in lane 0's channel and whose net has 1,236 um of wire, with 0.342 ns of slew at the slow corner and the latest macro clock arrival (2.223 ns). The tree stage found the macro's own leaves full or gated and took the nearest leaf with room. The next step is a leaf of its own for each bucket macro clock pin in its pin channel, with the capture flops held to the channel.
-- The first pass of the repair on the routed database judges the buffers it adds without wire. It left that path at -0.016 ns, -0.199 ns once extracted, and only the slew pass's sizing on the extracted wires brought it to +0.079 ns.
+- Release 1.1 itself: the release run from a clean checkout, `make views` and `signoff run --release` at the commit that holds the slew pass and trunk check fixes. The hand-off views and doc/integration.rst are still those of release_1_0.
+- The worst setup classes (merge select and decoder) stop at +0.288 ns because the repair on the routed database aims at +0.25 ns and leaves a path above that alone.
+- The leaf balancing at global routing runs after that stage's hold repair, so the delay cells that it puts ahead of early macro leaves leave hold at those macros' inputs short (-0.109 ns at the bank 3.x inputs in release_44aeed1) until the repair on the routed database, which added 192 hold buffers against 85 in release 1.0.
+- The clock-trunk check takes its load pins at the typical corner and its wire at the nominal extraction, as the one-off measurement did. With the 1.32 V pins and the slow corner's 1.12 capacitance, the worst cut of release 1.0's layout would read 0.074 mA (44% of its limit) against 0.0665 mA. OpenSTA does not check the names of the Liberty views' related supply pins.
 - About 48,800 cells are synthesized against the planned 32,000, because the histograms, lane FIFOs, stored positions and head FIFOs need about 12,800 flops.
 - A run of long codes bunched at the end of a full frame can add up to about 70 cycles to the drain, because the queue takes one word a cycle.
 - One of 30 drawn mutants survives. It removes the reset of frame control's code snapshot, which is loaded with every strobe before the lanes read it, so no port shows it (doc/verification.rst).
-- The settled trunk rule (every cut on Metal4 and Metal5 inside a segment or on the next cut, 0.42 um spacing, current a cut) was measured once by the scripts in runs/measure on the layout of release_3bd71d1, which release_1_0 repeats byte for byte. The clock-trunk check of `make signoff` judges layer and width only.
-- The Liberty views take each input with an ideal edge at the pin, so they read an input's setup up to 0.03 ns smaller than the block's own timing with an `sg13g2_buf_4` driver at the slow corner. Each output has one clock-to-output arc, and the supply pins have no pg_pin groups.
+- The Liberty views take each input with an ideal edge at the pin, so they read an input's setup up to 0.03 ns smaller than the block's own timing with an `sg13g2_buf_4` driver at the slow corner, and each output has one clock-to-output arc.
+- The bad-input cases of the clock-trunk check share their opening lines, and runs/measure/trunk_geometry.py repeats the check's wire walk; the script is kept because it made the figures of runs/trunk_via_stacks.rst.
 
 ## Using the repository
 
@@ -63,7 +87,8 @@ Open:
 | `make ci` | the test command: model self-test, directed cases regenerated unchanged, sign-off of lock, design, testbench, coverage and mutants, and the flow to placement with the early sign-off and the floorplan check |
 | `make place` | synthesis, floorplan, scan, power grid and placement under build/gienah_efc/ |
 | `make finish` | the clock tree, repair, global and detailed routing, the repair on the routed database and fill |
-| `make signoff` | every stage from a clean checkout to GDS, then the sign-off command and the project's own checks (scan shift, four-state reset state, clock slew, insertion delay and skew, utilization, clock-trunk report, TopMetal2, aging derate) |
+| `make signoff` | every stage from a clean checkout to GDS, then the sign-off command and the project's own checks (scan shift, four-state reset state, clock slew, insertion delay and skew, utilization, clock-trunk rule, TopMetal2, aging derate) |
+| `make test-own-checks` | each own check on a bad input, where it must fail |
 | `make views` | the hand-off views of the final database under build/gienah_efc/views/: GDS, LEF, netlists, SPEF and Liberty at both corners, SDC and timing reports of both modes, clock-trunk report, scan chains and a manifest (`RUN=name` names the run in it) |
 
 The project needs these tools on the machine: `signoff` (the sign-off command), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make and Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`. `.ci/run` installs pytest and checks that the others are present.
