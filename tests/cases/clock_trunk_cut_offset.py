@@ -2,36 +2,26 @@
 
 import sys
 from collections import defaultdict
-from pathlib import Path
 
 import odb
 
-sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
-from clock_reports import read_report  # noqa: E402
-from clock_trunks import (Trunk, find_net, inside, pin_shapes, placed_via, rectangles,  # noqa: E402
-                          trunk_nets, wire_shapes)
+from trunk_case import TrunkCase
+
+# Import the check's shape readers after trunk_case, which puts scripts/ on the path
+from clock_trunks import inside, pin_shapes, placed_via, rectangles, wire_shapes
 
 SHIFT_UM = 0.12
 CLEARANCE_UM = 1.5
 CANDIDATES = 200
 
-database_path, report, target = sys.argv[1], sys.argv[2], sys.argv[3]
-database = odb.dbDatabase.create()
-odb.read_db(database, database_path)
-block = database.getChip().getBlock()
-dbu = block.getDbUnitsPerMicron()
+case = TrunkCase(sys.argv)
+database, block, dbu = case.database, case.block, case.dbu
 shift = round(SHIFT_UM * dbu)
 clearance = round(CLEARANCE_UM * dbu)
 
 # Find Via4 cuts where a trunk net changes layer, inside a Metal4 and a Metal5 segment
-_, rows = read_report(report)
-trunk_names = sorted(name for names in trunk_nets(rows).values() for name in names)
 candidates = []
-for name in trunk_names:
-    net = find_net(block, name)
-    if net is None or net.getWire() is None:
-        continue
-    trunk = Trunk("", name, net, dbu)
+for name, net, trunk in case.routed_trunks():
     for via in trunk.vias:
         if (via["bottom"], via["top"]) != ("Metal4", "Metal5") or len(via["cuts"]) != 1:
             continue
@@ -43,7 +33,7 @@ for name in trunk_names:
     if len(candidates) >= CANDIDATES:
         break
 if not candidates:
-    sys.exit(f"no trunk net of {report} changes layer through a Via4 in {database_path}")
+    sys.exit(f"no trunk net of {case.report} changes layer through a Via4 in {case.database_path}")
 
 # Keep the candidates with no shape of another net near them, so that only the cut's place is wrong
 bucket = 10 * dbu
@@ -103,6 +93,6 @@ encoder.newPath(database.getTech().findLayer("Metal4"), "ROUTED")
 encoder.addPoint(x, y)
 encoder.addTechVia(database.getTech().findVia(name))
 encoder.end()
-odb.write_db(database, target)
+odb.write_db(database, case.target)
 print(f"gave {net.getName()} a second {name} at ({x / dbu:.3f}, {y / dbu:.3f}), {SHIFT_UM:.2f} um across its "
-      f"Metal4 segment, in {target}")
+      f"Metal4 segment, in {case.target}")

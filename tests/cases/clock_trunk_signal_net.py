@@ -5,15 +5,13 @@ from pathlib import Path
 
 import odb
 
-database_path, report, target = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3])
-database = odb.dbDatabase.create()
-odb.read_db(database, database_path)
-block = database.getChip().getBlock()
-dbu = block.getDbUnitsPerMicron()
+from trunk_case import TrunkCase
+
+case = TrunkCase(sys.argv)
 
 # Find a routed signal net with a long segment on Metal2 or Metal3
 chosen = None
-for net in block.getNets():
+for net in case.block.getNets():
     wire = net.getWire()
     if net.getSigType() != "SIGNAL" or wire is None:
         continue
@@ -25,16 +23,17 @@ for net in block.getNets():
         while iterator.getNextShape(shape):
             item = shape.shape
             if not item.isVia() and item.getTechLayer().getName() in ("Metal2", "Metal3") \
-                    and max(item.getDX(), item.getDY()) > 20 * dbu:
+                    and max(item.getDX(), item.getDY()) > 20 * case.dbu:
                 chosen = net
                 break
     if chosen is not None:
         break
 if chosen is None:
-    sys.exit(f"no routed signal net in {database_path} has a long Metal2 or Metal3 segment")
+    sys.exit(f"no routed signal net in {case.database_path} has a long Metal2 or Metal3 segment")
 
 # List it as a trunk net of clk_core, driving a buffer input
-lines = report.read_text().splitlines()
+target = Path(case.target)
+lines = Path(case.report).read_text().splitlines()
 lines.append("\t".join(["clk_core", "input", f"{chosen.getName()}/A", "sg13g2_buf_8", chosen.getName(), "0.1", ""]))
 target.write_text("\n".join(lines) + "\n")
 print(f"listed {chosen.getName()} as a clock trunk in {target}")
