@@ -27,3 +27,4 @@ release_1_0,2026-12-27,d05ed7c,sign-off (make signoff from a clean checkout with
 eco_estimates_replay,2026-12-27,86a767f,repair on the routed database of release_1_0 (first pass with wire estimates; stopped after the slew pass's routing),0.084,0.000,0.159,,0,,"first pass +0.086 ns held at +0.084 ns once its changes were routed and extracted (release_1_0: -0.016 and -0.199 ns); the slew pass sized a hold delay cell to a buffer and left hold at -0.211 ns, which no later step repaired"
 release_44aeed1,2026-12-27,44aeed1,sign-off (make signoff from a clean checkout with the lock applying; make views),0.288,0.000,0.060,0,0,1347811,"SIGNOFF FAIL, 28 groups passed with DRC and LVS: electrical (0.835 ns data slew at slow on g_lane[1].u_lane.hist_bank's 530 um net) and record (setup moved from +0.066 ns); own clock-trunk check 8 exceptions on two Via3/Via4 pairs 5 nm apart, the rest passed; make views stopped at the trunk report; 12 macro leaves 7.5 to 9.6 um from their pins"
 slew_driver,2026-12-27,e44279e,"slew pass to sign-off on release_44aeed1's repaired database; sign-off and own checks at 9ec3436",0.288,0.000,0.060,0,0,1347840,"SIGNOFF PASS, 30 groups with lock, goals and record (DRC with the kit's extra rules, LVS); every own check passed; the slew pass buffered g_lane[1].u_lane.hist_bank's flop with an sg13g2_buf_8 (worst data slew 0.762 ns); make views wrote every view; not a release: built from release_44aeed1's repaired database"
+release_1_1,2026-12-27,dc6306b,sign-off (make signoff from a clean checkout with the lock applying; make views; signoff run --release),0.288,0.000,0.060,0,0,1347840,"release 1.1: SIGNOFF PASS (30 groups with lock, goals and record; DRC with the kit's extra rules) and every own check passed (make signoff exit 0, 4 h 5 min); signoff run --release SIGNOFF PASS, nothing open; layout that of slew_driver (final DEF, netlist and parasitics the same); make views 16 files with manifest; Liberty views within 0.026 ns of the block's derated timing; runs/signoff.csv recorded afresh"

@@ -2,67 +2,52 @@
 
 Gienah-EFC is the event formatter and compressor of a lightning imager's processing ASIC. It takes 40-bit events from four quadrant event detectors, stores each lane's frame in SRAM with SEC-DED protection, merges the four lanes of a finished frame into raster order, drops the weakest events when the frame would not fit the output queue, codes the rest in exponential-Golomb and Rice codes, and hands framed 32-bit words with a header, time code and CRC-16 to the downlink. It is one flat block, `gienah_efc`, in IHP SG13G2, with ten SRAM macros, closed at 140 MHz for a 15-year life with aging derates.
 
-Release 1.0 is commit d05ed7c. Run release_1_0 made it from a clean checkout of that commit with an empty build folder and the locked limits beside it: `make signoff` gave SIGNOFF PASS from the sign-off command with every one of the project's own checks passing, `make views` wrote the hand-off views, and `signoff run --release` on the same layout gave SIGNOFF PASS with nothing open (runs/release_1_0.rst). The table of targets and results below comes from that run. The RTL is frozen at commit e660929, and with it the outline: a core of 1,638.72 by 2,290.68 um in a die of 1,668.48 by 2,313.36 um (3.860 mm2).
+Release 1.1 is commit dc6306b. Run release_1_1 made it from a clean checkout of that commit with an empty build folder and the locked limits beside it: `make signoff` gave SIGNOFF PASS from the sign-off command with every one of the project's own checks passing, `make views` wrote the hand-off views, and `signoff run --release` on the same layout gave SIGNOFF PASS with nothing open (runs/release_1_1.rst). Release 1.1 gives every macro clock pin a clock leaf of its own, which moved the worst setup slack at the slow corner from +0.066 to +0.288 ns. The table of targets and results below comes from run release_1_1.
 
-Release 1.1 is not made yet. It gives every macro clock pin a leaf of its own, which moves the worst setup slack from +0.066 to +0.288 ns. Its first full run, release_44aeed1 from a clean checkout of commit 44aeed1, failed sign-off on one net's data slew and the project's clock-trunk check on two via stacks, and both are fixed since. Run slew_driver repeated the slew pass of the repair and everything after it on that run's repaired database at commit e44279e, and was judged at commit 9ec3436 (SIGNOFF PASS, 30 groups with the lock, goals and record, and every own check passing). Its figures are in the second table below, and runs/release_44aeed1.rst gives both runs. The next step is the release run itself from a clean checkout of the commit that holds these fixes.
+Release 1.0 is commit d05ed7c, made by run release_1_0 (runs/release_1_0.rst), and still builds from that commit. runs/release_1_1.rst compares the two releases. The RTL is frozen at commit e660929, and with it the outline: a core of 1,638.72 by 2,290.68 um in a die of 1,668.48 by 2,313.36 um (3.860 mm2).
 
-![Routed layout of run release_1_0](runs/gienah_efc_routed.png)
+![Routed layout of run release_1_1](runs/gienah_efc_routed.png)
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at 140 MHz, slow corner, 1.10 late cell derate | slack at least 0 | +0.066 ns, a macro read path (`u_bucket_store.u_bank_1_1` to `capture[146]`) | release_1_0 (sign-off timing) |
-| Hold and removal at every corner, both modes | slack at least 0 | +0.034 ns worst, fast corner, at a lane input | release_1_0 (sign-off timing) |
-| Full-frame drain | at most 1,099 cycles | 1,073 cycles | release_1_0 (sign-off bench) |
-| Outline | die at most 3,860,000 um2, fixed at RTL freeze | 3,859,794 um2 (1,668.48 by 2,313.36 um) | release_1_0 (sign-off goals) |
-| Cells | about 32,000 planned, ceiling 64,000 | 48,818 synthesized, 53,684 placed with the tree, hold and repair cells (fill aside) | release_1_0 |
-| Utilization of the core | 52% planned at a cell growth of 1.25, within 5 points | 53.1% placed (growth 1.29), 56.2% routed (growth 1.41) | release_1_0 (check-utilization); placed figure from the same stage of release_3bd71d1 (runs/utilization.rst) |
-| Data slew | at most 0.8 ns, and the macros' own pin limits | met at every corner in both modes; worst 0.758 ns at a flop's D pin (slow), 0.330 ns at a queue data pin against its 0.476 ns (typical) | release_1_0 (sign-off electrical) |
-| Clock slew at every tree pin, both corners and modes | at most 0.4 ns | 0.343 ns worst, slow corner, at a `clk_core` junction buffer | release_1_0 (check-clock-slew) |
-| Clock-pin slew at the typical corner (sign-off) | at most 150 ps | 139 ps worst | release_1_0 (sign-off clocks) |
-| Insertion delay per domain | at most 3.0 ns | 2.226, 1.213 and 1.200 ns (core, fabric, downlink), slow corner | release_1_0 (check-clock-latency) |
-| Skew per domain, macro pins counted | at most 0.6 ns | 0.432, 0.178 and 0.159 ns, slow corner | release_1_0 (check-clock-latency) |
-| Clock trunk | 0.40 um segments on Metal4 or Metal5, 0.42 um spacing, no landing or patch in series, at most 0.171 mA a via cut | no exception in 12,263 segments, no patch in series, nearest other net 0.420 um, worst cut 0.067 mA | release_1_0 (check-clock-trunks); via stacks measured on the same layout of release_3bd71d1 (runs/trunk_via_stacks.rst) |
-| Nothing on TopMetal2, TM2.bR spacing | none | no shape on TopMetal2 | release_1_0 (check-top-metal2) |
-| Aging derate in every mode's constraints | 1.10 and 0.95 on cells, 5% on nets | held in func and shift | release_1_0 (check-derate) |
-| Static IR drop per rail | at most 2% | 0.43% worst, at 34.3 mW from the workload run | release_1_0 (sign-off ir, power) |
-| Routing and antennas | no open, short, marker or antenna | none | release_1_0 (sign-off routing, antenna) |
-| LVS | clean, with the SRAM macros as the kit's black boxes | clean | release_1_0 (sign-off lvs) |
-| DRC | clean | clean, with the SRAM macros as the kit's black boxes; density was not checked | release_1_0 (sign-off drc) |
-| Testbench on RTL, synthesized and final netlists | every run passes | 12 of 12, and 24 of 24 gate-level runs | release_1_0 (sign-off bench, gatesim) |
-| Coverage | 90% of lines and of branches | 99.2% and 98.0% | release_1_0 (sign-off coverage) |
-| Mutants | 26 of 30 drawn, 14 of 20 in control | 29 of 30, 20 of 20 | release_1_0 (sign-off mutants) |
-| Liberty views against the block's own timing | interface setup, hold and clock-to-output | within 0.03 ns at slow and 0.01 ns at fast, with the derates | release_1_0 (runs/liberty_views.rst) |
+| Setup at 140 MHz, slow corner, 1.10 late cell derate | slack at least 0; +0.15 ns aimed for in release 1.1 | +0.288 ns, merge select (`u_merge.head[49]` to `u_merge.remaining[13]`); decoder paths from +0.290 ns, macro reads from +0.403 ns | release_1_1 (sign-off timing); classes from runs/worst_endpoints.rst on the same layout |
+| Setup in mode shift, slow corner | slack at least 0 | +3.485 ns, a status snapshot bound | release_1_1 (sign-off timing) |
+| Hold and removal at every corner, both modes | slack at least 0 | +0.060 ns worst, fast corner, at a lane register's scan input; +0.112 ns at the slow corner, at a bank 3.0 data input | release_1_1 (sign-off timing) |
+| Full-frame drain | at most 1,099 cycles | 1,073 cycles | release_1_1 (sign-off bench) |
+| Outline | die at most 3,860,000 um2, fixed at RTL freeze | 3,859,794 um2 (1,668.48 by 2,313.36 um) | release_1_1 (sign-off goals) |
+| Cells | about 32,000 planned, ceiling 64,000 | 48,818 synthesized, 53,558 placed with the tree, hold and repair cells (fill aside) | release_1_1 |
+| Utilization of the core | 52% planned at a cell growth of 1.25, within 5 points | 53.1% placed (growth 1.29), 56.1% routed (growth 1.41) | release_1_1 (check-utilization); placed figure from release_3bd71d1 (runs/utilization.rst), whose placement is that of release 1.1 |
+| Macro clock pins | a leaf of their own within 50 um, within 0.6 ns of the latest sink | 12 leaves, 7.5 to 9.6 um from their pins; 0.27 to 0.40 ns before the latest sink (slow) | release_44aeed1 (tree stage log), slew_driver (runs/measure/macro_paths.tcl), both on the layout of release 1.1 |
+| Data slew | at most 0.8 ns, and the macros' own pin limits | met at every corner in both modes; worst 0.762 ns (slow), 0.320 ns at a bank data pin against its 0.476 ns (typical) | release_1_1 (sign-off electrical) |
+| Clock slew at every tree pin, both corners and modes | at most 0.4 ns | 0.317 ns worst, slow corner, at a `clk_core` junction buffer | release_1_1 (check-clock-slew) |
+| Clock-pin slew at the typical corner (sign-off) | at most 150 ps | 147 ps worst, at `u_out_queue.launch_address[2]` | release_1_1 (sign-off clocks) |
+| Insertion delay per domain | at most 3.0 ns | 2.151, 1.213 and 1.216 ns (core, fabric, downlink), slow corner | release_1_1 (check-clock-latency) |
+| Skew per domain, macro pins counted | at most 0.6 ns | 0.396, 0.178 and 0.273 ns, slow corner | release_1_1 (check-clock-latency) |
+| Clock trunk, the whole rule | 0.40 um segments on Metal4 or Metal5, 0.42 um spacing, cuts inside a segment or on the next cut, nothing in series, at most 0.171 mA a cut | no exception in 12,168 segments, nearest other net 0.420 um, worst cut 0.0626 mA | release_1_1 (check-clock-trunks) |
+| Nothing on TopMetal2, TM2.bR spacing | none | no shape on TopMetal2 | release_1_1 (check-top-metal2) |
+| Aging derate in every mode's constraints | 1.10 and 0.95 on cells, 5% on nets | held in func and shift | release_1_1 (check-derate) |
+| Static IR drop per rail | at most 2% | 0.48% worst (VSS), at 34.41 mW from the workload run | release_1_1 (sign-off ir, power) |
+| Routing and antennas | no open, short, marker or antenna | none | release_1_1 (sign-off routing, antenna) |
+| LVS | clean, with the SRAM macros as the kit's black boxes | clean | release_1_1 (sign-off lvs) |
+| DRC | clean | clean, with the kit's extra rules and the SRAM macros as the kit's black boxes; density was not checked | release_1_1 (sign-off drc) |
+| Testbench on RTL, synthesized and final netlists | every run passes | 12 of 12, and 24 of 24 gate-level runs | release_1_1 (sign-off bench, gatesim) |
+| Coverage | 90% of lines and of branches | 99.2% and 98.0% | release_1_1 (sign-off coverage) |
+| Mutants | 26 of 30 drawn, 14 of 20 in control | 29 of 30, 20 of 20 | release_1_1 (sign-off mutants) |
+| Liberty views against the block's own timing | interface setup, hold and clock-to-output | within 0.026 ns at slow and 0.008 ns at fast, with the derates | release_1_1 (scripts/liberty_compare.tcl, runs/release_1_1.rst) |
 
-The block is one flat level, so its own timing is the flat timing.
-
-### Layout for release 1.1
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup at 140 MHz, slow corner, 1.10 late cell derate | at least +0.15 ns, the release's aim | +0.288 ns, merge select (`u_merge.head[49]` to `u_merge.remaining[13]`); decoder paths from +0.290 ns, macro reads from +0.403 ns | slew_driver (sign-off timing; runs/worst_endpoints.rst) |
-| Setup in mode shift, slow corner | at least +0.15 ns | +3.485 ns, a status snapshot bound | slew_driver (sign-off timing) |
-| Hold and removal at every corner, both modes | slack at least 0 | +0.060 ns worst, fast corner | slew_driver (sign-off timing) |
-| Macro clock pins | a leaf of their own within 50 um, within 0.6 ns of the latest sink | 12 leaves, 7.5 to 9.6 um from their pins; 0.27 to 0.40 ns before the latest sink (slow) | release_44aeed1 (tree stage log), slew_driver (runs/measure/macro_paths.tcl) |
-| Data slew | at most 0.8 ns, and the macros' own pin limits | met at every corner in both modes, worst 0.762 ns (slow); release_44aeed1 missed it at 0.835 ns on one net, since buffered | slew_driver (sign-off electrical) |
-| Clock slew at every tree pin, both corners and modes | at most 0.4 ns | 0.317 ns worst, slow corner | slew_driver (check-clock-slew) |
-| Clock-pin slew at the typical corner (sign-off) | at most 150 ps | 147 ps worst | release_44aeed1 (sign-off clocks); slew_driver passed the same check |
-| Insertion delay per domain | at most 3.0 ns | 2.151, 1.213 and 1.216 ns (core, fabric, downlink), slow corner | slew_driver (check-clock-latency) |
-| Skew per domain, macro pins counted | at most 0.6 ns | 0.396, 0.178 and 0.273 ns, slow corner | slew_driver (check-clock-latency) |
-| Clock trunk, the whole rule | 0.40 um segments on Metal4 or Metal5, 0.42 um spacing, cuts inside a segment or on the next cut, nothing in series, at most 0.171 mA a cut | no exception in 12,168 segments, nearest other net 0.420 um, worst cut 0.0626 mA | slew_driver (check-clock-trunks) |
-| Static IR drop, power | at most 2% | 0.48% at 34.41 mW | release_44aeed1 (sign-off ir, power); slew_driver passed both |
-| Cells and utilization | ceiling 64,000; 52% within 5 points | 53,556 placed, 56.1% of the core | release_44aeed1 (sign-off placement); slew_driver (check-utilization) |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 30 groups passed (DRC with the kit's extra rules, LVS, lock, goals and record among them); worst data slew 0.762 ns (slow) | slew_driver |
+The block is one flat level, so its own timing is the flat timing. The figures of release 1.0 are in runs/release_1_0.rst, and runs/release_1_1.rst sets them beside those of release 1.1.
 
 ## Status
 
 Closed:
 
 - The specification, the interface description and the review record, with every review finding fixed and covered by a test or a run, or listed below. R11-1 to R11-8 cover the macro clock leaves.
-- The RTL, frozen at commit e660929 with the outline. The cells grew by 1.41 from the frozen netlist to the routed design against the planned 1.25, half of it through the mux-D scan flops, so the routed design fills 56.2% of the core against 52%, within the utilization check's 5 points.
+- The RTL, frozen at commit e660929 with the outline. The cells grew by 1.41 from the frozen netlist to the routed design against the planned 1.25, half of it through the mux-D scan flops, so the routed design fills 56.1% of the core against 52%, within the utilization check's 5 points.
 - The reference model, the testbench (twelve runs on the RTL, the synthesized and the final netlist), coverage and mutants.
-- Release 1.0, run release_1_0: the flow from a clean checkout of commit d05ed7c to GDS, the sign-off command with the locked limits applying (SIGNOFF PASS, 30 groups passed, with the outline goal), every own check, and `signoff run --release` on the same layout (SIGNOFF PASS, nothing open), with its hand-off views (doc/integration.rst).
+- Release 1.1, run release_1_1: the flow from a clean checkout of commit dc6306b to GDS, the sign-off command with the locked limits applying (SIGNOFF PASS, 30 groups passed, with the outline goal and the record), every own check, and `signoff run --release` on the same layout (SIGNOFF PASS, nothing open), with its hand-off views (doc/integration.rst). The setup aim of +0.15 ns is met at +0.288 ns.
+- Release 1.0, run release_1_0, from commit d05ed7c, in the same way.
 - Macro clocking: each macro clock pin has a leaf buffer of its own in its pin channel, fed from a register tap of its rib below the tap's delay cells, and the tree stage stops with the pin's name where none fits. The leaf balancing sees these leaves. The specification derives the macro clock arrival from the read, write and hold paths at both corners (Clock tree and power grid, Macro clocks).
 - The repair on the routed database estimates the wire of each net that it adds or changes. Replayed on release 1.0's routed database, its first pass read +0.086 ns and the same path +0.084 ns once routed and extracted, where it had read -0.016 and -0.199 ns (runs/eco_wire_estimates.rst). The slew pass repairs hold again and buffers a driver that misses its own slew limit.
 - The clock-trunk check of `make signoff` judges the whole trunk rule of the specification on every run (segments, spacing, cut placement, no landing or patch in series, current against the 15-year limit), and each part fails on a bad input of its own in tests/cases/.
@@ -70,16 +55,15 @@ Closed:
 
 Open:
 
-- Release 1.1 itself: the release run from a clean checkout, `make views` and `signoff run --release` at the commit that holds the slew pass and trunk check fixes. The hand-off views and doc/integration.rst are still those of release_1_0.
 - The worst setup classes (merge select and decoder) stop at +0.288 ns because the repair on the routed database aims at +0.25 ns and leaves a path above that alone.
-- The leaf balancing at global routing runs after that stage's hold repair, so the delay cells that it puts ahead of early macro leaves leave hold at those macros' inputs short (-0.109 ns at the bank 3.x inputs in release_44aeed1) until the repair on the routed database, which added 192 hold buffers against 85 in release 1.0.
+- The leaf balancing at global routing runs after that stage's hold repair, so the delay cells that it puts ahead of early macro leaves leave hold at those macros' inputs short (-0.109 ns at the bank 3.x inputs at global routing) until the repair on the routed database, which added 192 hold buffers against 85 in release 1.0 (runs/release_44aeed1.rst, the same layout as release 1.1).
 - The clock-trunk check takes its load pins at the typical corner and its wire at the nominal extraction, as the one-off measurement did. With the 1.32 V pins and the slow corner's 1.12 capacitance, the worst cut of release 1.0's layout would read 0.074 mA (44% of its limit) against 0.0665 mA. OpenSTA does not check the names of the Liberty views' related supply pins.
-- The new layout's clock-pin slew at the typical corner is 147 ps against sign-off's 150 ps (139 ps in release 1.0), at `u_out_queue.launch_address[2]`, which leaves little margin for the release run.
+- The clock-pin slew at the typical corner is 147 ps against sign-off's 150 ps in release 1.1 (139 ps in release 1.0), at `u_out_queue.launch_address[2]`, which leaves little margin for a later layout change.
 - About 48,800 cells are synthesized against the planned 32,000, because the histograms, lane FIFOs, stored positions and head FIFOs need about 12,800 flops.
 - A run of long codes bunched at the end of a full frame can add up to about 70 cycles to the drain, because the queue takes one word a cycle.
 - One of 30 drawn mutants survives. It removes the reset of frame control's code snapshot, which is loaded with every strobe before the lanes read it, so no port shows it (doc/verification.rst).
 - The Liberty views take each input with an ideal edge at the pin, so they read an input's setup up to 0.03 ns smaller than the block's own timing with an `sg13g2_buf_4` driver at the slow corner, and each output has one clock-to-output arc.
-- The bad-input cases of the clock-trunk check share their opening lines, and runs/measure/trunk_geometry.py repeats the check's wire walk; the script is kept because it made the figures of runs/trunk_via_stacks.rst.
+- runs/measure/trunk_geometry.py repeats the clock-trunk check's wire walk. The script is kept because it made the figures of runs/trunk_via_stacks.rst. The slew pass's driver and load buffering in flow/eco_slew.tcl repeat a few lines, kept as they built release 1.1.
 
 ## Using the repository
 
