@@ -233,7 +233,7 @@ CORNERS := slow fast
 CLOCK_REPORTS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(CHECKS)/clock/$(mode)_$(corner).tsv))
 OWN_CHECKS := check-scan-shift check-reset-state check-clock-slew check-clock-latency check-utilization \
     check-clock-trunks check-top-metal2 check-derate
-OWN_CHECK_TESTS := $(addprefix test-,$(OWN_CHECKS))
+OWN_CHECK_TESTS := $(addprefix test-,$(OWN_CHECKS)) test-check-clock-slew-trunk
 
 .PHONY: signoff own-checks $(OWN_CHECKS) test-own-checks $(OWN_CHECK_TESTS)
 
@@ -309,6 +309,19 @@ $(TESTS)/clock/func_slow.tsv: $(TESTS)/clock_bad.odb
 
 test-check-clock-slew: $(TESTS)/clock/func_slow.tsv
 	@$(call expect_failure,$(PYTHON) scripts/check_clock_slew.py $<,the clock slew check)
+
+# Expect slow edges from the longest buffered clock net with its driver weakened
+$(TESTS)/clock_weak_driver.odb: $(SIGNOFF_ODB) tests/cases/clock_trunk_weak_driver.py
+	@mkdir -p $(@D)
+	$(OPENROAD) -python tests/cases/clock_trunk_weak_driver.py $(SIGNOFF_ODB) $@
+
+$(TESTS)/clock_weak/func_slow.tsv: $(TESTS)/clock_weak_driver.odb
+	@mkdir -p $(@D)
+	MODE=func CORNER=slow ODB=$< SPEF= SDC=constraints/$(DESIGN)_func.sdc OUTPUT=$@ \
+	    $(OPENROAD) scripts/clock_tree_report.tcl > $(@:.tsv=.log) 2>&1 || (tail -20 $(@:.tsv=.log); exit 1)
+
+test-check-clock-slew-trunk: $(TESTS)/clock_weak/func_slow.tsv
+	@$(call expect_failure,$(PYTHON) scripts/check_clock_slew.py $<,the clock slew check on a weakened trunk driver)
 
 test-check-clock-latency: $(TESTS)/clock/func_slow.tsv
 	@$(call expect_failure,$(PYTHON) scripts/check_clock_latency.py $<,the clock latency check)

@@ -187,8 +187,30 @@ at the fast one, and clock-to-output within 0.008 and 0.006 ns::
 
 ``make layout-image`` drew runs/gienah_efc_routed.png from this run's GDS.
 
+Own checks on bad inputs
+------------------------
+
+``make -k test-own-checks`` ran afterwards on this build, from a clone of commit be9c26c. Every own check failed on
+its bad input as it should, except the clock slew check, which passed its bad input::
+
+   clkbuf_4_8__f__31150_ (8 flops) is now sg13g2_buf_1, clkbuf_4_4__f_clk_core_top_tap_3_clock (8 flops) is now sg13g2_dlygate4sd3_1
+     PASS  clk_core  22295 pins (...), worst 0.171 ns at clkbuf_4_4__f_clk_core_top_tap_3_clock/X (sg13g2_dlygate4sd3_1), 0 over 0.4 ns
+   FAIL: the clock slew check passed a bad input
+
+That bad input weakens the clock buffer with the most flops to an ``sg13g2_buf_1``. On this layout that leaf's
+eight flops lie within 19 by 87 um, and the weakest buffer drives them with a slew of 0.154 ns, so the case no
+longer damages the tree enough. The check itself read every clock pin, as it does on the good layout. The case stays in
+``test-check-clock-slew`` as a listed miss. A second bad input, ``test-check-clock-slew-trunk``, weakens the
+buffer whose clock net spans the most to an ``sg13g2_buf_1``, and the check fails on it::
+
+   clk_core_head (sg13g2_buf_16) on clk_core_head_clock, loads over 1986 um, is now sg13g2_buf_1
+   clock slew check FAILED: 7 pins over 0.4 ns
+   PASS: the clock slew check on a weakened trunk driver failed on the bad input, as it should
+
+The clock latency check failed on the delayed leaf of the first bad input, as it should.
+
 What was not run
 ----------------
 
 The kit's density rules were not checked, as in release 1.0. The SRAM macros are the kit's black boxes in DRC and
-LVS. ``make test-own-checks``, which shows each own check failing on its bad input, was not run on this build.
+LVS.
