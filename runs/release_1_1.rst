@@ -200,8 +200,9 @@ its bad input as it should, except the clock slew check, which passed its bad in
 That bad input weakens the clock buffer with the most flops to an ``sg13g2_buf_1``. On this layout that leaf's
 eight flops lie within 19 by 87 um, and the weakest buffer drives them with a slew of 0.154 ns, so the case no
 longer damages the tree enough. The check itself read every clock pin, as it does on the good layout. The case stays in
-``test-check-clock-slew`` as a listed miss. A second bad input, ``test-check-clock-slew-trunk``, weakens the
-buffer whose clock net spans the most to an ``sg13g2_buf_1``, and the check fails on it::
+``test-check-clock-slew`` as a listed miss. A second bad input, ``test-check-clock-slew-trunk`` (commit c1444a0, run from the same clone with
+that commit's Makefile and case), weakens the buffer whose clock net spans the most to an ``sg13g2_buf_1``, and
+the check fails on it::
 
    clk_core_head (sg13g2_buf_16) on clk_core_head_clock, loads over 1986 um, is now sg13g2_buf_1
    clock slew check FAILED: 7 pins over 0.4 ns
