@@ -1,9 +1,9 @@
 Gienah-EFC integration notes
 ============================
 
-Gienah-EFC is delivered to the processing ASIC's top level as one hard block, ``gienah_efc``, in IHP SG13G2. It contains ten SRAM macros, runs on three asynchronous clocks and is powered through TopMetal1 stripes that your TopMetal2 grid joins from above. These notes give what you need to place, power, clock and time it. The function is given in the Gienah-EFC specification, and the ports and registers in the Gienah-EFC interface description (sections Ports and Registers).
+Gienah-EFC is delivered to the processing ASIC's top level as one hard block, ``gienah_efc``, in IHP SG13G2. It contains ten SRAM macros, runs on three asynchronous clocks and is powered through TopMetal1 stripes that your TopMetal2 grid joins from above. These notes give what you need to place, power, clock and time it, and its register map. The function is given in the Gienah-EFC specification, and the ports and registers in the Gienah-EFC interface description (sections Ports and Registers).
 
-Every figure of the layout below comes from run release_1_1, the ``make signoff`` run of a clean checkout of commit dc6306b that made release 1.1, and the views are that run's.
+Every figure of the layout below comes from run release_1_1, the ``make signoff`` run of a clean checkout of commit dc6306b that made release 1.1, and the views are that run's. Release 1.2 adds the register ``CLEAR`` (see Registers) by an ECO on that layout, with the same ports and outline.
 
 Views
 -----
@@ -219,6 +219,62 @@ Each domain has its own active-low reset (``rst_core_n``, ``rst_fab_n``, ``rst_d
 While a domain is in reset, its ports accept nothing. ``laneK_ready`` and ``dl_valid`` are low, and ``ahb_hreadyout`` is low, so no bus transfer completes. ``laneK_ready`` stays low for two ``clk_core`` cycles after ``rst_core_n`` rises. An AHB-Lite access whose address phase ends while ``rst_fab_n`` is low or in the two ``clk_fab`` cycles after it rises gets an ERROR response. The core takes no frame strobe until it holds a configuration, at most 2 us after the last reset ends while ``clk_fab`` runs. The effects of one domain's reset on the others are given in the specification, section Resets, and the bus responses in the interface description, section Responses.
 
 In run release_1_1 the project's reset check simulated the RTL in four states with every clock running and a 300 ns reset, and found ``laneK_ready``, ``dl_valid``, ``dl_last``, ``ahb_hreadyout`` and ``ahb_hresp`` known at every rising edge of their clocks from 250 ns on (3,950 samples). The final netlist was not simulated for this.
+
+Registers
+---------
+
+The block is an AHB-Lite slave on ``clk_fab`` with 32-bit registers at the addresses below, decoded on ``ahb_haddr[11:0]``. The fields, reset values and bus responses are given in the Gienah-EFC interface description, sections Registers and Responses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+   * - 0x000
+     - ``ID``
+     - read, 0xEFC00002
+   * - 0x004
+     - ``CODE``
+     - read and write
+   * - 0x008
+     - ``BUDGET``
+     - read and write
+   * - 0x00C
+     - ``GRACE``
+     - read and write
+   * - 0x010
+     - ``INJECT``
+     - read and write
+   * - 0x014
+     - ``STATE``
+     - read
+   * - 0x018
+     - ``CLEAR``
+     - write, reads zero
+   * - 0x040
+     - ``FRAMES``
+     - read, core
+   * - 0x044
+     - ``ECC``
+     - read, core
+   * - 0x048
+     - ``LOSS``
+     - read, core
+   * - 0x04C
+     - ``MARKERS``
+     - read, core
+   * - 0x050
+     - ``INGRESS``
+     - read, core
+   * - 0x054
+     - ``DISCARDED``
+     - read, core
+   * - 0x058
+     - ``PROGRESS``
+     - read, core
+
+Release 1.2 adds ``CLEAR``, with which your software clears chosen core status counters at the start of an observation without a core reset, and ``ID`` reads 0xEFC00002. Releases 1.0 and 1.1 read ``ID`` as 0xEFC00001 and answer 0x018 with ERROR.
 
 Modes and scan
 --------------

@@ -1,7 +1,7 @@
 Gienah-EFC interface
 ====================
 
-This is what Gienah-EFC shows at its ports and registers. It is written so that you can verify the block from it. The function behind it is given in the specification (doc/plan.rst).
+This is what Gienah-EFC shows at its ports and registers. It is written so that you can verify the block from it. The function behind it is given in the Gienah-EFC specification.
 
 Ports
 -----
@@ -135,7 +135,7 @@ The registers are 32 bits wide at word addresses. Only 32-bit transfers (``hsize
    * - 0x000
      - ``ID``
      - read
-     - 0xEFC00001
+     - 0xEFC00002
      - block identifier
    * - 0x004
      - ``CODE``
@@ -162,6 +162,11 @@ The registers are 32 bits wide at word addresses. Only 32-bit transfers (``hsize
      - read
      - 0x00000000
      - [0] a configuration transfer to the core is pending, [1] the core is out of reset
+   * - 0x018
+     - ``CLEAR``
+     - write, reads zero
+     - 0x00000000
+     - writing a bit as 1 arms the clear of a register's counters: [0] ``FRAMES``, [1] ``ECC``, [2] ``LOSS``, [3] ``MARKERS``, [4] ``INGRESS``, [5] ``DISCARDED``; bits [31:6] are ignored
    * - 0x040
      - ``FRAMES``
      - read, core
@@ -198,9 +203,11 @@ The registers are 32 bits wide at word addresses. Only 32-bit transfers (``hsize
      - 0
      - [15:0] number of the latest frame whose strobe was taken, [31:16] number of the next frame to drain
 
+This description is of release 1.2, which adds ``CLEAR`` and reads ``ID`` as 0xEFC00002. Releases 1.0 and 1.1 read ``ID`` as 0xEFC00001 and have no ``CLEAR``, so they answer 0x018 with ERROR like any unmapped address. Read ``ID`` before you use ``CLEAR`` on a block whose release you do not know.
+
 ``K_RICE`` and ``BIN_SHIFT`` written above 11 are stored as 11. ``EVENT_BUDGET`` is taken from bits [10:0] of the written word, and a value above 1,024 is stored as 1,024. In ``INJECT`` a bit number of 48 or more flips nothing. The lane and bits of an injection are those held when the arming write reaches the core, so write ``INJECT`` again only after the injection has acted. ``LANE_GRACE`` is taken when a grace period starts. Bits 39:0 of a bucket word are the event and bits 47:40 its check bits, so one flipped bit is corrected and two are uncorrectable.
 
-The counters behind the ``read, core`` registers are 16 bits, saturate at 0xFFFF and are cleared only by a core reset. Counts of several lanes in one cycle are all added.
+The counters behind the ``read, core`` registers are 16 bits and saturate at 0xFFFF. A core reset clears all of them, and ``CLEAR`` clears the pairs that you choose (see `Counter clear`_). Counts of several lanes in one cycle are all added.
 
 Responses
 ~~~~~~~~~
@@ -210,24 +217,33 @@ Responses
 
    * - Access
      - Response
-   * - read or write of ``ID`` to ``STATE`` (write of a writable register)
+   * - read of ``ID`` to ``CLEAR``, write of ``CODE`` to ``INJECT`` or of ``CLEAR``
      - OKAY, no wait state
    * - read of 0x040 to 0x058 with the core out of reset
      - ``ahb_hreadyout`` low for the snapshot (about 10 ``clk_fab`` cycles), then OKAY with the word
    * - read of 0x040 to 0x058 with the core in reset, or a core reset during the snapshot
      - ERROR
-   * - read or write of an unmapped or unaligned address, write to a read-only register, ``hsize`` other than 2
+   * - read or write of an unmapped address (0x01C among them) or an unaligned one, write to a read-only register, ``hsize`` other than 2
      - ERROR, no write
    * - a transfer to this slave whose address phase ended while ``rst_fab_n`` was asserted or in the two ``clk_fab`` cycles after it rose
      - ERROR, given in the first two cycles after the slave leaves reset
 
 The record of the last address phase is a flop without reset. At the first power-up, if ``ahb_hready`` stays low through the whole reset (a bus with this slave alone), its start value is unknown and the slave can give one ERROR response on the idle bus right after the reset, which no transfer receives. A reset that asserts inside an address cycle, after the master has seen ``ahb_hready`` high, counts that address phase as taken, so it ends with ERROR.
 
-An ERROR response is the usual two cycles, ``ahb_hresp`` high with ``ahb_hreadyout`` low and then high. Write data is taken in the data phase. A read returns the register's value including a write whose data phase ends with the read's address phase, so a read that directly follows a write to the same register returns the written value, and ``STATE`` bit 0 reads as 1 directly after a configuration write. The core registers return the core's value at the snapshot.
+An ERROR response is the usual two cycles, ``ahb_hresp`` high with ``ahb_hreadyout`` low and then high. Write data is taken in the data phase. A read returns the register's value including a write whose data phase ends with the read's address phase, so a read that directly follows a write to the same register returns the written value, and ``STATE`` bit 0 reads as 1 directly after a configuration write or a ``CLEAR`` write. The core registers return the core's value at the snapshot.
 
 The core is seen out of reset by the fabric side about 4 ``clk_fab`` cycles after ``rst_core_n`` rises, and seen in reset about 3 ``clk_fab`` cycles after it falls. A core register read whose address phase ends inside either window can get either outcome. A core reset that falls in the last two ``clk_fab`` cycles of a snapshot can also let the read end with OKAY and the word taken before the reset.
 
 A configuration write is in effect for every frame whose strobe comes at least 2 us after the write's data phase. ``STATE`` bit 0 shows whether a transfer is still pending. An armed injection acts on the first event that the chosen lane stores after the configuration has reached the core.
+
+Counter clear
+~~~~~~~~~~~~~
+
+A write to ``CLEAR`` arms the clear of every register whose bit is 1, with both of its counters (``DISCARDED`` has one). A write whose bits [5:0] are all zero clears nothing. The armed bits go to the core with the configuration, as an armed injection does, so ``STATE`` bit 0 reads 1 from the write until the core has taken them and the fabric side has seen the acknowledge. Bits armed by several writes accumulate while a transfer is in flight and go together with the next one.
+
+The core clears the chosen counters in the cycle in which it takes the configuration. The count of that cycle is kept, so the counter restarts at that cycle's count, zero if there is none, and no event goes uncounted across a clear. A saturated counter restarts in the same way. ``PROGRESS`` holds frame numbers and is not cleared. The configuration fields travel unchanged with a clear, so a frame opened after it is coded exactly as before.
+
+To read counts that start at a clear, write ``CLEAR`` and then read the core registers once ``STATE`` bit 0 reads 0. A read made while the clear is still pending can return the count from before it or after it.
 
 Where requests meet
 -------------------
@@ -257,3 +273,33 @@ Where requests meet
      - the frame is dropped if the downlink side has not yet taken the bank, and sent whole if it has
    * - a downlink reset while one bank is being read and the other is handed
      - the frame being read is dropped, and the handed one is sent next; two banks handed during the reset leave older first
+   * - a count in the cycle in which the core takes a clear of its counter
+     - the count is kept, and the counter holds that cycle's count after the clear
+   * - a snapshot in the cycle in which the core takes a clear
+     - the word holds the counts from before the clear
+   * - a ``CLEAR`` write and a configuration write before the next load of the held copy
+     - both go in one transfer: the counters clear when the core takes it, and the configuration applies from the first strobe after that
+   * - two ``CLEAR`` writes before the next load of the held copy
+     - their bits accumulate and the chosen counters clear together, in one transfer
+   * - a ``CLEAR`` write whose data phase falls in the cycle in which the held copy loads (for example the second of two writes on consecutive cycles with no transfer in flight)
+     - the write stays armed and goes with the next transfer
+   * - a clear and an injection armed before the same load
+     - both act when the core takes the transfer; the injected error is counted in ``ECC`` when its word is read, after the clear, so its count is kept
+   * - a fabric reset while a clear is armed and not yet in the held copy
+     - the clear is dropped
+   * - a fabric reset while a clear is in the held copy and the core has not taken it
+     - the clear acts if its request had already reached the core's synchronizer, which it does within about one core cycle of the held copy's load, and is dropped otherwise; either every chosen counter is cleared or none is
+   * - a fabric reset after the core has taken a clear
+     - the clear has acted
+   * - the configuration sent after either reset
+     - carries no clear, because a clear leaves the working copy when the held copy loads; after a fabric reset it is the default configuration
+   * - a core reset while a clear is armed and not yet in the held copy
+     - the reset clears every counter; the clear goes to the core behind any transfer in flight and acts when the core takes it after the reset
+   * - a ``CLEAR`` write while the core is in reset
+     - OKAY; the clear acts when the core takes it after the reset
+   * - a core reset while a clear is in the held copy and the core has not taken it
+     - the core takes it when it leaves reset, about three core cycles after the release; the counters are already zero, so the clear removes only counts of those cycles, which can only be discarded events and early markers, because no strobe is taken before the core holds a configuration
+   * - a core reset after the core has taken a clear whose acknowledge the fabric side has not yet seen
+     - the core takes the clear again when it leaves reset, with the same outcome as in the row above
+   * - a core reset after the fabric side has seen the acknowledge of a clear
+     - the clear has acted, and the configuration sent after the reset carries none

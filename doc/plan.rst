@@ -1,9 +1,9 @@
 Gienah-EFC specification
 ========================
 
-Gienah-EFC is the event formatter and compressor of a lightning imager's processing ASIC. It takes events from four quadrant event detectors, stores each lane's frame in SRAM, merges the four lanes of a finished frame into raster order, drops the weakest events when the frame would not fit the output queue, codes the rest and hands framed 32-bit words to the downlink. It is one flat block, ``gienah_efc``, in IHP SG13G2, closed at 140 MHz for a 15-year life with aging derates. It contains ten SRAM macros and about 32,000 placed cells.
+Gienah-EFC is the event formatter and compressor of a lightning imager's processing ASIC. It takes events from four quadrant event detectors, stores each lane's frame in SRAM, merges the four lanes of a finished frame into raster order, drops the weakest events when the frame would not fit the output queue, codes the rest and hands framed 32-bit words to the downlink. It is one flat block, ``gienah_efc``, in IHP SG13G2, closed at 140 MHz for a 15-year life with aging derates. It contains ten SRAM macros and, in release 1.1, 53,558 placed cells (48,818 synthesized). That is well over the 32,000 cells first planned, because the design needs about 13,100 flops, nearly half of them in the histograms, lane FIFOs, stored positions and head FIFOs.
 
-This document is the specification. The ports and registers are given in full in the interface description (doc/interface.rst), and the findings that shaped the design are kept in the design review record (doc/design_review.rst).
+This document is the specification. The ports and registers are given in full in the Gienah-EFC interface description, and the findings that shaped the design are kept in the Gienah-EFC design review record.
 
 Clocks, modes and resets
 ------------------------
@@ -220,7 +220,7 @@ A core reset drops a handed frame that the downlink side has not yet taken, and 
 Registers
 ---------
 
-The registers are read and written over AHB-Lite on ``clk_fab``. The configuration registers are written without wait states into a working copy. When the configuration handshake to the core is idle, the whole working copy is loaded into a held copy, which changes only while request and acknowledge are both low and has no reset, and carried to the core by a four-phase request and acknowledge handshake. A write reaches the core within about 250 ns, and the frame opened by the next strobe after that uses it. After either reset ends the core requests the whole configuration once, and it opens no frame until it holds one. The error-injection register flips chosen bits of the next bucket write of a chosen lane.
+The registers are read and written over AHB-Lite on ``clk_fab``. The configuration registers are written without wait states into a working copy. When the configuration handshake to the core is idle, the whole working copy is loaded into a held copy, which changes only while request and acknowledge are both low and has no reset, and carried to the core by a four-phase request and acknowledge handshake. A write reaches the core within about 250 ns, and the frame opened by the next strobe after that uses it. After either reset ends the core requests the whole configuration once, and it opens no frame until it holds one. The error-injection register flips chosen bits of the next bucket write of a chosen lane. From release 1.2 the clear register clears chosen core status counters (see `Counter clear`_).
 
 Core status is read through a snapshot handshake, with ``ahb_hreadyout`` low until the core returns the word. The register map and the bus responses are given in the interface description.
 
@@ -253,8 +253,8 @@ Sizes and margins
      - Value
      - Derivation
    * - Lane FIFO
-     - 8 entries (4 to 16 accepted)
-     - the burst a lane absorbs while its writer waits; fixed at the first synthesis to bring the placed count nearest 32,000
+     - 4 entries (4 to 16 accepted)
+     - the burst a lane absorbs while its writer waits; the low end of the range, to save flops (see `Lane FIFO and bucket store`_)
    * - Head FIFO
      - 8 entries a lane
      - the refill loop is 6 cycles (pop, credit, address register, macro, capture, decode and transport into the FIFO), so 8 credits keep a lane that is chosen in every cycle from running dry
@@ -423,4 +423,54 @@ Flip-flops are mux-D scan flops, stitched by location into chains of one clock d
 RTL freeze
 ----------
 
-The RTL is frozen at commit e660929, and the outline above is fixed with it. A later RTL change needs a reason from a report, a review finding or a failing test, and each such change is listed here with its reason.
+The RTL is frozen at commit e660929, and the outline above is fixed with it. A later RTL change needs a reason from a report, a review finding, a failing test or a change request of function, and each such change is listed here with its reason.
+
+When a change is laid out as an ECO on a release's routed database, no stage before the ECO runs again on the new RTL. The frozen design's RTL and scripts stay as they are, so that make still rebuilds the release's database. The RTL change and the testbench and reference model changes that go with it are kept as patches in eco/, which make applies to a copy under build/. The ECO itself is a script on the rebuilt database. It has its own sign-off configuration, with the same locked limits, a ``[frozen]`` table whose start is the release's rebuilt layout, and targets of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change
+     - Reason
+     - How it is made
+   * - 1.2
+     - counter clear: register ``CLEAR`` at 0x018, ``ID`` 0xEFC00002 (see `Counter clear`_)
+     - a change request of the instrument's software, which must clear the core status counters at the start of an observation without a core reset, because a core reset drops the frames in flight
+     - ECO on the routed database of release 1.1 (commit dc6306b); release 1.1's RTL stays in rtl/, and the change is eco/rtl.patch on rtl/efc_regs.sv, with eco/bench.patch and eco/model.patch for the testbench and the reference model
+
+Counter clear
+-------------
+
+Release 1.2 adds a clear of the core status counters. A write to ``CLEAR`` arms the clear of chosen counter pairs, and the core clears them in the cycle in which it takes the configuration. A count in that cycle becomes the counter's new value, so no event goes uncounted across a clear. ``PROGRESS`` holds frame numbers and is not cleared, the configuration fields travel unchanged with a clear, and a core reset still clears every counter. The register and the outcome at each point of the handshake, around either reset as well, are given in the Gienah-EFC interface description, sections Registers and Where requests meet.
+
+The armed bits are a field of the working copy of the configuration and go to the core in the held copy, as an armed injection does. They leave the working copy when the held copy loads, so a resend after either reset never carries a clear. The core takes them in the same cycle as the other fields. No clock crossing is added for them. The held copy changes only while request and acknowledge are both low, and the core reads it only after the synchronized request, so its six new bits are qualified in the same way as the rest of it, and the existing bound from the held copy to ``clk_core`` covers their paths to the counters. The field stands above the others, so that the other bits of the held copy keep their numbers.
+
+ECO of release 1.2
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is the layout that the ECO makes from the routed database of release 1.1. The RTL and scripts of release 1.1 (commit dc6306b) are unchanged in the repository, so make rebuilds that database from them, and it checks the rebuilt database against the digests of release 1.1's final DEF and netlist and its cell count, wire length, setup and hold (runs/release_1_1_start.json) before the ECO starts. The ECO's sign-off configuration (signoff/gienah_efc_eco.toml) holds the same locked limits as release 1.1's and names release 1.1's rebuilt layout as the start in its ``[frozen]`` table.
+
+The patch follows from the way synthesis built release 1.1. Synthesis gates the clock of every group of 16 or more flops that share an enable, so each counter sits behind a clock gate enabled by its count pulse, and the held copy sits behind the gate enabled by the held load. A counter must load in the take cycle even without a count, so the clear goes to the D pins of the eleven counters and to the enables of their gates. The enable of the read data register's gate takes the new register too, because a read of 0x018 now loads zero where release 1.1 gave ERROR, and the two low bits of the read data register take a read of ``ID``, whose value changes. The bus decode of 0x018 and of ``ID`` is new logic, and the responses and the write phase take it at their D pins.
+
+The twelve new flops, six armed bits in the working copy and six in the held copy, are mux-D scan flops. Each hangs on an existing leaf of its own clock gate, or of its clock where it has no gate, within 100 um of the leaf buffer and within the clock fanout limit of 8, and it is stitched into the nearest scan chain of its domain. No clock buffer is added. Every cell of release 1.1 keeps its place and size, and only the nets whose pins changed are routed again, never a clock-trunk net. The worst clock-pin slew at the typical corner is 147 ps in release 1.1, so one more flop on a leaf can be enough to take it past 150 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of the ECO
+     - Limit
+   * - Setup at the slow corner, with the aging derate
+     - +0.15 ns or more
+   * - Hold at the slow and fast corners
+     - above 0
+   * - Clock-pin slew at the typical corner
+     - at most 150 ps
+   * - Cells added and removed
+     - about 300, about 0.5% of release 1.1's 53,558 (the 176 D pins of the counters each take the clear)
+   * - Cells of release 1.1 moved or resized
+     - none
+   * - Drain of a full frame
+     - unchanged from release 1.1 (1,073 cycles)
+
+Every other limit of this specification applies to release 1.2 as it did to release 1.1.
