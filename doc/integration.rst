@@ -3,12 +3,12 @@ Gienah-EFC integration notes
 
 Gienah-EFC is delivered to the processing ASIC's top level as one hard block, ``gienah_efc``, in IHP SG13G2. It contains ten SRAM macros, runs on three asynchronous clocks and is powered through TopMetal1 stripes that your TopMetal2 grid joins from above. These notes give what you need to place, power, clock and time it, and its register map. The function is given in the Gienah-EFC specification, and the ports and registers in the Gienah-EFC interface description (sections Ports and Registers).
 
-Every figure of the layout below comes from run release_1_1, the ``make signoff`` run of a clean checkout of commit dc6306b that made release 1.1, and the views are that run's. Release 1.2 adds the register ``CLEAR`` (see Registers) by an ECO on that layout, with the same ports and outline.
+Release 1.2 adds the register ``CLEAR`` (see Registers) by an ECO on the routed layout of release 1.1, with the same ports and outline, and the views are written from release 1.2's layout. The figures of the layout below come from run release_1_1, the ``make signoff`` run of a clean checkout of commit dc6306b that made release 1.1, except the clock sink counts and the length of scan chain 25, which are release 1.2's.
 
 Views
 -----
 
-``make views`` writes the views into build/gienah_efc/views/ from the final database of the same build.
+``make views`` writes the views into build/gienah_efc_eco/views/ from release 1.2's final database, the one that the ECO makes from release 1.1's routed database in the same build.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +118,7 @@ The specification allows the block a static drop of 2% of the supply on each rai
 Clocks
 ------
 
-``clk_core`` runs at 140 MHz (7.142 ns), ``clk_fab`` at 66 MHz (15.151 ns) and ``clk_dl`` at 40 MHz (25.0 ns). The three are asynchronous to each other, and the block synchronizes every crossing between them. Each clock has its own tree inside the block, with an insertion delay of at most 3.0 ns and a skew of at most 0.6 ns in the specification. The table gives the insertion delay of each tree for your clock balancing, from the project's clock tree reports of run release_1_1 in mode func.
+``clk_core`` runs at 140 MHz (7.142 ns), ``clk_fab`` at 66 MHz (15.151 ns) and ``clk_dl`` at 40 MHz (25.0 ns). The three are asynchronous to each other, and the block synchronizes every crossing between them. Each clock has its own tree inside the block, with an insertion delay of at most 3.0 ns and a skew of at most 0.6 ns in the specification. The table gives the insertion delay of each tree for your clock balancing, from the project's clock tree reports of run release_1_1 in mode func. The sink counts are those of release 1.2, which adds twelve flops on ``clk_fab``.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +140,7 @@ Clocks
      - 0.853
      - 0.956
    * - ``clk_fab``
-     - 172
+     - 184
      - 1.035
      - 1.118
      - 1.213
@@ -288,7 +288,7 @@ In mode shift ``scan_en`` and ``test_mode`` are high. To shift the chains:
 #. Clock every clock port at up to 20 MHz (50 ns).
 #. Shift chain i from ``scan_in[i]`` to ``scan_out[i]``.
 
-There are 26 chains. Chains 0 to 23 are on ``clk_core`` with 536 or 537 flops each, chain 24 is on ``clk_dl`` with 97 flops and chain 25 is on ``clk_fab`` with 172 flops. Every flop of the block is on a chain, and the clock gates take ``scan_en`` on their test input, so gated registers shift too. The scan chain view lists the flops of each chain. In mode shift every port has a budget of 20 ns in and out, counted from the mean arrival of its domain as in mode func, and the setup uncertainty is 1.5 ns.
+There are 26 chains. Chains 0 to 23 are on ``clk_core`` with 536 or 537 flops each, chain 24 is on ``clk_dl`` with 97 flops and chain 25 is on ``clk_fab`` with 184 flops (172 in release 1.1, before the ECO stitched its twelve new flops into it). Every flop of the block is on a chain, and the clock gates take ``scan_en`` on their test input, so gated registers shift too. The scan chain view lists the flops of each chain. In mode shift every port has a budget of 20 ns in and out, counted from the mean arrival of its domain as in mode func, and the setup uncertainty is 1.5 ns.
 
 Only these two modes are timed. A capture cycle (``scan_en`` low with ``test_mode`` high) is covered by neither set of constraints.
 

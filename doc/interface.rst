@@ -230,7 +230,7 @@ Responses
 
 The record of the last address phase is a flop without reset. At the first power-up, if ``ahb_hready`` stays low through the whole reset (a bus with this slave alone), its start value is unknown and the slave can give one ERROR response on the idle bus right after the reset, which no transfer receives. A reset that asserts inside an address cycle, after the master has seen ``ahb_hready`` high, counts that address phase as taken, so it ends with ERROR.
 
-An ERROR response is the usual two cycles, ``ahb_hresp`` high with ``ahb_hreadyout`` low and then high. Write data is taken in the data phase. A read returns the register's value including a write whose data phase ends with the read's address phase, so a read that directly follows a write to the same register returns the written value, and ``STATE`` bit 0 reads as 1 directly after a configuration write or a ``CLEAR`` write. The core registers return the core's value at the snapshot.
+An ERROR response is the usual two cycles, ``ahb_hresp`` high with ``ahb_hreadyout`` low and then high. Write data is taken in the data phase. A read returns the register's value including a write whose data phase ends with the read's address phase, so a read that directly follows a write to the same register returns the value as stored, with clamped fields clamped. ``CLEAR`` and bit 31 of ``INJECT`` are the exceptions. They read as zero whatever was written, so a read never shows an armed clear or injection. ``STATE`` bit 0 reads as 1 directly after a configuration write or a ``CLEAR`` write. The core registers return the core's value at the snapshot.
 
 The core is seen out of reset by the fabric side about 4 ``clk_fab`` cycles after ``rst_core_n`` rises, and seen in reset about 3 ``clk_fab`` cycles after it falls. A core register read whose address phase ends inside either window can get either outcome. A core reset that falls in the last two ``clk_fab`` cycles of a snapshot can also let the read end with OKAY and the word taken before the reset.
 
@@ -241,9 +241,18 @@ Counter clear
 
 A write to ``CLEAR`` arms the clear of every register whose bit is 1, with both of its counters (``DISCARDED`` has one). A write whose bits [5:0] are all zero clears nothing. The armed bits go to the core with the configuration, as an armed injection does, so ``STATE`` bit 0 reads 1 from the write until the core has taken them and the fabric side has seen the acknowledge. Bits armed by several writes accumulate while a transfer is in flight and go together with the next one.
 
-The core clears the chosen counters in the cycle in which it takes the configuration. The count of that cycle is kept, so the counter restarts at that cycle's count, zero if there is none, and no event goes uncounted across a clear. A saturated counter restarts in the same way. ``PROGRESS`` holds frame numbers and is not cleared. The configuration fields travel unchanged with a clear, so a frame opened after it is coded exactly as before.
+The core clears the chosen counters in the cycle in which it takes the configuration. The count of that cycle is kept, so the counter restarts at that cycle's count, zero if there is none, and the counter itself loses no count across a clear. A saturated counter restarts in the same way. ``PROGRESS`` holds frame numbers and is not cleared. The configuration fields travel unchanged with a clear, so a frame opened after it is coded exactly as before.
 
-To read counts that start at a clear, write ``CLEAR`` and then read the core registers once ``STATE`` bit 0 reads 0. A read made while the clear is still pending can return the count from before it or after it.
+The armed bits leave the working copy in the cycle in which the held copy loads, so each load carries only the clears armed since the previous one, and a clear that has been loaded is never loaded again. This holds across both resets. After a fabric reset the first copy loaded is the default configuration, with no clear. A core reset leaves the held copy as it is, and the core takes it as it stands when the core leaves reset. That is either the transfer that was in flight at the reset or a copy loaded during the reset. If the core took the transfer in flight just before the reset and the acknowledge had not yet reached the fabric side's synchronizer, the core takes the same copy a second time, so its clear acts twice, as an armed injection in it does. A ``CLEAR`` write made while the core is in reset goes to the core with a transfer after the reset. The outcome at each point of the handshake is given under `Where requests meet`_.
+
+Clears, frames and reads
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clear is not aligned to frames. The counts in ``ECC`` and ``LOSS`` and the frames sent are made while a frame is drained, and those in ``MARKERS`` and ``INGRESS`` while the lanes fill it. A clear taken while a frame is being filled or drained splits that frame's counts, and the counters then no longer match the trailers of that frame. For example, after a clear of ``LOSS`` during the drain of frame n, ``LOSS`` holds only the throttle drops of frame n after the take, while T0 of frame n counts all of them, so ``LOSS`` is no longer the sum of T0[15:0] of the frames received since the clear. ``ECC`` is split against the error count in T1 in the same way.
+
+There is no read-and-clear either. Counts made between your last read of a register and the take appear in neither reading.
+
+To start counting at a clear, read the core registers whose counts you want to keep, write ``CLEAR``, and then wait until ``STATE`` bit 0 reads 0 before you read the new counts. A read made while the clear is still pending can return the count from before it or after it. If you compare the counters with the trailers, or cannot lose the counts made between the read and the take, clear while no frame is in flight, that is before the first strobe of an observation and after the last frame of the previous one has left the downlink.
 
 Where requests meet
 -------------------
@@ -265,8 +274,10 @@ Where requests meet
      - one stall, released when both have cleared
    * - a lane transfer in the first cycle after ``rst_core_n`` ends
      - not accepted, because ready is low for two cycles after the reset
-   * - an AHB access in the first cycle after ``rst_fab_n`` rises
-     - ERROR, because the logic is still in reset for two ``clk_fab`` cycles and the address is lost; an access after those two cycles is handled normally
+   * - an AHB access in the first cycle after ``rst_fab_n`` rises, with ``ahb_hready`` driven by this slave's ``ahb_hreadyout`` (a bus with this slave alone, or this slave's data phase before the reset)
+     - the address phase is held while ``ahb_hreadyout`` is low and ends once the slave has left reset, so the access is handled as at any other time (OKAY for a valid access). A ``CLEAR`` write made this way acts, with the transfer after the default configuration.
+   * - an AHB access in the first cycle after ``rst_fab_n`` rises, with ``ahb_hready`` high from another slave or an idle bus
+     - the address phase ends while the logic is still in reset, so the address is lost and the access gets ERROR with nothing written. This holds for every address phase that ends in the two ``clk_fab`` cycles after ``rst_fab_n`` rises, and one that ends later is handled normally.
    * - ``dl_ready`` in the first cycle after ``rst_dl_n`` ends
      - no word is offered until the downlink side has taken a handed bank
    * - a core reset while a bank is handed
@@ -291,15 +302,17 @@ Where requests meet
      - the clear acts if its request had already reached the core's synchronizer, which it does within about one core cycle of the held copy's load, and is dropped otherwise; either every chosen counter is cleared or none is
    * - a fabric reset after the core has taken a clear
      - the clear has acted
-   * - the configuration sent after either reset
-     - carries no clear, because a clear leaves the working copy when the held copy loads; after a fabric reset it is the default configuration
+   * - the configuration sent after a fabric reset
+     - the default configuration, with no clear, because the working copy returns to its defaults. A ``CLEAR`` write accepted after the reset goes with a later transfer.
+   * - the held copy that the core takes after a core reset
+     - the copy as it stands when the core leaves reset. That is the transfer in flight at the reset, which the core can take a second time (see below), or a copy loaded during the reset, which carries only the clears armed since the load before it. A clear that was loaded before is never loaded again.
    * - a core reset while a clear is armed and not yet in the held copy
      - the reset clears every counter; the clear goes to the core behind any transfer in flight and acts when the core takes it after the reset
    * - a ``CLEAR`` write while the core is in reset
-     - OKAY; the clear acts when the core takes it after the reset
+     - OKAY. The clear acts once, after the reset. It goes with the first transfer after the reset if its data phase ended before the fabric side loaded the held copy during the reset (about three ``clk_fab`` cycles after ``rst_core_n`` falls, with no transfer in flight), and with the next one otherwise.
    * - a core reset while a clear is in the held copy and the core has not taken it
-     - the core takes it when it leaves reset, about three core cycles after the release; the counters are already zero, so the clear removes only counts of those cycles, which can only be discarded events and early markers, because no strobe is taken before the core holds a configuration
-   * - a core reset after the core has taken a clear whose acknowledge the fabric side has not yet seen
-     - the core takes the clear again when it leaves reset, with the same outcome as in the row above
-   * - a core reset after the fabric side has seen the acknowledge of a clear
-     - the clear has acted, and the configuration sent after the reset carries none
+     - the core takes it three ``clk_core`` cycles after its logic leaves reset. The counters are already zero, so the clear removes only counts of those cycles, which can only be discarded events and early markers, because no strobe is taken before the core holds a configuration.
+   * - a core reset that asserts after the core has taken a clear and before the first rising ``clk_fab`` edge after the take, at which the fabric side's synchronizer captures the acknowledge
+     - the request is still high when the core leaves reset, so the core takes the same held copy again. The clear acts a second time, with the same outcome as in the row above, and an injection armed in that copy is armed again.
+   * - a core reset that asserts after that ``clk_fab`` edge
+     - the clear has acted once. The fabric side sees the acknowledge and drops the request, and the copy that it loads during the reset carries only the clears armed since the clear's load. A reset that asserts at that edge can give either outcome.

@@ -442,9 +442,11 @@ When a change is laid out as an ECO on a release's routed database, no stage bef
 Counter clear
 -------------
 
-Release 1.2 adds a clear of the core status counters. A write to ``CLEAR`` arms the clear of chosen counter pairs, and the core clears them in the cycle in which it takes the configuration. A count in that cycle becomes the counter's new value, so no event goes uncounted across a clear. ``PROGRESS`` holds frame numbers and is not cleared, the configuration fields travel unchanged with a clear, and a core reset still clears every counter. The register and the outcome at each point of the handshake, around either reset as well, are given in the Gienah-EFC interface description, sections Registers and Where requests meet.
+Release 1.2 adds a clear of the core status counters. A write to ``CLEAR`` arms the clear of chosen counter pairs, and the core clears them in the cycle in which it takes the configuration. A count in that cycle becomes the counter's new value, so the counter itself loses no count across a clear. ``PROGRESS`` holds frame numbers and is not cleared, the configuration fields travel unchanged with a clear, and a core reset still clears every counter. The register and the outcome at each point of the handshake, around either reset as well, are given in the Gienah-EFC interface description, sections Registers and Where requests meet.
 
-The armed bits are a field of the working copy of the configuration and go to the core in the held copy, as an armed injection does. They leave the working copy when the held copy loads, so a resend after either reset never carries a clear. The core takes them in the same cycle as the other fields. No clock crossing is added for them. The held copy changes only while request and acknowledge are both low, and the core reads it only after the synchronized request, so its six new bits are qualified in the same way as the rest of it, and the existing bound from the held copy to ``clk_core`` covers their paths to the counters. The field stands above the others, so that the other bits of the held copy keep their numbers.
+A clear is tied neither to frames nor to reads. A frame's counts are made while the lanes fill it and while it is drained, so a clear taken during that time splits them, and the counters then no longer match that frame's trailers. There is no read-and-clear, so counts made between the last read and the take appear in neither reading. The Gienah-EFC interface description, section Clears, frames and reads, gives the order of use that keeps this harmless: read, then write ``CLEAR`` and wait until ``STATE`` bit 0 reads 0, and clear while no frame is in flight where every count matters.
+
+The armed bits are a field of the working copy of the configuration and go to the core in the held copy, as an armed injection does. They leave the working copy in the cycle in which the held copy loads, so a clear already loaded into the held copy is never loaded again, and every load, including the one after a reset, carries only the clears armed since the previous load. After a fabric reset that load is the default configuration, which carries no clear. A core reset does not touch the held copy, and the core takes it as it stands when the core leaves reset. If the core had taken that copy before the reset and the acknowledge had not yet reached the fabric side's synchronizer, the request is still high, and the core takes the same copy, clear included, a second time, as it does with an armed injection. A clear written while the core is in reset is carried by a transfer after the reset. The core takes the armed bits in the same cycle as the other fields. No clock crossing is added for them. The held copy changes only while request and acknowledge are both low, and the core reads it only after the synchronized request, so its six new bits are qualified in the same way as the rest of it, and the existing bound from the held copy to ``clk_core`` covers their paths to the counters. The field stands above the others, so that the other bits of the held copy keep their numbers.
 
 ECO of release 1.2
 ~~~~~~~~~~~~~~~~~~
