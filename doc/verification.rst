@@ -3,6 +3,8 @@ Gienah-EFC verification
 
 The block is verified by a self-checking top-level testbench (tb/), written from the specification and the interface description, and by a Python reference model (model/) that generates directed cases with their expected downlink words (tests/cases/cases.hex). The sign-off command runs the testbench on the RTL, on the synthesized netlist and on the final netlist, and draws mutants of the RTL to judge it.
 
+Release 1.2 adds the counter clear. Its cases are in eco/bench.patch and eco/model.patch, which ``make`` applies with the RTL change to a copy of tb/ and model/ under build/eco/src, and the sign-off configuration of the ECO runs that copy on the patched RTL, on the new RTL's synthesized netlist and on the ECO's final netlist. Only two outcomes of the earlier checks moved, and they are edited in the patch: ``ID`` reads 0xEFC00002 wherever it is checked, and 0x018 has left the list of unmapped addresses (0x01C stays in it). Every other check of release 1.1 stands.
+
 Testbench
 ---------
 
@@ -37,6 +39,12 @@ The testbench drives the three clocks at unrelated phases and every input from i
      - each reset alone and together at 250 ns in mid-traffic from a random start, an access in the first cycle after each reset, and the resets with ``test_mode`` high
    * - ``crossings``
      - core and fabric resets in each cycle of the configuration handshake and of the status snapshot
+   * - ``regs`` (release 1.2)
+     - ``CLEAR`` reads zero, also right after a write and while a clear is pending with ``STATE`` bit 0 set; each pair cleared alone with random upper bits, then all at once; upper bits alone and wrong sizes clear nothing; writes that add up, one of them in the cycle in which the held copy loads; an injection armed with a clear acts once; the configuration sent after either reset carries no clear; a saturated ``DISCARDED`` restarts
+   * - ``resets`` (release 1.2)
+     - fabric and core resets 0 to 13 cycles after a ``CLEAR`` write, with the chosen pairs all kept or all cleared after a fabric reset; a clear armed during a core reset; ``CLEAR`` writes in the first cycle after each reset, also with another slave driving ``ahb_hready``
+   * - ``crossings`` (release 1.2)
+     - a read right after the ``CLEAR`` write returns the count before the clear, and that count plus the count after it equals every count made (every lane discarding in every cycle); for each pair a count swept across the take cycle; each pair cleared once in full traffic
 
 In every run each reset must act on its own ports before the next clock edge, and ``scan_out`` must stay low in functional operation.
 
@@ -59,3 +67,7 @@ Known weak points
 * The injected bits are not visible at the ports, so only the corrected and uncorrectable outcomes and their counts are checked.
 * A configuration write within 2 us of a strobe lets that frame match either configuration.
 * Scan shift is not run by the testbench. A separate script shifts through every chain of the netlist.
+* The truncation count never counts, so its clear is checked only from zero. Only ``DISCARDED`` is driven to saturation before a clear.
+* That a count lands exactly in the take cycle was confirmed for every counter but the truncation count with a probe inside the block that is not part of the testbench; the sweeps' ranges are fixed, so a large change of the handshake's latency stops the run rather than moving the sweep.
+* A fabric reset with the clear's request in flight was only seen to let the clear act, never to drop it, though the interface allows either.
+* A second mutant draw (``--seed 2``) on the release 1.2 RTL caught 24 of 30 and 19 of 20, below the bars. Its survivors lie in the older logic, and one in the saturation constant of ``forced_count``, which no run of reasonable length reaches. The draw that sign-off makes (the default seed) caught 29 of 30 and 20 of 20.
