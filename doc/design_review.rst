@@ -1,7 +1,7 @@
 Gienah-EFC design review record
 ===============================
 
-The plan was reviewed before any design work by readers who took concrete cases through it step by step and reported only the faults that they could show with a failing case. The table keeps each finding, the fix now in the specification, and the test or run that covers it. Findings DR1 to DR15 come from the first review of the plan. RC1 to RC5 come from a second review of the plan. EFC1 was found while the specification was written. RV1 to RV16 come from a review of the specification itself, made after the specification had settled the points that the plan left open. LR1 to LR5 come from a reading of the signed-off layout's records, documents, flow and constraints, with nothing run. R11-1 to R11-5 come from a reading of the plan for release 1.1 (a leaf of its own for each macro clock pin) against the requirements, the released layout's records and the flow. R11-6 onwards come from a review of the changed specification by readers who took the macro clocking through concrete cases on release 1.0's final layout and on a trial of the new clock tree at global routing.
+The plan was reviewed before any design work by readers who took concrete cases through it step by step and reported only the faults that they could show with a failing case. The table keeps each finding, the fix now in the specification, and the test or run that covers it. Findings DR1 to DR15 come from the first review of the plan. RC1 to RC5 come from a second review of the plan. EFC1 was found while the specification was written. RV1 to RV16 come from a review of the specification itself, made after the specification had settled the points that the plan left open. LR1 to LR5 come from a reading of the signed-off layout's records, documents, flow and constraints, with nothing run. R11-1 to R11-5 come from a reading of the plan for release 1.1 (a leaf of its own for each macro clock pin) against the requirements, the released layout's records and the flow. R11-6 onwards come from a review of the changed specification by readers who took the macro clocking through concrete cases on release 1.0's final layout and on a trial of the new clock tree at global routing. R12-1 to R12-6 come from a reading of the plan for release 1.2 (a counter clear, laid out as an ECO on release 1.1's routed database) against the requirements, the register file, the flow and the sign-off configuration. R12-7 onwards come from a review of the changed specification by readers with no part in it, who took the clear's outcomes, scan shift, the clock gates and the frozen check through concrete cases, in simulations of their own and on the ECO's first trial databases.
 
 Test names refer to the runs of the top-level testbench (``+test=NAME``) and to the directed cases of tests/cases/cases.hex, which the ``cases`` run executes.
 
@@ -264,3 +264,68 @@ Test names refer to the runs of the top-level testbench (``+test=NAME``) and to 
      - The plan quoted 1.079 ns as the largest hold that the kit asks at the macro inputs, but that is the table's entry at 0.008 ns of clock slew. The requirement grows with the clock pin's slew to 1.246 ns. After repair the fast corner, not the slow one, has the least input-hold slack in release 1.0 (0.057 against 0.177 ns).
      - The specification gives the range with the figure at a macro leaf's slew, and says which corner is closest before and after repair.
      - Macro input-hold paths at both corners on the final layout of run slew_driver.
+   * - R12-1
+     - high
+     - Synthesis gates every enable group of 16 or more flops, so each counter sits behind a gate enabled by its count pulse and the held copy behind the held-load gate. A patch of the D cones alone leaves a counter's gate closed when no count falls in the take cycle, so ``FRAMES`` is not cleared, and a held clear bit hung on a free leaf would load every fabric cycle and lose most clears.
+     - The ECO patches each counter's D pins and the enable of its gate, and the read data register's gate, and hangs each new held bit on a leaf of the held-load gate (specification, Counter clear).
+     - ``equiv`` of run clear_1 (next state with the gate's enable, every register proved); bench runs ``regs``, ``resets`` and ``crossings`` on the RTL and, in ``gatesim``, on the ECO's netlist, a clear with no count in its cycle among them.
+   * - R12-2
+     - high
+     - The bench already has twelve runs, the most that the sign-off command allows, so a thirteenth run fails the design check.
+     - The clear's cases join the ``regs``, ``resets`` and ``crossings`` runs, in eco/bench.patch.
+     - Sign-off groups ``design`` and ``bench`` of run clear_1.
+   * - R12-3
+     - high
+     - A repair on release 1.1's routed database that starts like the release flow's resizes base paths below +0.25 ns and lets resized cells move, which breaks the frozen placement, and a new leaf buffer's input would be a clock-trunk net.
+     - Every base cell is dont_touch and held in place. Repair works on nets that an ECO cell touches, at the ECO's margins (setup +0.15 ns, hold +0.03 ns), below the base's own slack. No clock buffer is added, and the stage stops with the flop's name where no leaf with room lies within 100 um. The stage also stops if a clock-trunk net would be routed again.
+     - ``frozen`` (placement, clock tree) and goals ``cells_moved`` and ``cells_resized`` of run clear_1; the stage log's trunk line; check-clock-trunks of run clear_1.
+   * - R12-4
+     - medium
+     - Release 1.1's final DEF digest was never committed, so a rebuilt start could not be checked against the release.
+     - runs/release_1_1_start.json holds the digests of release 1.1's final DEF and netlist, its cells, wire length, setup and hold, and ``make`` checks the rebuilt start against them before every ECO run.
+     - ``make check-start`` in run clear_1, and ``make test-check-start``, where the check fails on a reference with another netlist digest.
+   * - R12-5
+     - medium
+     - Replacing the 176 counter flops' whole cones touches about 1,230 cells (2.3%), and a clean run takes about 5 h.
+     - The patch is made at the D pins and the gate enables, about 300 cells, and the release run starts at the beginning of a session.
+     - Frozen figures of run clear_1 (cells added, removed, resized and moved).
+   * - R12-6
+     - high
+     - The plan put the new RTL into rtl/, rebuilt the start from a checkout of the release commit, and gave the level's own configuration the ``[frozen]`` table. The requirements ask instead that the frozen design's RTL and scripts stay as they are so that make rebuilds its database, that the RTL and test changes be patches in eco/ that make applies to a copy, and that the ECO have its own sign-off configuration with the same limits, a ``[frozen]`` table and its own targets.
+     - The project follows the requirements. rtl/, tb/, model/ and the flow stay as in release 1.1, so make rebuilds its database from the work tree, and the start check ties it to the release. eco/rtl.patch, eco/bench.patch and eco/model.patch are applied to a copy under build/eco, and signoff/gienah_efc_eco.toml holds the same locked limits, the ``[frozen]`` table and the ECO's targets as goals.
+     - Sign-off groups ``lock``, ``frozen`` and ``goals`` of run clear_1; the start check.
+   * - R12-7
+     - medium
+     - The specification said that a resend after either reset never carries a clear. A core reset after the take but before the fabric side has seen the acknowledge makes the core take the same held copy again, and a clear written during a core reset travels with the transfer after it.
+     - Both documents say exactly what holds: a loaded clear is never loaded again, and the held copy can be taken twice across a core reset, as an armed injection can. The interface description gives the retake's window to the synchronizer stage.
+     - Bench run ``resets``, clears across a core reset at each point of the handshake.
+   * - R12-8
+     - medium
+     - The testbench and reference model patches that the specification names did not exist, the Makefile took patches by wildcard so nothing noticed, and release 1.1's bench fails on the new RTL on the two outcomes that move (``ID`` and 0x018).
+     - eco/bench.patch and eco/model.patch hold the clear's cases and the two edited outcomes, and the Makefile names the three patches, so that a missing one stops the copy.
+     - Sign-off groups ``bench``, ``coverage``, ``mutants`` and ``gatesim`` of run clear_1; ``make model-test``.
+   * - R12-9
+     - high
+     - The first ``[frozen]`` exceptions were written as bracket patterns, which the sign-off command does not take as patterns, so the twelve new clock sinks failed the kept clock tree and the unmatched names failed the list.
+     - The exceptions name the twelve new flops exactly, and no other cell.
+     - ``frozen`` of run clear_1, with ``clock_tree`` allowing the 12 changes.
+   * - R12-10
+     - low
+     - The scan stitch of the first trial passed over flops named ``*.stage*``, which kept four of the five second synchronizer stages of ``clk_fab`` as places to insert ahead of, where a new flop would have come between a first stage and its second.
+     - The stitch passes over every first stage and every flop that a first stage drives along the chain.
+     - check-scan-shift of run clear_1 and ``crossings`` of its sign-off.
+   * - R12-11
+     - low
+     - The row for an access in the first cycle after ``rst_fab_n`` rises said ERROR, which holds only where another slave or an idle bus drives ``ahb_hready``; with this slave alone the address phase is held and the access completes, and a ``CLEAR`` written so acts.
+     - The row is split by who drives ``ahb_hready``.
+     - Bench run ``resets``, access in the first cycle after each reset.
+   * - R12-12
+     - low
+     - A clear taken during a frame splits that frame's counts against its trailer, the counts between the last read and the clear appear in neither reading, and a read of ``CLEAR`` after a write returns zero, none of which the description said.
+     - The interface description says all three and gives the order read, clear, wait for ``STATE`` bit 0.
+     - None, a change of documents.
+   * - R12-13
+     - low
+     - The integration notes gave scan chain 25 and ``clk_fab`` 172 flops and the views as release 1.1's.
+     - Chain 25 and ``clk_fab`` have 184 flops, and ``make views`` writes release 1.2's views.
+     - Scan chains of run clear_1 (check-scan-shift).
