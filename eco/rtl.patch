@@ -1,5 +1,5 @@
 diff --git a/rtl/efc_regs.sv b/rtl/efc_regs.sv
-index 5bce0a6..e280494 100644
+index 5bce0a6..ecc7eeb 100644
 --- a/rtl/efc_regs.sv
 +++ b/rtl/efc_regs.sv
 @@ -36,9 +36,12 @@ module efc_regs
@@ -9,9 +9,9 @@ index 5bce0a6..e280494 100644
 -    // The bus side keeps the configuration in this form. It matches cfg_t except for its last bit, which asks the
 -    // core to flip cfg.inject_toggle once, so that a resend after a reset never arms an injection.
 +    // The bus side keeps the configuration in this form. Below its first field it matches cfg_t except for its last
-+    // bit, which asks the core to flip cfg.inject_toggle once, so that a resend after a reset never arms an injection.
-+    // The first field arms the clear of the counter pairs in the same way and never reaches cfg_t. It stands first so
-+    // that the bits of the other fields keep their numbers.
++    // bit, which asks the core to flip cfg.inject_toggle once. The arm leaves the working copy when the held copy
++    // loads, so a reload after a reset never arms an injection again. The first field arms the clear of the counter
++    // pairs in the same way and never reaches cfg_t. It stands first so that the other fields keep their bit numbers.
      typedef struct packed {
 +        logic [5:0]  clear_arm;
          code_t       code;
