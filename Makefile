@@ -10,6 +10,8 @@ HASH := $(OUT)/hash
 ECO := $(DESIGN)_eco
 ECO_OUT := build/$(ECO)
 ECO_HASH := $(ECO_OUT)/hash
+ECO_SRC := build/eco/src
+ECO_PATCHES := eco/rtl.patch eco/bench.patch eco/model.patch
 CHECKS := build/checks/$(ECO)
 PYTHON ?= python3
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -205,8 +207,6 @@ $(OUT)/final.gds: $(HASH)/gds.sha
 # Release 1.1's RTL, testbench and flow stay as they are, so that the stages above rebuild its routed database. The
 # changes of the RTL, the testbench and the reference model are patches in eco/, applied to a copy under build/eco,
 # and the ECO stages below work on release 1.1's final database.
-ECO_SRC := build/eco/src
-ECO_PATCHES := eco/rtl.patch eco/bench.patch eco/model.patch
 ECO_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 ECO_STAGE := STAGE_DIR=$(ECO_OUT)
 ECO_LAYOUT := flow/clear_common.tcl flow/eco_common.tcl flow/clock_trunk.tcl flow/corner_parasitics.tcl \
