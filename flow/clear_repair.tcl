@@ -44,37 +44,36 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 incr misses [clear_misses "test pins free" ${reports}_checks_shift_before.txt]
 read_constraints_once constraints/gienah_efc_func.sdc
 
-# Repair the ECO's own cells and nets, the base being dont_touch since the ECO
+# Repair the ECO's own cells and nets where they miss, the base being dont_touch since the ECO
 if {$misses == 0} {
     puts "nothing to repair: every path and net meets the ECO's margins"
-    save_stage 12_clear_repair_changed
-    return
-}
-record_layout
-set base_names {}
-foreach inst [$block getInsts] {
-    dict set base_names [$inst getName] 1
-}
-global_route -start_incremental
-hold_base_nets 1
-repair_all $clear_setup_margin $clear_hold_margin
-estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
-read_constraints_once constraints/gienah_efc_func.sdc
-
-# Place what repair added
-set new_cells {}
-foreach inst [$block getInsts] {
-    if {![dict exists $base_names [$inst getName]]} {
-        lappend new_cells $inst
+} else {
+    record_layout
+    set base_names {}
+    foreach inst [$block getInsts] {
+        dict set base_names [$inst getName] 1
     }
+    global_route -start_incremental
+    hold_base_nets 1
+    repair_all $clear_setup_margin $clear_hold_margin
+    estimate_parasitics -placement
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
+    read_constraints_once constraints/gienah_efc_func.sdc
+
+    # Place what repair added
+    set new_cells {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $base_names [$inst getName]]} {
+            lappend new_cells $inst
+        }
+    }
+    puts "[llength $new_cells] cells added by repair"
+    legalize_new_cells $new_cells
+    global_connect
+    hold_base_nets 0
+    drop_changed_wires
+    check_trunk_wires
+    global_route -end_incremental -congestion_report_file ${reports}_congestion.rpt
 }
-puts "[llength $new_cells] cells added by repair"
-legalize_new_cells $new_cells
-global_connect
-hold_base_nets 0
-drop_changed_wires
-check_trunk_wires
-global_route -end_incremental -congestion_report_file ${reports}_congestion.rpt
 save_stage 12_clear_repair_changed
