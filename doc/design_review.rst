@@ -329,3 +329,5 @@ Test names refer to the runs of the top-level testbench (``+test=NAME``) and to 
      - The integration notes gave scan chain 25 and ``clk_fab`` 172 flops and the views as release 1.1's.
      - Chain 25 and ``clk_fab`` have 184 flops, and ``make views`` writes release 1.2's views.
      - Scan chains of run clear_1 (check-scan-shift).
+
+The review of release 1.2 found no fault in the following, each worked through concrete cases and, where marked, in a simulation of the patched register file: the count kept in the take cycle for every counter, the lane counters with several lanes in one cycle and a saturated counter (simulated); a snapshot in the take cycle; a configuration write, a second ``CLEAR`` write, a write in the cycle in which the held copy loads, and an injection, each meeting a clear; fabric and core resets at each point of the handshake (simulated); reads of ``ID``, ``CLEAR`` and 0x01C, and ``STATE`` bit 0; ``PROGRESS``, which is never cleared; each counter gate and the read data gate driving only their own registers, so that opening them changes no other register; the take enable that the ECO uses being the RTL's own; the scan order of the new flops and their hold in both modes on a placement estimate; the crossing of the new held bits, which cannot glitch into the counters; and that the RTL, the scripts and the constraints of release 1.1 are unchanged.

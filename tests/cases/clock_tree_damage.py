@@ -32,6 +32,9 @@ if len(leaves) < 2:
 # which delays its flops by about 0.7 ns
 weak = database.findMaster("sg13g2_buf_1")
 delay = database.findMaster("sg13g2_dlygate4sd3_1")
+# Release the hold that an ECO puts on base cells first
+for leaf in leaves[:2]:
+    leaf[2].setDoNotTouch(False)
 leaves[0][2].swapMaster(weak)
 leaves[1][2].swapMaster(delay)
 print(f"{leaves[0][1]} ({leaves[0][0]} flops) is now sg13g2_buf_1, {leaves[1][1]} ({leaves[1][0]} flops) "

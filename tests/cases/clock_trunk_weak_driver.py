@@ -32,8 +32,10 @@ if not spans:
     sys.exit("found no clock buffer")
 span, name, inst, net = max(spans)
 
-# Put the weakest buffer in its place, so that the edges on that net slow down
+# Put the weakest buffer in its place, so that the edges on that net slow down, releasing the hold that an ECO puts
+# on base cells
 original = inst.getMaster().getName()
+inst.setDoNotTouch(False)
 inst.swapMaster(database.findMaster("sg13g2_buf_1"))
 print(f"{name} ({original}) on {net}, loads over {span / dbu:.0f} um, is now sg13g2_buf_1")
 

@@ -19,6 +19,9 @@ skipped = by_name[chain["flops"][middle]]
 following = by_name[chain["flops"][middle + 1]]
 net = skipped.findITerm("SCD").getNet()
 scan_input = following.findITerm("SCD")
+
+# Release the hold that an ECO puts on base cells, so that the pin can move
+following.setDoNotTouch(False)
 scan_input.disconnect()
 scan_input.connect(net)
 print(f"chain 3 now skips {skipped.getName()}, flop {middle + 1} of {len(chain['flops'])}")
