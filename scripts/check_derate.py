@@ -16,9 +16,15 @@ TYPES = ("cell_delay", "cell_check", "net_delay")
 
 
 def modes_of(config):
-    """Modes and their constraint files from the sign-off configuration."""
+    """Modes of a sign-off configuration and of the files that it includes."""
     text = tomllib.loads(config.read_text())
+    included = text.get("include", [])
     modes = [(mode["name"], mode["sdc"]) for mode in text.get("mode", [])]
+    for name in [included] if isinstance(included, str) else included:
+        path = Path(name)
+        if not path.exists():
+            raise SystemExit(f"FAIL  {config} includes {name}, which is missing")
+        modes += [(mode["name"], mode["sdc"]) for mode in tomllib.loads(path.read_text()).get("mode", [])]
     if not modes:
         raise SystemExit(f"FAIL  {config} names no mode")
     return modes
@@ -95,7 +101,7 @@ def check_mode(name, written):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports", help="folder of the constraints that each mode's timing session wrote")
-    parser.add_argument("--config", default="signoff/gienah_efc.toml")
+    parser.add_argument("--config", default="signoff/gienah_efc_eco.toml")
     parser.add_argument("--mode", action="append", default=[], help="check these modes in place of the configuration's")
     parser.add_argument("--corner", default="slow")
     arguments = parser.parse_args()

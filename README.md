@@ -2,6 +2,8 @@
 
 Gienah-EFC is the event formatter and compressor of a lightning imager's processing ASIC. It takes 40-bit events from four quadrant event detectors, stores each lane's frame in SRAM with SEC-DED protection, merges the four lanes of a finished frame into raster order, drops the weakest events when the frame would not fit the output queue, codes the rest in exponential-Golomb and Rice codes, and hands framed 32-bit words with a header, time code and CRC-16 to the downlink. It is one flat block, `gienah_efc`, in IHP SG13G2, with ten SRAM macros, closed at 140 MHz for a 15-year life with aging derates.
 
+Release 1.2 adds a clear of the core status counters (register `CLEAR` at 0x018, `ID` 0xEFC00002), made as an ECO on the routed database of release 1.1. Release 1.1's RTL, testbench and flow stay as they are in rtl/, tb/, model/ and flow/, so that make rebuilds its database, and the change is kept as patches in eco/ that make applies to a copy under build/eco. The ECO's stages (flow/clear_*.tcl) patch release 1.1's final database, and signoff/gienah_efc_eco.toml signs it off with the same locked limits, a `[frozen]` table and the ECO's targets. Release 1.2 is not released yet. Run clear_1 (commit 00b9166) ran the ECO on release 1.1's database, which the start check found equal to the release, and the sign-off command gave SIGNOFF PASS for the ECO's configuration with every own check passing (runs/clear_1.rst). The release run from a clean checkout, with views and `signoff run --release`, is still to be made.
+
 Release 1.1 is commit dc6306b. Run release_1_1 made it from a clean checkout of that commit with an empty build folder and the locked limits beside it: `make signoff` gave SIGNOFF PASS from the sign-off command with every one of the project's own checks passing, `make views` wrote the hand-off views, and `signoff run --release` on the same layout gave SIGNOFF PASS with nothing open (runs/release_1_1.rst). Release 1.1 gives every macro clock pin a clock leaf of its own, which moved the worst setup slack at the slow corner from +0.066 to +0.288 ns. The table of targets and results below comes from run release_1_1.
 
 Release 1.0 is commit d05ed7c, made by run release_1_0 (runs/release_1_0.rst), and still builds from that commit. runs/release_1_1.rst compares the two releases. The RTL is frozen at commit e660929, and with it the outline: a core of 1,638.72 by 2,290.68 um in a die of 1,668.48 by 2,313.36 um (3.860 mm2).
@@ -37,6 +39,20 @@ Release 1.0 is commit d05ed7c, made by run release_1_0 (runs/release_1_0.rst), a
 | Mutants | 26 of 30 drawn, 14 of 20 in control | 29 of 30, 20 of 20 | release_1_1 (sign-off mutants) |
 | Liberty views against the block's own timing | interface setup, hold and clock-to-output | within 0.026 ns at slow and 0.008 ns at fast, with the derates | release_1_1 (scripts/liberty_compare.tcl, runs/release_1_1.rst) |
 
+The counter clear ECO of release 1.2, run clear_1 on release 1.1's database (not a release):
+
+| Target of the ECO | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off of the ECO's configuration | SIGNOFF PASS with the frozen group judged | SIGNOFF PASS, 30 groups, frozen 7 of 7 with the 12 new clock sinks excepted | clear_1 |
+| Logic | the layout proved against the new RTL and its synthesis | equiv and rtl passed; the testbench passed on the RTL and, in gatesim, on the ECO's netlist | clear_1 |
+| Setup at the slow corner, with the aging derate | at least +0.15 ns | +0.288 ns | clear_1 |
+| Hold at both corners | above 0 | +0.060 ns (fast), +0.112 ns (slow) | clear_1 |
+| Clock-pin slew at the typical corner | at most 150 ps | 147 ps | clear_1 |
+| Cells added and removed | about 300 | 347 added (with 32 fanout buffers), none removed | clear_1 (frozen) |
+| Base cells moved or resized | none | none; 809 nets rerouted | clear_1 (frozen) |
+| Drain of a full frame | unchanged | 1,073 cycles | clear_1 (bench) |
+| Own checks | all pass | all pass | clear_1 |
+
 The block is one flat level, so its own timing is the flat timing. The figures of release 1.0 are in runs/release_1_0.rst, and runs/release_1_1.rst sets them beside those of release 1.1.
 
 ## Status
@@ -53,14 +69,20 @@ Closed:
 - The clock-trunk check of `make signoff` judges the whole trunk rule of the specification on every run (segments, spacing, cut placement, no landing or patch in series, current against the 15-year limit), and each part fails on a bad input of its own in tests/cases/.
 - The Liberty views carry the supply pins as pg_pin groups, with related power and ground pins on every signal pin.
 
+- The counter clear of release 1.2: the specification and interface description with every outcome where a clear meets a count, a snapshot, a configuration write or a reset, reviewed (R12-1 to R12-13); the RTL, testbench and reference model changes as patches in eco/; the ECO stages on release 1.1's database with the start check; and run clear_1, SIGNOFF PASS for the ECO's configuration with every own check.
+
 Open:
+
+- Release 1.2 is not released: the release run from a clean checkout (about 5 h: release 1.1's stages, the ECO, sign-off and own checks), `make views`, the picture and `signoff run --release` are still to be made. The README's picture and the integration notes' layout figures are release 1.1's.
+- In run clear_1 the ECO moved loads of a few base nets that had six or more onto new buffers (the lane pulse nets, a fabric reset net, `u_regs.snapshot_wait`, `u_regs.held_load`, two bits of `u_regs.write_index`), so that no base net goes over the fanout limit with the new loads and routing's antenna diodes. The equivalence check proves the logic, and timing passed, but these base loads see one buffer more.
+- flow/clear_finish.tcl, flow/clear_repair.tcl and the ECO's Makefile rules repeat the openings and reports of release 1.1's finish, repair and routing scripts, which stay as they are because release 1.1's flow is frozen.
 
 - The worst setup classes (merge select and decoder) stop at +0.288 ns because the repair on the routed database aims at +0.25 ns and leaves a path above that alone.
 - The leaf balancing at global routing runs after that stage's hold repair, so the delay cells that it puts ahead of early macro leaves leave hold at those macros' inputs short (-0.109 ns at the bank 3.x inputs at global routing) until the repair on the routed database, which added 192 hold buffers against 85 in release 1.0 (runs/release_44aeed1.rst, the same layout as release 1.1).
 - The clock-trunk check takes its load pins at the typical corner and its wire at the nominal extraction, as the one-off measurement did. With the 1.32 V pins and the slow corner's 1.12 capacitance, the worst cut of release 1.0's layout would read 0.074 mA (44% of its limit) against 0.0665 mA. OpenSTA does not check the names of the Liberty views' related supply pins.
 - The clock-pin slew at the typical corner is 147 ps against sign-off's 150 ps in release 1.1 (139 ps in release 1.0), at `u_out_queue.launch_address[2]`, which leaves little margin for a later layout change.
-- `make test-own-checks` fails in `test-check-clock-slew` on the layout of release 1.1: its bad input weakens the clock buffer with the most flops, which then drives its eight flops at 0.154 ns, so the clock slew check passes it (0.171 ns worst). The check fails as it should on a second bad input, `test-check-clock-slew-trunk`, which weakens the driver of the longest clock net (runs/release_1_1.rst).
-- About 48,800 cells are synthesized against the planned 32,000, because the histograms, lane FIFOs, stored positions and head FIFOs need about 12,800 flops.
+- `make test-own-checks` fails in `test-check-clock-slew` on the layout of release 1.1 and on that of run clear_1: its bad input weakens the clock buffer with the most flops, which then drives its eight flops at 0.154 ns, so the clock slew check passes it (0.171 ns worst). The check fails as it should on a second bad input, `test-check-clock-slew-trunk`, which weakens the driver of the longest clock net (runs/release_1_1.rst).
+- About 48,800 cells are synthesized against the planned 32,000, because the design needs about 13,100 flops, nearly half of them in the histograms, lane FIFOs, stored positions and head FIFOs.
 - A run of long codes bunched at the end of a full frame can add up to about 70 cycles to the drain, because the queue takes one word a cycle.
 - One of 30 drawn mutants survives. It removes the reset of frame control's code snapshot, which is loaded with every strobe before the lanes read it, so no port shows it (doc/verification.rst).
 - The Liberty views take each input with an ideal edge at the pin, so they read an input's setup up to 0.03 ns smaller than the block's own timing with an `sg13g2_buf_4` driver at the slow corner, and each output has one clock-to-output arc.
@@ -70,14 +92,15 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, directed cases regenerated unchanged, sign-off of lock, design, testbench, coverage and mutants, and the flow to placement with the early sign-off and the floorplan check |
+| `make ci` | the test command: self-test of the reference model and of its patched copy, directed cases regenerated unchanged, sign-off of lock, design, testbench, coverage and mutants on the patched RTL and testbench, and release 1.1's flow to placement with the early sign-off and the floorplan check |
 | `make place` | synthesis, floorplan, scan, power grid and placement under build/gienah_efc/ |
 | `make finish` | the clock tree, repair, global and detailed routing, the repair on the routed database and fill |
-| `make signoff` | every stage from a clean checkout to GDS, then the sign-off command and the project's own checks (scan shift, four-state reset state, clock slew, insertion delay and skew, utilization, clock-trunk rule, TopMetal2, aging derate) |
+| `make clear` | the counter clear ECO on release 1.1's final database: the start check against runs/release_1_1_start.json, synthesis of the patched RTL, the patch, routing of the changed nets, repair of the ECO's own nets where they miss, fill and the final database under build/gienah_efc_eco/ |
+| `make signoff` | every stage from a clean checkout to the ECO's GDS, then the sign-off command with the ECO's configuration and the project's own checks on the ECO's layout (scan shift, four-state reset state, clock slew, insertion delay and skew, utilization, clock-trunk rule, TopMetal2, aging derate) |
 | `make test-own-checks` | each own check on a bad input, where it must fail |
-| `make views` | the hand-off views of the final database under build/gienah_efc/views/: GDS, LEF, netlists, SPEF and Liberty at both corners, SDC and timing reports of both modes, clock-trunk report, scan chains and a manifest (`RUN=name` names the run in it) |
+| `make views` | the hand-off views of the ECO's final database under build/gienah_efc_eco/views/: GDS, LEF, netlists, SPEF and Liberty at both corners, SDC and timing reports of both modes, clock-trunk report, scan chains and a manifest (`RUN=name` names the run in it) |
 
-The project needs these tools on the machine: `signoff` (the sign-off command), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make and Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`. `.ci/run` installs pytest and checks that the others are present.
+The project needs these tools on the machine: `signoff` (the sign-off command), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make, GNU patch and Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`. `.ci/run` installs pytest, and make and patch where they are missing, and checks that the others are present.
 
 ## Documents
 
