@@ -324,7 +324,7 @@ CORNERS := slow fast
 CLOCK_REPORTS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(CHECKS)/clock/$(mode)_$(corner).tsv))
 OWN_CHECKS := check-scan-shift check-reset-state check-clock-slew check-clock-latency check-utilization \
     check-clock-trunks check-top-metal2 check-derate
-OWN_CHECK_TESTS := $(addprefix test-,$(OWN_CHECKS)) test-check-clock-slew-trunk test-check-start
+OWN_CHECK_TESTS := $(addprefix test-,$(OWN_CHECKS)) test-check-clock-slew-trunk test-check-start test-clear-guards
 
 .PHONY: signoff own-checks $(OWN_CHECKS) test-own-checks $(OWN_CHECK_TESTS)
 
@@ -454,6 +454,10 @@ test-check-top-metal2: $(SIGNOFF_GDS)
 	@mkdir -p $(TESTS)
 	$(KLAYOUT_PYTHON) tests/cases/top_metal2_lines.py $(SIGNOFF_GDS) $(TESTS)/top_metal2_bad.gds
 	@$(call expect_failure,$(KLAYOUT_PYTHON) scripts/check_top_metal2.py $(TESTS)/top_metal2_bad.gds $(DESIGN),the TopMetal2 check)
+
+# Expect the ECO's guards to stop on a clock-trunk net that has lost its wires and on a new flop with no leaf
+test-clear-guards: $(ECO_OUT)/final.odb
+	ODB=$(ECO_OUT)/final.odb $(OPENROAD) tests/cases/clear_guards.tcl
 
 # Expect a mode without the aging part of the cell derate to fail
 test-check-derate: $(SIGNOFF_ODB)

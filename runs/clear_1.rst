@@ -22,6 +22,9 @@ Start check
    PASS  the rebuilt start is release 1.1's routed database
 
 ``make test-check-start`` failed the check on a reference whose netlist digest was zeroed, as it should.
+``make test-clear-guards`` on this run's final database stopped the ECO's trunk guard on a clock-trunk net whose wires
+were taken off (``clk_core_top_delay_6_0_clock``) and its leaf guard on a flop offered only full leaves, naming the
+flop, as they should.
 flow/clear_registers.py failed on release 1.1's final netlist against the new synthesis (the twelve new registers
 missing), and passed on this run's final netlist (13,152 registers, those of the new synthesis by name).
 
