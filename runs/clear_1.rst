@@ -145,5 +145,9 @@ Release 1.1 against run clear_1
      - 1,073 cycles
      - 1,073 cycles
 
-Not done in this run: ``make views`` and the layout picture of release 1.2, ``signoff run --release``, and the
-rebuild of release 1.1's stages from an empty build folder, which the release run will do.
+``make views RUN=clear_1`` at commit 8c13374 then wrote the hand-off views of this layout under
+build/gienah_efc_eco/views (16 files with the manifest, 788 s), so the view rules work on the ECO's database; the
+Liberty views were not compared with the block's own timing in this run.
+
+Not done in this run: the layout picture of release 1.2, ``signoff run --release``, and the rebuild of release 1.1's
+stages from an empty build folder, which the release run will do.
