@@ -283,12 +283,12 @@ Test names refer to the runs of the top-level testbench (``+test=NAME``) and to 
      - medium
      - Release 1.1's final DEF digest was never committed, so a rebuilt start could not be checked against the release.
      - runs/release_1_1_start.json holds the digests of release 1.1's final DEF and netlist, its cells, wire length, setup and hold, and ``make`` checks the rebuilt start against them before every ECO run.
-     - ``make check-start`` in run clear_1, and ``make test-check-start``, where the check fails on a reference with another netlist digest.
+     - ``make check-start`` in run clear_1 and in run release_1_2, whose start was rebuilt from a clean checkout in an empty build folder, and ``make test-check-start``, where the check fails on a reference with another netlist digest.
    * - R12-5
      - medium
      - Replacing the 176 counter flops' whole cones touches about 1,230 cells (2.3%), and a clean run takes about 5 h.
      - The patch is made at the D pins and the gate enables, about 300 cells, and the release run starts at the beginning of a session.
-     - Frozen figures of run clear_1 (cells added, removed, resized and moved).
+     - Frozen figures of runs clear_1 and release_1_2 (cells added, removed, resized and moved); run release_1_2 took 4 h 30 min from a clean checkout to the end of its own checks.
    * - R12-6
      - high
      - The plan put the new RTL into rtl/, rebuilt the start from a checkout of the release commit, and gave the level's own configuration the ``[frozen]`` table. The requirements ask instead that the frozen design's RTL and scripts stay as they are so that make rebuilds its database, that the RTL and test changes be patches in eco/ that make applies to a copy, and that the ECO have its own sign-off configuration with the same limits, a ``[frozen]`` table and its own targets.
