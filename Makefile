@@ -7,12 +7,7 @@ SHELL := /bin/bash
 DESIGN := gienah_efc
 OUT := build/$(DESIGN)
 HASH := $(OUT)/hash
-ECO := $(DESIGN)_eco
-ECO_OUT := build/$(ECO)
-ECO_HASH := $(ECO_OUT)/hash
-ECO_SRC := build/eco/src
-ECO_PATCHES := eco/rtl.patch eco/bench.patch eco/model.patch
-CHECKS := build/checks/$(ECO)
+CHECKS := build/checks/$(DESIGN)
 PYTHON ?= python3
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
@@ -100,17 +95,15 @@ early: $(OUT)/6_place.odb
 # Flow part of CI: synthesis to placement, early sign-off and the floorplan check
 ci-flow: early check-floorplan test-check-floorplan
 
-# Reference model self-test of release 1.1 and of the ECO's patched copy, and the directed cases regenerated
-# unchanged
-model-test: $(ECO_SRC)/applied
+# Reference model self-test, and the directed cases regenerated unchanged
+model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
-	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_SRC)/model/test_model.py
 	$(PYTHON) model/gen_cases.py
 	git diff --exit-code --stat tests/cases/cases.hex
 
-# Testbench of the ECO's patched RTL, design and lock through sign-off
-bench: $(ECO_SRC)/applied
-	signoff run signoff/$(ECO).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(ECO).function -j 8
+# Testbench, design and lock through sign-off
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).function -j 8
 
 # Everything CI runs
 ci: model-test bench ci-flow
@@ -122,7 +115,7 @@ FORCE:
 
 # Clock tree, routing and hand-off
 LAYOUT := flow/layout_settings.tcl flow/layout_common.tcl
-VIEWS := $(ECO_OUT)/views
+VIEWS := $(OUT)/views
 
 .PHONY: cts repair global_route detail_route eco finish gds views layout-image
 
@@ -159,9 +152,9 @@ $(HASH)/finish.sha: $(OUT)/11_eco.odb flow/finish.tcl flow/clock_trunk.tcl flow/
 	$(stamp)
 $(HASH)/gds.sha: $(OUT)/final.odb flow/gds.tcl flow/stream_gds.py $(COMMON) $(LAYOUT) FORCE
 	$(stamp)
-$(ECO_HASH)/views.sha: $(ECO_OUT)/final.gds flow/views.tcl flow/views_sdc.tcl flow/views_timing.tcl flow/views_supply.tcl \
+$(HASH)/views.sha: $(OUT)/final.gds flow/views.tcl flow/views_sdc.tcl flow/views_timing.tcl flow/views_supply.tcl \
     flow/views_report.tcl flow/views_manifest.py flow/corner_parasitics.tcl scripts/timing_session.tcl \
-    scripts/clock_trunks.py $(ECO_OUT)/scan_chains.json $(COMMON) $(LAYOUT) $(SDC) FORCE
+    scripts/clock_trunks.py $(OUT)/scan_chains.json $(COMMON) $(LAYOUT) $(SDC) FORCE
 	$(stamp)
 
 $(OUT)/7_cts.odb: $(HASH)/cts.sha
@@ -203,136 +196,53 @@ $(OUT)/final.odb: $(HASH)/finish.sha
 $(OUT)/final.gds: $(HASH)/gds.sha
 	$(STAGE) PYTHON=$(PYTHON) $(OPENROAD) flow/gds.tcl 2>&1 | tee $(OUT)/11_gds.log
 
-# Counter clear ECO of release 1.2
-# Release 1.1's RTL, testbench and flow stay as they are, so that the stages above rebuild its routed database. The
-# changes of the RTL, the testbench and the reference model are patches in eco/, applied to a copy under build/eco,
-# and the ECO stages below work on release 1.1's final database.
-ECO_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-ECO_STAGE := STAGE_DIR=$(ECO_OUT)
-ECO_LAYOUT := flow/clear_common.tcl flow/eco_common.tcl flow/clock_trunk.tcl flow/corner_parasitics.tcl \
-    flow/trunk_routing.tcl flow/eco_route.tcl flow/extract.tcl $(COMMON) $(LAYOUT) $(SDC)
-
-.PHONY: eco-source check-start clear
-
-eco-source: $(ECO_SRC)/applied
-clear: $(ECO_OUT)/final.odb
-
-# Copy the frozen sources and apply the patches; the stamp holds the digests of what went in
-$(ECO_HASH)/source.sha: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.svh model/*.py) FORCE
-	$(stamp)
-$(ECO_SRC)/applied: $(ECO_HASH)/source.sha
-	rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	set -e; for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch; echo "applied $$patch"; done
-	cp $< $@
-
-# Check that the start is release 1.1's routed database, in every run
-check-start: $(OUT)/final.odb
-	$(OPENROAD) -python scripts/check_start.py $(OUT) runs/release_1_1_start.json
-
-# Expect the start check to fail against a reference with another netlist digest
-test-check-start: $(OUT)/final.odb
-	@mkdir -p $(TESTS)
-	$(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); r["final_netlist_sha256"] = "0" * 64; \
-	    json.dump(r, open(sys.argv[2], "w"))' runs/release_1_1_start.json $(TESTS)/start_bad.json
-	@$(call expect_failure,$(OPENROAD) -python scripts/check_start.py $(OUT) $(TESTS)/start_bad.json,the start check)
-
-$(ECO_RTL): $(ECO_SRC)/applied ;
-$(ECO_HASH)/synth.sha: $(ECO_RTL) flow/synth.tcl flow/abc_speed.script flow/settings.tcl FORCE
-	$(stamp)
-$(ECO_HASH)/clear.sha: $(OUT)/final.odb $(OUT)/scan_chains.json $(ECO_OUT)/1_synth.v flow/clear_eco.tcl \
-    flow/clear_chains.py flow/clear_registers.py $(ECO_LAYOUT) FORCE
-	$(stamp)
-$(ECO_HASH)/clear_route.sha: $(ECO_OUT)/12_clear_changed.odb $(ECO_LAYOUT) FORCE
-	$(stamp)
-$(ECO_HASH)/clear_repair.sha: $(ECO_OUT)/12_clear_routed.odb flow/clear_repair.tcl $(ECO_LAYOUT) FORCE
-	$(stamp)
-$(ECO_OUT)/12_clear_fill.tsv: $(ECO_OUT)/12_clear_changed.odb ;
-$(ECO_HASH)/finish.sha: $(ECO_OUT)/12_clear.odb $(ECO_OUT)/12_clear_fill.tsv $(ECO_OUT)/1_synth.v flow/clear_finish.tcl \
-    flow/clear_registers.py \
-    $(ECO_LAYOUT) FORCE
-	$(stamp)
-$(ECO_HASH)/gds.sha: $(ECO_OUT)/final.odb flow/gds.tcl flow/stream_gds.py $(COMMON) $(LAYOUT) FORCE
-	$(stamp)
-
-# Synthesize the new RTL, which equivalence compares the layout with
-$(ECO_OUT)/1_synth.v: $(ECO_HASH)/synth.sha
-	$(ECO_STAGE) RTL_FILES="$(ECO_RTL)" $(YOSYS) -c flow/synth.tcl > $(ECO_OUT)/1_synth.log 2>&1 \
-	    || (tail -20 $(ECO_OUT)/1_synth.log; exit 1)
-	@grep -A3 "Chip area" $(ECO_OUT)/synth_stat.txt
-
-# Patch release 1.1's final database, place the new cells beside their loads and stitch the new flops
-$(ECO_OUT)/12_clear_changed.odb: $(ECO_HASH)/clear.sha | check-start
-	$(ECO_STAGE) START_DIR=$(OUT) $(OPENROAD) flow/clear_eco.tcl 2>&1 | tee $(ECO_OUT)/12_clear.log
-	$(PYTHON) flow/clear_chains.py $(OUT)/scan_chains.json $(ECO_OUT)/scan_insertions.txt $(ECO_OUT)/scan_chains.json
-
-# Route the changed nets around the kept trunk
-$(ECO_OUT)/12_clear_routed.odb: $(ECO_HASH)/clear_route.sha
-	$(ECO_STAGE) INPUT=12_clear_changed OUTPUT=12_clear_routed $(OPENROAD) flow/eco_route.tcl 2>&1 \
-	    | tee $(ECO_OUT)/12_clear_route.log
-
-# Repair the ECO's own cells and nets on the extracted wires, and route what repair changed
-$(ECO_OUT)/12_clear.odb: $(ECO_HASH)/clear_repair.sha
-	$(ECO_STAGE) EXTRACT_STAGE=12_clear_routed $(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_OUT)/12_extract.log
-	$(ECO_STAGE) $(OPENROAD) flow/clear_repair.tcl 2>&1 | tee $(ECO_OUT)/12_clear_repair.log
-	$(ECO_STAGE) INPUT=12_clear_repair_changed OUTPUT=12_clear $(OPENROAD) flow/eco_route.tcl 2>&1 \
-	    | tee $(ECO_OUT)/12_clear_repair_route.log
-
-$(ECO_OUT)/final.odb: $(ECO_HASH)/finish.sha
-	$(ECO_STAGE) $(OPENROAD) flow/clear_finish.tcl 2>&1 | tee $(ECO_OUT)/12_final.log
-	$(PYTHON) flow/clear_registers.py $(OUT)/1_synth.v $(ECO_OUT)/1_synth.v $(ECO_OUT)/final.v
-
-$(ECO_OUT)/final.gds: $(ECO_HASH)/gds.sha
-	$(ECO_STAGE) PYTHON=$(PYTHON) $(OPENROAD) flow/gds.tcl 2>&1 | tee $(ECO_OUT)/12_gds.log
-
 # Hand-off views: GDS, LEF, netlists, SPEF and Liberty at both corners, SDC and timing reports of both modes,
 # clock-trunk report, scan chains and manifest
 # Each Liberty view and each timing report is written in a session of its own with one corner loaded
 RUN ?= local
-$(VIEWS)/MANIFEST.txt: $(ECO_HASH)/views.sha $(CHECKS)/clock/func_slow.tsv
+$(VIEWS)/MANIFEST.txt: $(HASH)/views.sha $(CHECKS)/clock/func_slow.tsv
 	rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)
-	$(ECO_STAGE) VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_OUT)/12_views.log
-	set -e; $(foreach mode,$(MODES),$(ECO_STAGE) VIEWS_DIR=$(VIEWS) MODE=$(mode) $(OPENROAD) flow/views_sdc.tcl 2>&1 \
-	    | tee $(ECO_OUT)/12_views_$(mode).log;)
-	set -e; $(foreach corner,$(CORNERS),$(ECO_STAGE) VIEWS_DIR=$(VIEWS) CORNER=$(corner) $(OPENROAD) flow/views_timing.tcl 2>&1 \
-	    | tee $(ECO_OUT)/12_views_$(corner).log;)
-	set -e; $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(ECO_STAGE) VIEWS_DIR=$(VIEWS) MODE=$(mode) CORNER=$(corner) \
-	    $(OPENROAD) flow/views_report.tcl 2>&1 | tee $(ECO_OUT)/12_views_$(mode)_$(corner).log;))
-	$(OPENROAD) -python scripts/clock_trunks.py $(ECO_OUT)/final.odb $(CHECKS)/clock/func_slow.tsv \
+	$(STAGE) VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(OUT)/12_views.log
+	set -e; $(foreach mode,$(MODES),$(STAGE) VIEWS_DIR=$(VIEWS) MODE=$(mode) $(OPENROAD) flow/views_sdc.tcl 2>&1 \
+	    | tee $(OUT)/12_views_$(mode).log;)
+	set -e; $(foreach corner,$(CORNERS),$(STAGE) VIEWS_DIR=$(VIEWS) CORNER=$(corner) $(OPENROAD) flow/views_timing.tcl 2>&1 \
+	    | tee $(OUT)/12_views_$(corner).log;)
+	set -e; $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(STAGE) VIEWS_DIR=$(VIEWS) MODE=$(mode) CORNER=$(corner) \
+	    $(OPENROAD) flow/views_report.tcl 2>&1 | tee $(OUT)/12_views_$(mode)_$(corner).log;))
+	$(OPENROAD) -python scripts/clock_trunks.py $(OUT)/final.odb $(CHECKS)/clock/func_slow.tsv \
 	    $(VIEWS)/$(DESIGN)_clock_trunks.rpt
-	cp $(ECO_OUT)/scan_chains.json $(VIEWS)/$(DESIGN)_scan_chains.json
-	cp $(ECO_OUT)/final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(OUT)/scan_chains.json $(VIEWS)/$(DESIGN)_scan_chains.json
+	cp $(OUT)/final.gds $(VIEWS)/$(DESIGN).gds
 	$(PYTHON) flow/views_manifest.py $(VIEWS) $(RUN)
 
 # Picture of the routed layout in the kit's layer colours
-layout-image: $(ECO_OUT)/final.gds
-	$(PYTHON) flow/layout_picture.py $(ECO_OUT)/final.gds $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp runs/gienah_efc_routed.png
+layout-image: $(OUT)/final.gds
+	$(PYTHON) flow/layout_picture.py $(OUT)/final.gds $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp runs/gienah_efc_routed.png
 
 # Project's own sign-off checks
 # They judge the final database and GDS by default; give SIGNOFF_ODB, SIGNOFF_SPEF and SIGNOFF_GDS to judge an
 # earlier stage (an empty SIGNOFF_SPEF extracts a routed database and estimates a placed one). For SIGNOFF_SPEF
 # NAME.spef, the slow and fast corners read NAME_slow.spef and NAME_fast.spef.
-SIGNOFF_ODB ?= $(ECO_OUT)/final.odb
-SIGNOFF_SPEF ?= $(ECO_OUT)/final.spef
-SIGNOFF_GDS ?= $(ECO_OUT)/final.gds
-SIGNOFF_CHAINS ?= $(ECO_OUT)/scan_chains.json
+SIGNOFF_ODB ?= $(OUT)/final.odb
+SIGNOFF_SPEF ?= $(OUT)/final.spef
+SIGNOFF_GDS ?= $(OUT)/final.gds
+SIGNOFF_CHAINS ?= $(OUT)/scan_chains.json
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 MODES := func shift
 CORNERS := slow fast
 CLOCK_REPORTS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(CHECKS)/clock/$(mode)_$(corner).tsv))
 OWN_CHECKS := check-scan-shift check-reset-state check-clock-slew check-clock-latency check-utilization \
     check-clock-trunks check-top-metal2 check-derate
-OWN_CHECK_TESTS := $(addprefix test-,$(OWN_CHECKS)) test-check-clock-slew-trunk test-check-start test-clear-guards
+OWN_CHECK_TESTS := $(addprefix test-,$(OWN_CHECKS)) test-check-clock-slew-trunk
 
 .PHONY: signoff own-checks $(OWN_CHECKS) test-own-checks $(OWN_CHECK_TESTS)
 
 # Full sign-off from the final GDS
 # Run sign-off and every own check, and fail at the end if any of them failed
-signoff: $(SIGNOFF_ODB) $(SIGNOFF_GDS) $(ECO_SRC)/applied check-start
+signoff: $(SIGNOFF_ODB) $(SIGNOFF_GDS)
 	status=0; \
-	signoff run signoff/$(ECO).toml --out build/signoff/$(ECO) || status=1; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
@@ -351,8 +261,8 @@ $(CHECKS)/clock/%.tsv: $(SIGNOFF_ODB) $(SDC) scripts/clock_tree_report.tcl scrip
 check-scan-shift: $(SIGNOFF_ODB) $(SIGNOFF_CHAINS)
 	$(PYTHON) scripts/check_scan_shift.py $(SIGNOFF_ODB) $(SIGNOFF_CHAINS) --work $(CHECKS)/scan_shift
 
-check-reset-state: $(ECO_SRC)/applied
-	$(PYTHON) scripts/check_reset_state.py --design eco/design.json --work $(CHECKS)/reset_state
+check-reset-state:
+	$(PYTHON) scripts/check_reset_state.py --work $(CHECKS)/reset_state
 
 check-clock-slew: $(CLOCK_REPORTS)
 	$(PYTHON) scripts/check_clock_slew.py $(CLOCK_REPORTS)
@@ -385,8 +295,8 @@ test-check-scan-shift: $(SIGNOFF_ODB) $(SIGNOFF_CHAINS)
 	@$(call expect_failure,$(PYTHON) scripts/check_scan_shift.py $(TESTS)/scan_bad.odb $(SIGNOFF_CHAINS) --work $(TESTS)/scan_shift,the scan shift check)
 
 # Expect unknown outputs from a reset synchronizer that never asserts its reset
-test-check-reset-state: $(ECO_SRC)/applied
-	@$(call expect_failure,$(PYTHON) scripts/check_reset_state.py --design eco/design.json --override tests/cases/reset_state_open_sync.sv --work $(TESTS)/reset_state,the reset state check)
+test-check-reset-state:
+	@$(call expect_failure,$(PYTHON) scripts/check_reset_state.py --override tests/cases/reset_state_open_sync.sv --work $(TESTS)/reset_state,the reset state check)
 
 # Expect slow edges and a late branch from a weakened and a delayed leaf buffer, in one mode at one corner
 $(TESTS)/clock_bad.odb: $(SIGNOFF_ODB) tests/cases/clock_tree_damage.py
@@ -454,10 +364,6 @@ test-check-top-metal2: $(SIGNOFF_GDS)
 	@mkdir -p $(TESTS)
 	$(KLAYOUT_PYTHON) tests/cases/top_metal2_lines.py $(SIGNOFF_GDS) $(TESTS)/top_metal2_bad.gds
 	@$(call expect_failure,$(KLAYOUT_PYTHON) scripts/check_top_metal2.py $(TESTS)/top_metal2_bad.gds $(DESIGN),the TopMetal2 check)
-
-# Expect the ECO's guards to stop on a clock-trunk net that has lost its wires and on a new flop with no leaf
-test-clear-guards: $(ECO_OUT)/final.odb
-	ODB=$(ECO_OUT)/final.odb $(OPENROAD) tests/cases/clear_guards.tcl
 
 # Expect a mode without the aging part of the cell derate to fail
 test-check-derate: $(SIGNOFF_ODB)

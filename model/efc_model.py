@@ -18,12 +18,19 @@ ADDRESS_BUDGET = 0x008
 ADDRESS_GRACE = 0x00C
 ADDRESS_INJECT = 0x010
 ADDRESS_STATE = 0x014
+ADDRESS_CLEAR = 0x018
+
+BLOCK_ID = 0xEFC00002
 
 DEFAULT_CODE = 0x00004321
 DEFAULT_BUDGET = 0x00000400
 DEFAULT_GRACE = 0x00000040
 
-WRITABLE = (ADDRESS_CODE, ADDRESS_BUDGET, ADDRESS_GRACE, ADDRESS_INJECT)
+WRITABLE = (ADDRESS_CODE, ADDRESS_BUDGET, ADDRESS_GRACE, ADDRESS_INJECT, ADDRESS_CLEAR)
+
+# Status counters of each pair in CLEAR, low half first, in bit order from FRAMES
+CLEAR_PAIRS = (("frames_sent", "strobes_skipped"), ("corrected", "uncorrectable"), ("dropped", "truncated"),
+               ("forced_closes", "early_markers"), ("order_errors", "overflow"), ("discarded",))
 
 # Bench record timing in clk_core cycles
 STROBE_CYCLES = 33
@@ -297,6 +304,13 @@ class Status:
     overflow: int = 0
     discarded: int = 0
 
+    # The records give no cycle, so a clear acts between the counts before its write and those after it
+    def clear(self, data):
+        for pair, names in enumerate(CLEAR_PAIRS):
+            if data >> pair & 1:
+                for name in names:
+                    setattr(self, name, 0)
+
 
 def saturate(value, limit):
     return min(value, limit)
@@ -324,7 +338,9 @@ class EfcModel:
         if address not in WRITABLE:
             raise BusError(f"write to 0x{address:03x}")
         grace = self.configuration.grace
-        if self.configuration.write(address, data):
+        if address == ADDRESS_CLEAR:
+            self.status.clear(data)
+        elif self.configuration.write(address, data):
             self.inject_armed = True
         self.configuration_pending = True
         if self.configuration.grace != grace and any(state.grace is not None for state in self.lanes):
@@ -347,12 +363,13 @@ class EfcModel:
             low, high = counters[address]
             return (saturate(high, 0xFFFF) << 16) | saturate(low, 0xFFFF)
         registers = {
-            ADDRESS_ID: 0xEFC00001,
+            ADDRESS_ID: BLOCK_ID,
             ADDRESS_CODE: self.configuration.code,
             ADDRESS_BUDGET: self.configuration.budget,
             ADDRESS_GRACE: self.configuration.grace,
             ADDRESS_INJECT: self.configuration.inject,
             ADDRESS_STATE: 0x2 | int(self.configuration_pending),
+            ADDRESS_CLEAR: 0,
         }
         if address not in registers:
             raise BusError(f"read of 0x{address:03x}")

@@ -13,17 +13,3 @@ gienah_efc,setup_slack_ns,0.288156
 gienah_efc,synth_cells,48818
 gienah_efc,timed_endpoints,80791
 gienah_efc,wire_length_um,3.69496e+06
-gienah_efc_eco,bench_drain_cycles,1073
-gienah_efc_eco,cell_area_um2,1.3519e+06
-gienah_efc_eco,core_area_um2,3.75378e+06
-gienah_efc_eco,die_area_um2,3.85979e+06
-gienah_efc_eco,excepted_endpoints,1354
-gienah_efc_eco,exceptions,26
-gienah_efc_eco,hold_slack_ns,0.060235
-gienah_efc_eco,max_delays_ns,7.142
-gienah_efc_eco,period_ns,7.142
-gienah_efc_eco,power_mw,34.4296
-gienah_efc_eco,setup_slack_ns,0.28816
-gienah_efc_eco,synth_cells,48981
-gienah_efc_eco,timed_endpoints,80851
-gienah_efc_eco,wire_length_um,3.71249e+06

@@ -101,7 +101,7 @@ def check_mode(name, written):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports", help="folder of the constraints that each mode's timing session wrote")
-    parser.add_argument("--config", default="signoff/gienah_efc_eco.toml")
+    parser.add_argument("--config", default="signoff/gienah_efc.toml")
     parser.add_argument("--mode", action="append", default=[], help="check these modes in place of the configuration's")
     parser.add_argument("--corner", default="slow")
     arguments = parser.parse_args()

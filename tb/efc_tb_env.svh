@@ -112,6 +112,10 @@ class efc_tb_env;
     int status_uncorrectable;
     bit loss_uncertain;
 
+    // counts that clears took off each status pair, low and high halves
+    int clear_low [PAIRS];
+    int clear_high [PAIRS];
+
     // configuration as written and as the core can hold it
     settings_t fab_settings;
     logic [31:0] fab_inject;
@@ -162,6 +166,10 @@ class efc_tb_env;
         status_corrected = 0;
         status_uncorrectable = 0;
         loss_uncertain = 1'b0;
+        for (int pair = 0; pair < PAIRS; pair++) begin
+            clear_low[pair] = 0;
+            clear_high[pair] = 0;
+        end
     endfunction
 
     function bit untaken(efc_frame_record record);
@@ -1195,14 +1203,98 @@ class efc_tb_env;
         if (epoch_strobes == 0) numbered = 1'b1;
         note($sformatf("status check: %s", where));
         if (numbered) begin
-            ahb_check(ADDRESS_FRAMES, {16'(status_skipped), 16'(taken)}, {where, ", FRAMES"});
+            ahb_check(ADDRESS_FRAMES, {16'(status_skipped - clear_high[0]), 16'(taken - clear_low[0])},
+                      {where, ", FRAMES"});
             ahb_check(ADDRESS_PROGRESS, {16'(taken), 16'(latest)}, {where, ", PROGRESS"});
         end
-        ahb_check(ADDRESS_ECC, {16'(status_uncorrectable), 16'(status_corrected)}, {where, ", ECC"});
-        if (!loss_uncertain) ahb_check(ADDRESS_LOSS, {16'(truncated), 16'(dropped)}, {where, ", LOSS"});
-        ahb_check(ADDRESS_MARKERS, {16'(status_early), 16'(status_forced)}, {where, ", MARKERS"});
-        ahb_check(ADDRESS_DISCARDED, {16'h0000, 16'(status_discarded)}, {where, ", DISCARDED"});
-        ahb_check(ADDRESS_INGRESS, {16'(status_overflow), 16'(status_order)}, {where, ", INGRESS"});
+        ahb_check(ADDRESS_ECC, {16'(status_uncorrectable - clear_high[1]), 16'(status_corrected - clear_low[1])},
+                  {where, ", ECC"});
+        if (!loss_uncertain)
+            ahb_check(ADDRESS_LOSS, {16'(truncated - clear_high[2]), 16'(dropped - clear_low[2])}, {where, ", LOSS"});
+        ahb_check(ADDRESS_MARKERS, {16'(status_early - clear_high[3]), 16'(status_forced - clear_low[3])},
+                  {where, ", MARKERS"});
+        ahb_check(ADDRESS_DISCARDED, {16'h0000, 16'(status_discarded - clear_low[5])}, {where, ", DISCARDED"});
+        ahb_check(ADDRESS_INGRESS, {16'(status_overflow - clear_high[4]), 16'(status_order - clear_low[4])},
+                  {where, ", INGRESS"});
+    endtask
+
+    // Counter clears
+
+    // Counts of one pair since the core reset, before any clear. Frames count once they have left, which at a
+    // quiet point is every frame that check_status counts.
+    function void pair_totals(int pair, output int low, output int high);
+        bit numbered = epoch_offset[epoch] >= 0;
+        low = 0;
+        high = 0;
+        case (pair)
+            0, 2: begin
+                foreach (records[i]) begin
+                    if (!numbered || !records[i].done) continue;
+                    if (records[i].epoch != epoch || records[i].skipped || untaken(records[i])) continue;
+                    if (pair == 0) begin
+                        low++;
+                    end else begin
+                        low += records[i].observed_dropped;
+                        high += records[i].observed_truncated;
+                    end
+                end
+                if (pair == 0) high = status_skipped;
+            end
+            1: begin
+                low = status_corrected;
+                high = status_uncorrectable;
+            end
+            3: begin
+                low = status_forced;
+                high = status_early;
+            end
+            4: begin
+                low = status_order;
+                high = status_overflow;
+            end
+            default: low = status_discarded;
+        endcase
+    endfunction
+
+    function logic [31:0] expected_pair(int pair);
+        int low;
+        int high;
+        pair_totals(pair, low, high);
+        return {16'(high - clear_high[pair]), 16'(low - clear_low[pair])};
+    endfunction
+
+    // a clear taken while nothing counts restarts the selected pairs from the counts so far
+    function void model_clear(logic [5:0] pairs);
+        for (int pair = 0; pair < PAIRS; pair++)
+            if (pairs[pair]) pair_totals(pair, clear_low[pair], clear_high[pair]);
+    endfunction
+
+    // a clear taken in the cycle of a snapshot takes away what the snapshot read
+    function void model_clear_seen(int pair, logic [31:0] snapshot);
+        clear_low[pair] += int'(snapshot[15:0]);
+        clear_high[pair] += int'(snapshot[31:16]);
+    endfunction
+
+    task clear_counters(logic [31:0] value);
+        ahb_write(ADDRESS_CLEAR, value);
+        commit_config();
+        model_clear(value[5:0]);
+    endtask
+
+    // CLEAR write and a status read after it, with gap idle cycles between them
+    task clear_and_read(logic [31:0] value, int pair, int gap, output logic [31:0] snapshot);
+        ahb_requests.push_back(ahb_request(1'b1, ADDRESS_CLEAR, value));
+        for (int i = 0; i < gap; i++) ahb_requests.push_back(ahb_request(1'b0, ADDRESS_ID, '0, 3'd2, 2'b00));
+        ahb_requests.push_back(ahb_request(1'b0, pair_address(pair), '0));
+        ahb_execute();
+        snapshot = '0;
+        if (ahb_results.size() != gap + 2) begin
+            fail("CLEAR write and status read lost responses");
+        end else begin
+            if (ahb_result_errors[0] || ahb_result_waits[0] != 0) fail("CLEAR write not a zero-wait OKAY");
+            if (ahb_result_errors[gap + 1]) fail($sformatf("%s read after a CLEAR write got ERROR", pair_name(pair)));
+            snapshot = ahb_results[gap + 1];
+        end
     endtask
 
     // Stimulus tasks

@@ -16,6 +16,7 @@ package efc_tb_model;
     localparam real SETTLE_NS = 2000.0;
     localparam real NEVER = 1.0e18;
     localparam int DRAIN_GOAL = 1099;
+    localparam logic [31:0] BLOCK_ID = 32'hEFC0_0002;
 
     // register map
     localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -24,6 +25,7 @@ package efc_tb_model;
     localparam logic [11:0] ADDRESS_GRACE = 12'h00C;
     localparam logic [11:0] ADDRESS_INJECT = 12'h010;
     localparam logic [11:0] ADDRESS_STATE = 12'h014;
+    localparam logic [11:0] ADDRESS_CLEAR = 12'h018;
     localparam logic [11:0] ADDRESS_FRAMES = 12'h040;
     localparam logic [11:0] ADDRESS_ECC = 12'h044;
     localparam logic [11:0] ADDRESS_LOSS = 12'h048;
@@ -31,6 +33,24 @@ package efc_tb_model;
     localparam logic [11:0] ADDRESS_INGRESS = 12'h050;
     localparam logic [11:0] ADDRESS_DISCARDED = 12'h054;
     localparam logic [11:0] ADDRESS_PROGRESS = 12'h058;
+
+    // status pairs in CLEAR bit order, from FRAMES
+    localparam int PAIRS = 6;
+
+    function automatic logic [11:0] pair_address(int pair);
+        return ADDRESS_FRAMES + 12'(4 * pair);
+    endfunction
+
+    function automatic string pair_name(int pair);
+        case (pair)
+            0: return "FRAMES";
+            1: return "ECC";
+            2: return "LOSS";
+            3: return "MARKERS";
+            4: return "INGRESS";
+            default: return "DISCARDED";
+        endcase
+    endfunction
 
     // code parameters and limits of one frame
     typedef struct packed {
