@@ -117,11 +117,12 @@ FORCE:
 LAYOUT := flow/layout_settings.tcl flow/layout_common.tcl
 VIEWS := $(OUT)/views
 
-.PHONY: cts repair global_route detail_route eco finish gds views layout-image
+.PHONY: cts repair global_route hold detail_route eco finish gds views layout-image
 
 cts: $(OUT)/7_cts.odb
 repair: $(OUT)/8_repair.odb
-global_route: $(OUT)/9_global_route.odb
+global_route: $(OUT)/9_balanced.odb
+hold: $(OUT)/9_global_route.odb
 detail_route: $(OUT)/10_detail_route.odb
 eco: $(OUT)/11_eco.odb
 finish: $(OUT)/final.odb
@@ -134,6 +135,8 @@ $(HASH)/repair.sha: $(OUT)/7_cts.odb flow/cts_repair.tcl $(COMMON) $(LAYOUT) $(S
 	$(stamp)
 $(HASH)/global_route.sha: $(OUT)/8_repair.odb flow/global_route.tcl flow/clock_trunk.tcl $(COMMON) $(LAYOUT) $(SDC) \
     FORCE
+	$(stamp)
+$(HASH)/hold.sha: $(OUT)/9_balanced.odb flow/hold.tcl flow/clock_trunk.tcl $(COMMON) $(LAYOUT) $(SDC) FORCE
 	$(stamp)
 $(HASH)/detail_route.sha: $(OUT)/9_global_route.odb flow/trunk_route.tcl flow/detail_route.tcl flow/trunk_routing.tcl \
     $(COMMON) $(LAYOUT) FORCE
@@ -163,8 +166,12 @@ $(OUT)/7_cts.odb: $(HASH)/cts.sha
 $(OUT)/8_repair.odb: $(HASH)/repair.sha
 	$(STAGE) $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(OUT)/8_repair.log
 
-$(OUT)/9_global_route.odb: $(HASH)/global_route.sha
+$(OUT)/9_balanced.odb: $(HASH)/global_route.sha
 	$(STAGE) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(OUT)/9_global_route.log
+
+# Repair hold on the balanced clocks in a session of its own, and repair antennas
+$(OUT)/9_global_route.odb: $(HASH)/hold.sha
+	$(STAGE) $(OPENROAD) flow/hold.tcl 2>&1 | tee $(OUT)/9_hold.log
 
 # Route the clock trunk alone on empty upper layers, then every other net around its room
 $(OUT)/10_detail_route.odb: $(HASH)/detail_route.sha

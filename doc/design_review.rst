@@ -1,7 +1,7 @@
 Gienah-EFC design review record
 ===============================
 
-The plan was reviewed before any design work by readers who took concrete cases through it step by step and reported only the faults that they could show with a failing case. The table keeps each finding, the fix now in the specification, and the test or run that covers it. Findings DR1 to DR15 come from the first review of the plan. RC1 to RC5 come from a second review of the plan. EFC1 was found while the specification was written. RV1 to RV16 come from a review of the specification itself, made after the specification had settled the points that the plan left open. LR1 to LR5 come from a reading of the signed-off layout's records, documents, flow and constraints, with nothing run. R11-1 to R11-5 come from a reading of the plan for release 1.1 (a leaf of its own for each macro clock pin) against the requirements, the released layout's records and the flow. R11-6 onwards come from a review of the changed specification by readers who took the macro clocking through concrete cases on release 1.0's final layout and on a trial of the new clock tree at global routing. R12-1 to R12-6 come from a reading of the plan for release 1.2 (a counter clear, laid out as an ECO on release 1.1's routed database) against the requirements, the register file, the flow and the sign-off configuration. R12-7 onwards come from a review of the changed specification by readers with no part in it, who took the clear's outcomes, scan shift, the clock gates and the frozen check through concrete cases, in simulations of their own and on the ECO's first trial databases.
+The plan was reviewed before any design work by readers who took concrete cases through it step by step and reported only the faults that they could show with a failing case. The table keeps each finding, the fix now in the specification, and the test or run that covers it. Findings DR1 to DR15 come from the first review of the plan. RC1 to RC5 come from a second review of the plan. EFC1 was found while the specification was written. RV1 to RV16 come from a review of the specification itself, made after the specification had settled the points that the plan left open. LR1 to LR5 come from a reading of the signed-off layout's records, documents, flow and constraints, with nothing run. R11-1 to R11-5 come from a reading of the plan for release 1.1 (a leaf of its own for each macro clock pin) against the requirements, the released layout's records and the flow. R11-6 onwards come from a review of the changed specification by readers who took the macro clocking through concrete cases on release 1.0's final layout and on a trial of the new clock tree at global routing. R12-1 to R12-6 come from a reading of the plan for release 1.2 (a counter clear, laid out as an ECO on release 1.1's routed database) against the requirements, the register file, the flow and the sign-off configuration. R12-7 onwards come from a review of the changed specification by readers with no part in it, who took the clear's outcomes, scan shift, the clock gates and the frozen check through concrete cases, in simulations of their own and on the ECO's first trial databases. R20-1 to R20-5 come from a reading of the plan for release 2.0 (a base-layer respin with spare cells) against the requirements, the flow and the released layout's records.
 
 Test names refer to the runs of the top-level testbench (``+test=NAME``) and to the directed cases of tests/cases/cases.hex, which the ``cases`` run executes.
 
@@ -329,5 +329,30 @@ Test names refer to the runs of the top-level testbench (``+test=NAME``) and to 
      - The integration notes gave scan chain 25 and ``clk_fab`` 172 flops and the views as release 1.1's.
      - Chain 25 and ``clk_fab`` have 184 flops, and ``make views`` writes release 1.2's views.
      - Scan chains of run clear_1 (check-scan-shift).
+   * - R20-1
+     - high
+     - The floorplan check in CI and the scan stitching count every cell with SCD and SCE pins as a scan flop. Spare ``sg13g2_sdfrbpq_1`` flops legalized into the placed database are in no chain, so CI would fail on every landing, and inserted before the stitching they would be chained with a clock tied low and break shift.
+     - Spares are inserted after the scan stitching, and the stitching and the floorplan check pass over the ``spare_`` prefix. The spare check judges those flops.
+     - The floorplan check of CI on the placed database; check-scan-shift.
+   * - R20-2
+     - high
+     - Hold repair after the leaf balancing in the global-route session stopped twice on the new cells' unrouted nets (EST-0104), so a trial would stop at global routing.
+     - The balanced database is saved and a stage of its own repairs hold on it before detailed routing.
+     - Run hold_stage; the hold cells of the release run counted against releases 1.0 and 1.1.
+   * - R20-3
+     - medium
+     - Leaves were clustered up to the fanout limit of 8, so a leaf with room within 100 um of a spare flop was left to chance, and the 140 ps aim gives slew room but no sink room.
+     - Every leaf is built with at most 7 sinks, and the spare check names a leaf with room for each spare flop and estimates its clock-pin slew at the typical corner against 150 ps.
+     - The spare check on the final database and its bad input (make test-check-spares).
+   * - R20-4
+     - high
+     - A metal-only change cannot stitch or reset a spare flop where the scan-enable and reset trees' nets are full, and can add neither a buffer nor an antenna diode. Run clear_1 had to buffer a full scan-enable net and a fabric reset net and added 7 diodes.
+     - Each spare flop's scan enable and reset are on their trees from the respin on, and each cluster has an antenna diode.
+     - The spare check (connections).
+   * - R20-5
+     - medium
+     - A cell in the middle of a lane's pin channel lies about 164 to 300 um from the nearest place where a grid cluster can go, beyond the 150 um reach, on the macro read path.
+     - A small cluster of gates at the middle of each lane's pin channel and of the output queue's channel.
+     - The spare check's cluster list.
 
 The review of release 1.2 found no fault in the following, each worked through concrete cases and, where marked, in a simulation of the patched register file: the count kept in the take cycle for every counter, the lane counters with several lanes in one cycle and a saturated counter (simulated); a snapshot in the take cycle; a configuration write, a second ``CLEAR`` write, a write in the cycle in which the held copy loads, and an injection, each meeting a clear; fabric and core resets at each point of the handshake (simulated); reads of ``ID``, ``CLEAR`` and 0x01C, and ``STATE`` bit 0; ``PROGRESS``, which is never cleared; each counter gate and the read data gate driving only their own registers, so that opening them changes no other register; the take enable that the ECO uses being the RTL's own; the scan order of the new flops and their hold in both modes on a placement estimate; the crossing of the new held bits, which cannot glitch into the counters; and that the RTL, the scripts and the constraints of release 1.1 are unchanged.

@@ -411,7 +411,7 @@ The kit asks 1.08 to 1.25 ns of hold on ``A_DIN`` and ``A_BM`` at the slow corne
 
 The leaf balancing at global routing delays a macro leaf whose pin arrives more than 0.42 ns before L at the slow corner (a goal of 0.40 ns and a tolerance of 0.02 ns), and any other leaf past 0.52 ns. Between global routing and release_1_0's final database the gap between the macro pins and the latest sink grew by up to 0.10 ns, so a macro pin reaches the routed database about 0.52 ns before L at the most. The repair on the routed database delays a leaf only past 0.58 ns, so it does not change a macro leaf's trunk net, and the 0.6 ns limit keeps about 0.08 ns. A pin whose register tap is later than the aim arrives with its tap plus one leaf buffer, which is still earlier than the flops below that tap. Clock arrivals at the fast corner are 0.41 to 0.46 times their slow values, so a window that holds at the slow corner holds at the fast one, and a macro pin, being early, never sets the insertion delay.
 
-The delay cells of the balancing at global routing come after that stage's hold repair, so a macro pin that they move later can leave hold at its inputs short until the repair on the routed database, which repairs it with the rest.
+The delay cells of the balancing at global routing come after that stage's repair, so a macro pin that they move later leaves hold at its inputs short. In releases 1.1 and 1.2 nothing repaired it before the routed database, whose repair added 192 hold buffers against 85 in release 1.0. Hold repair in the balancing's own session stopped on the delay cells' nets (EST-0104), so the balanced database is saved and a stage of its own reads it with the parasitics of its global routes, repairs hold in both modes and then the antennas, ahead of detailed routing. Run hold_stage tried it on the global-route database of run release_1_2, which is release 1.1's: it added 84 hold buffers and took hold from -0.109 to +0.097 ns at the slow corner and from -0.054 to +0.053 ns at the fast one (runs/hold_stage.rst).
 
 In run slew_driver the macro pins arrived 0.27 to 0.40 ns before the latest sink at the slow corner and 0.11 to 0.22 ns at the fast one. The worst read setup was +0.403 ns, the least input hold +0.112 ns at the slow corner and +0.062 ns at the fast one, and the least write setup +5.023 ns (runs/release_44aeed1.rst).
 
@@ -419,6 +419,60 @@ Scan and clock gating
 ---------------------
 
 Flip-flops are mux-D scan flops, stitched by location into chains of one clock domain each, of at most about 600 flops. No chain ends on a synchronizer's first stage. Clock gates take the scan enable on their test input, so every gated register shifts. Synthesis gives each enable one gate however far apart its registers lie, so the clock tree stage copies a gate whose registers span more than 600 um (half perimeter of their box) and gives each compact group of at least 8 registers its own copy beside it, on the same clock, enable and test enable. The scan ports stand in the RTL from the first synthesis with their outputs tied low, and the flow connects them.
+
+Spare cells
+-----------
+
+From release 2.0 the block carries spare cells, so that a later change can be made in the metal layers alone. They stand in clusters on a grid of about 200 um over the standard-cell area, outside the macros' halos, the macro pin channels and the output queue's corridor, so that every logic cell outside the pin channels lies within about 150 um of a cluster. A cell in the middle of a lane's pin channel can lie up to about 300 um from the nearest grid cluster, on the macro read path, so each lane's pin channel and the output queue's channel get a small cluster of gates at their middle as well.
+
+A grid cluster holds the cells that the counter clear of release 1.2 used most, in the kit's smallest drives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 1, or 4 in the register file's area
+     - mux-D scan flop with reset
+   * - ``sg13g2_mux2_1``
+     - 2
+     - 2-input multiplexer
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     -
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - and-or-invert, or-and-invert
+   * - ``sg13g2_xor2_1``
+     - 1
+     -
+   * - ``sg13g2_inv_1``
+     - 2
+     -
+   * - ``sg13g2_buf_2``
+     - 1
+     - buffer for a long new net
+   * - ``sg13g2_antennanp``
+     - 1
+     - antenna diode, because a metal-only change can add none
+   * - ``sg13g2_tielo``
+     - as many as the ties need
+     - at most 8 loads each, the fanout limit
+
+A channel cluster holds the same gates without a flop. Every gate input is tied low by a tie cell of its own cluster, and every output is left open. Spare gates and ties are dont_touch, so that repair never removes or sizes them, and every spare is placed at insertion and locked there.
+
+A spare flop takes the domain of the logic around its cluster: ``clk_fab`` where at least 8 registers of that domain lie within 100 um of the cluster's centre (the register file's area), ``clk_dl`` where 8 of that domain do (beside the downlink logic), and ``clk_core`` elsewhere. Its clock pin, D and SCD are tied low, and it is in no scan chain. Its scan enable is on the scan-enable tree and its reset on its domain's reset tree from the start, because a metal-only change can add no buffer where those trees' nets are full. The flops are not dont_touch, because a dont_touch flop stops the tree builders when they move its reset or scan enable onto a new branch.
+
+Every cell of a cluster is named under the prefix ``spare_`` with its cluster's grid position and its role, for example ``spare_c03_r07_nand_1`` in the grid cluster of column 3 and row 7, counted from the south-west, or ``spare_lane2_xor_0`` in lane 2's pin channel. The insertion stage writes the clusters, their cells and places to spare map ``spares.json`` in the build folder. Scan stitching and the floorplan check pass over the prefix, and so does the flow's constraint check, which accepts a spare flop's tied clock pin as the only unclocked register pin.
+
+Using a spare flop
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change that needs a flop takes the spare of its domain nearest to the logic, cuts its ties to D and SCD and connects the new logic, and moves its clock pin from the tie to a clock leaf of the same domain. Every leaf is built with at most 7 sinks, one under the fanout limit, so every leaf has room for one more. The leaf must lie within the tree's stray distance of 100 um of the flop, and must be ungated for a free-running register or behind the matching clock gate for one that follows an enable. The flop's scan input stays tied, so the new flop shifts nothing, and the scan shift simulation of the changed design must still pass. Its reset and scan enable need no change.
+
+The spare check on the final database lists every cluster and its cells, and fails where a spare was removed, sized, moved or connected beyond its ties and trees. For each spare flop it names the nearest leaf of its domain with room, gated or ungated, and the nearest ungated one, and estimates the flop's clock-pin slew at the typical corner on that leaf, from placement wires, against sign-off's 150 ps. It fails where a flop has no leaf of its domain with room within 100 um, or where the estimate is over the limit.
 
 RTL freeze
 ----------
@@ -437,7 +491,11 @@ When a change is laid out as an ECO on a release's routed database, no stage bef
    * - 1.2
      - counter clear: register ``CLEAR`` at 0x018, ``ID`` 0xEFC00002 (see `Counter clear`_)
      - a change request of the instrument's software, which must clear the core status counters at the start of an observation without a core reset, because a core reset drops the frames in flight
-     - ECO on the routed database of release 1.1 (commit dc6306b); release 1.1's RTL stays in rtl/, and the change is eco/rtl.patch on rtl/efc_regs.sv, with eco/bench.patch and eco/model.patch for the testbench and the reference model
+     - ECO on the routed database of release 1.1 (commit dc6306b), with the RTL change as a patch on rtl/efc_regs.sv and patches for the testbench and the reference model, at commit 0250160
+   * - 2.0
+     - none: rtl/ holds release 1.2's RTL, with its patch folded in, and tb/ and model/ its testbench and reference model
+     - the base-layer respin with spare cells (see `Release 2.0`_), laid out afresh from this RTL
+     - the flow of release 1.1 from synthesis, with the spare cells and the hold stage
 
 Counter clear
 -------------
@@ -451,7 +509,7 @@ The armed bits are a field of the working copy of the configuration and go to th
 ECO of release 1.2
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.2 is the layout that the ECO makes from the routed database of release 1.1. The RTL and scripts of release 1.1 (commit dc6306b) are unchanged in the repository, so make rebuilds that database from them, and it checks the rebuilt database against the digests of release 1.1's final DEF and netlist and its cell count, wire length, setup and hold (runs/release_1_1_start.json) before the ECO starts. The ECO's sign-off configuration (signoff/gienah_efc_eco.toml) holds the same locked limits as release 1.1's and names release 1.1's rebuilt layout as the start in its ``[frozen]`` table.
+Release 1.2 is the layout that the ECO made from the routed database of release 1.1. At its commit 0250160 the RTL and scripts of release 1.1 stand unchanged, so make rebuilds that database from them and checks it against the digests of release 1.1's final DEF and netlist, its cell count, wire length, setup and hold before the ECO starts. The ECO's stages, patches and sign-off configuration, which holds the locked limits and names release 1.1's rebuilt layout as the start in its ``[frozen]`` table, stay at that commit.
 
 The patch follows from the way synthesis built release 1.1. Synthesis gates the clock of every group of 16 or more flops that share an enable, so each counter sits behind a clock gate enabled by its count pulse, and the held copy sits behind the gate enabled by the held load. A counter must load in the take cycle even without a count, so the clear goes to the D pins of the eleven counters and to the enables of their gates. The enable of the read data register's gate takes the new register too, because a read of 0x018 now loads zero where release 1.1 gave ERROR, and the two low bits of the read data register take a read of ``ID``, whose value changes. The bus decode of 0x018 and of ``ID`` is new logic, and the responses and the write phase take it at their D pins.
 
@@ -476,3 +534,32 @@ The twelve new flops, six armed bits in the working copy and six in the held cop
      - unchanged from release 1.1 (1,073 cycles)
 
 Every other limit of this specification applies to release 1.2 as it did to release 1.1.
+
+Release 2.0
+-----------
+
+Release 2.0 is a base-layer respin. It carries exactly release 1.2's function, laid out afresh from synthesis by the flow of release 1.1 with the spare cells above, and it is signed off as the level ``gienah_efc`` under the same locked limits and the outline of release 1.0, with no ``[frozen]`` table because every cell is placed anew. Two known weaknesses of the flow are fixed at their cause in the same respin, because the clock tree and the hold repair are rebuilt anyway.
+
+First, the leaf balancing at global routing used to follow that stage's hold repair, and the hold that its delay cells moved was left to the repair on the routed database. The balanced database is now saved, and a stage of its own repairs hold on it (see `Macro clocks`_).
+
+Second, the clock-pin slew at the typical corner was 147 ps against sign-off's 150 ps in releases 1.1 and 1.2, at ``u_out_queue.launch_address[2]``. The tree stage now builds every leaf to at most 140 ps at the typical corner, as described under `Clock tree and power grid`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of release 2.0
+     - Limit
+   * - Sign-off
+     - SIGNOFF PASS with the lock applying, and every own check passing, the clock-trunk and spare checks among them
+   * - Setup at the slow corner, with the aging derate
+     - +0.15 ns or more
+   * - Hold at both corners in both modes
+     - above 0
+   * - Clock slew at every pin of the trees
+     - at most 0.4 ns
+   * - Clock-pin slew at the typical corner
+     - at most 140 ps as built, against sign-off's 150 ps
+   * - Drain of a full frame
+     - 1,073 cycles, as release 1.2
+   * - Spare cells
+     - about 2% of the placed cells, every spare flop with a leaf of its domain with room within 100 um, and the routed utilization inside the check's 57%

@@ -454,7 +454,7 @@ proc distance {first second} {
 # The tree builder hangs a register that lies far from the rest of its tree on the nearest cluster, sometimes
 # hundreds of microns away. Move each such register to the nearest leaf of the same tree that has room.
 proc move_stray_sinks {leaf_nets limit} {
-    global clock_fanout
+    global clock_leaf_sinks
     set limit [database_units $limit]
     set leaves {}
     foreach net $leaf_nets {
@@ -478,7 +478,7 @@ proc move_stray_sinks {leaf_nets limit} {
             set best_distance $current
             dict for {other candidate} $leaves {
                 lassign $candidate other_net other_tree other_origin
-                if {$other_tree ne $tree || [llength [$other_net getITerms]] - 1 >= $clock_fanout} {
+                if {$other_tree ne $tree || [llength [$other_net getITerms]] - 1 >= $clock_leaf_sinks} {
                     continue
                 }
                 set d [distance $here $other_origin]

@@ -135,7 +135,7 @@ clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets]] \
     -buf_list $clock_leaf_buffers \
     -root_buf $clock_tap_buffer \
     -sink_clustering_enable \
-    -sink_clustering_size $clock_fanout \
+    -sink_clustering_size $clock_leaf_sinks \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance \
     -apply_ndr none \
@@ -144,16 +144,17 @@ clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets]] \
 # Follow every clock gate with a buffer
 buffer_gate_outputs [lindex $clock_leaf_buffers 0]
 
-# Split the clock nets over the fanout limit
+# Split the clock nets over the fanout limit, and leaves over their sink count
 # The tree builder leaves some small trees as one buffer driving all their sinks
 set leaf_master [[ord::get_db] findMaster [lindex $clock_leaf_buffers 0]]
-foreach net [clock_tree_nets] {
+foreach {net leaf} [walk_clock_trees] {
     set loads 0
     foreach iterm [$net getITerms] {
         incr loads [$iterm isInputSignal]
     }
-    if {$loads > $clock_fanout} {
-        buffer_by_location $block $net $leaf_master $clock_fanout
+    set limit [expr {$leaf ? $clock_leaf_sinks : $clock_fanout}]
+    if {$loads > $limit} {
+        buffer_by_location $block $net $leaf_master $limit
     }
 }
 

@@ -34,7 +34,8 @@ global_route -end_incremental -congestion_report_file ${reports}_congestion_repa
 # Delay the early leaves of each clock tree on the routed estimate
 # The delay cells go ahead of leaf buffers, so they change trunk nets. Placed here, the trunk is routed with them;
 # placed in the routed-database stage, they changed 51 trunk nets that no longer fitted on Metal4 and Metal5.
-# They come after repair, because repair stops (EST-0104) once cells have been added outside it in the session.
+# They come after repair, because repair stops (EST-0104) once cells have been added outside it in the session, so
+# the hold stage repairs what they move in a session of its own.
 estimate_parasitics -global_routing
 global_route -start_incremental
 clock_figures ${reports}_clocks_before.txt
@@ -49,19 +50,5 @@ set handle [open ${reports}_trunk_nets.txt w]
 puts $handle [join [lmap net $trunk {$net getName}] "\n"]
 close $handle
 global_route -end_incremental -congestion_report_file ${reports}_congestion_balanced.rpt
-
-# Repair antennas
-repair_antennas [lindex $antenna_diode 0] -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-check_antennas -report_file ${reports}_antennas.txt
-check_placement -verbose
-global_connect
-
-# Report timing on the routed estimate
-estimate_parasitics -global_routing
-slack_summary "global route"
-clock_figures ${reports}_clocks.txt
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 \
-    > ${reports}_setup_paths.txt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 3 > ${reports}_hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > ${reports}_checks.txt
-save_stage 9_global_route
+clock_figures ${reports}_clocks_balanced.txt
+save_stage 9_balanced

@@ -12,6 +12,8 @@ set clock_tap_buffer sg13g2_buf_8
 # Leaves take the strong buffer alone, because sign-off holds clock pins to 150 ps of slew at the typical corner
 set clock_leaf_buffers {sg13g2_buf_8}
 set clock_fanout 8
+# Build leaves with one sink fewer than the limit, so that a spare flop can join a leaf by metal alone
+set clock_leaf_sinks 7
 set clock_cluster_diameter 60
 set clock_buffer_distance 250
 set clock_stray_distance 100
