@@ -235,12 +235,13 @@ SIGNOFF_ODB ?= $(OUT)/final.odb
 SIGNOFF_SPEF ?= $(OUT)/final.spef
 SIGNOFF_GDS ?= $(OUT)/final.gds
 SIGNOFF_CHAINS ?= $(OUT)/scan_chains.json
+SIGNOFF_SPARES ?= $(OUT)/spares.json
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 MODES := func shift
 CORNERS := slow fast
 CLOCK_REPORTS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(CHECKS)/clock/$(mode)_$(corner).tsv))
 OWN_CHECKS := check-scan-shift check-reset-state check-clock-slew check-clock-latency check-utilization \
-    check-clock-trunks check-top-metal2 check-derate
+    check-clock-trunks check-top-metal2 check-derate check-spares
 OWN_CHECK_TESTS := $(addprefix test-,$(OWN_CHECKS)) test-check-clock-slew-trunk
 
 .PHONY: signoff own-checks $(OWN_CHECKS) test-own-checks $(OWN_CHECK_TESTS)
@@ -288,6 +289,9 @@ check-top-metal2: $(SIGNOFF_GDS)
 
 check-derate: $(CLOCK_REPORTS)
 	$(PYTHON) scripts/check_derate.py $(CHECKS)/clock
+
+check-spares: $(SIGNOFF_ODB) $(SIGNOFF_SPARES)
+	ODB=$(SIGNOFF_ODB) SPARES=$(SIGNOFF_SPARES) SPEF=$(SIGNOFF_SPEF) $(OPENROAD) scripts/check_spares.tcl
 
 # Each own check on a bad input, where it must fail
 TESTS := build/tests/checks
@@ -378,3 +382,18 @@ test-check-derate: $(SIGNOFF_ODB)
 	MODE=aging CORNER=slow ODB=$(SIGNOFF_ODB) SPEF= SDC=tests/cases/derate_without_aging.sdc \
 	    OUTPUT=$(TESTS)/derate/aging_slow.tsv $(OPENROAD) scripts/clock_tree_report.tcl > $(TESTS)/derate/aging_slow.log 2>&1
 	@$(call expect_failure,$(PYTHON) scripts/check_derate.py $(TESTS)/derate --mode aging,the derate check)
+
+# Expect a removed gate, a gate moved 20 um, a functional load on a gate's output and a flop whose nearby leaves are
+# all full, each to fail its own part of the check
+SPARE_CHECK = SPARES=$(SIGNOFF_SPARES) SPEF=$(SIGNOFF_SPEF) $(OPENROAD) scripts/check_spares.tcl
+test-check-spares: $(SIGNOFF_ODB) $(SIGNOFF_SPARES)
+	@mkdir -p $(TESTS)/spares
+	$(OPENROAD) -python tests/cases/spare_damage.py $(SIGNOFF_ODB) $(SIGNOFF_SPARES) $(TESTS)/spares
+	@$(call expect_failure,ODB=$(TESTS)/spares/removed.odb $(SPARE_CHECK) > $(TESTS)/spares/removed.log,the spare check on a removed gate)
+	@grep -m1 "^FAIL  removed:" $(TESTS)/spares/removed.log || (echo "FAIL: no removal failure"; exit 1)
+	@$(call expect_failure,ODB=$(TESTS)/spares/moved.odb $(SPARE_CHECK) > $(TESTS)/spares/moved.log,the spare check on a moved gate)
+	@grep -m1 "^FAIL  moved:" $(TESTS)/spares/moved.log || (echo "FAIL: no move failure"; exit 1)
+	@$(call expect_failure,ODB=$(TESTS)/spares/connected.odb $(SPARE_CHECK) > $(TESTS)/spares/connected.log,the spare check on a connected gate)
+	@grep -m1 "^FAIL  connection:" $(TESTS)/spares/connected.log || (echo "FAIL: no connection failure"; exit 1)
+	@$(call expect_failure,ODB=$(TESTS)/spares/full_leaves.odb $(SPARE_CHECK) > $(TESTS)/spares/full_leaves.log,the spare check on full leaves)
+	@grep -m1 "^FAIL  no leaf:" $(TESTS)/spares/full_leaves.log || (echo "FAIL: no leaf failure"; exit 1)

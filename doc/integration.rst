@@ -3,12 +3,12 @@ Gienah-EFC integration notes
 
 Gienah-EFC is delivered to the processing ASIC's top level as one hard block, ``gienah_efc``, in IHP SG13G2. It contains ten SRAM macros, runs on three asynchronous clocks and is powered through TopMetal1 stripes that your TopMetal2 grid joins from above. These notes give what you need to place, power, clock and time it, and its register map. The function is given in the Gienah-EFC specification, and the ports and registers in the Gienah-EFC interface description (sections Ports and Registers).
 
-Release 1.2 adds the register ``CLEAR`` (see Registers) by an ECO on the routed layout of release 1.1, with the same ports and outline, and the views are written from release 1.2's layout. The figures of the layout below come from run release_1_2, the ``make signoff`` run of a clean checkout of commit 0250160 that made release 1.2, where they name no other run.
+Release 1.2 added the register ``CLEAR`` (see Registers) by an ECO on the routed layout of release 1.1, with the same ports and outline. Release 2.0 keeps release 1.2's function, ports and outline, and lays the block out afresh with spare cells for later metal-only changes (see Spare cells). Until release 2.0 is made, the figures of the layout below come from run release_1_2, the ``make signoff`` run of a clean checkout of commit 0250160 that made release 1.2, where they name no other run.
 
 Views
 -----
 
-``make views`` writes the views into build/gienah_efc_eco/views/ from release 1.2's final database, the one that the ECO makes from release 1.1's routed database in the same build.
+``make views`` writes the views into build/gienah_efc/views/ from the final database of the same build.
 
 .. list-table::
    :header-rows: 1

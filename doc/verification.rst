@@ -3,7 +3,7 @@ Gienah-EFC verification
 
 The block is verified by a self-checking top-level testbench (tb/), written from the specification and the interface description, and by a Python reference model (model/) that generates directed cases with their expected downlink words (tests/cases/cases.hex). The sign-off command runs the testbench on the RTL, on the synthesized netlist and on the final netlist, and draws mutants of the RTL to judge it.
 
-Release 1.2 adds the counter clear. Its cases are in eco/bench.patch and eco/model.patch, which ``make`` applies with the RTL change to a copy of tb/ and model/ under build/eco/src, and the sign-off configuration of the ECO runs that copy on the patched RTL, on the new RTL's synthesized netlist and on the ECO's final netlist. Only two outcomes of the earlier checks moved, and they are edited in the patch: ``ID`` reads 0xEFC00002 wherever it is checked, and 0x018 has left the list of unmapped addresses (0x01C stays in it). Every other check of release 1.1 stands.
+Release 1.2 added the counter clear, with its cases in the ``regs``, ``resets`` and ``crossings`` runs. From release 2.0 they stand in tb/ and model/ with the rest. Only two outcomes of release 1.1's checks moved with it: ``ID`` reads 0xEFC00002 wherever it is checked, and 0x018 has left the list of unmapped addresses (0x01C stays in it).
 
 Testbench
 ---------

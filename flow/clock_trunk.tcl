@@ -450,12 +450,87 @@ proc distance {first second} {
     return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
+# Macro boxes with their halo, in database units
+proc macro_boxes {} {
+    set halo [database_units $::macro_halo]
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+    return $boxes
+}
+
+proc segment_crosses {box x1 y1 x2 y2} {
+    lassign $box left bottom right top
+    return [expr {max($x1, $x2) > $left && min($x1, $x2) < $right && max($y1, $y2) > $bottom && min($y1, $y2) < $top}]
+}
+
+# Macro between two points
+# Return the box of a macro that both L-shaped paths between the points cross, or an empty list. Macros block
+# Metal2 and Metal4, the only vertical signal layers, so a leaf wire across one detours around its end: a wire of
+# 170 um as the crow flies took 800 um and 147 ps of slew at the typical corner in release 1.1.
+proc macro_between {first second {boxes ""}} {
+    lassign $first x1 y1
+    lassign $second x2 y2
+    if {$boxes eq ""} {
+        set boxes [macro_boxes]
+    }
+    foreach box $boxes {
+        if {([segment_crosses $box $x1 $y1 $x2 $y1] || [segment_crosses $box $x2 $y1 $x2 $y2])
+            && ([segment_crosses $box $x1 $y1 $x1 $y2] || [segment_crosses $box $x1 $y2 $x2 $y2])} {
+            return $box
+        }
+    }
+    return {}
+}
+
+# Side of a box that a point lies on, or inside
+proc box_side {box point} {
+    lassign $box left bottom right top
+    lassign $point x y
+    if {$y <= $bottom} {
+        return below
+    } elseif {$y >= $top} {
+        return above
+    } elseif {$x <= $left} {
+        return left
+    } elseif {$x >= $right} {
+        return right
+    }
+    return inside
+}
+
+proc box_containing {point boxes} {
+    foreach box $boxes {
+        if {[box_side $box $point] eq "inside"} {
+            return $box
+        }
+    }
+    return {}
+}
+
+proc sinks_middle {sinks} {
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+        lassign [center_of [$iterm getInst]] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+
 # Move stray sinks to a nearer leaf
 # The tree builder hangs a register that lies far from the rest of its tree on the nearest cluster, sometimes
 # hundreds of microns away. Move each such register to the nearest leaf of the same tree that has room.
 proc move_stray_sinks {leaf_nets limit} {
     global clock_leaf_sinks
     set limit [database_units $limit]
+    set boxes [macro_boxes]
     set leaves {}
     foreach net $leaf_nets {
         if {![drives_macro $net]} {
@@ -471,18 +546,19 @@ proc move_stray_sinks {leaf_nets limit} {
             }
             set here [center_of [$iterm getInst]]
             set current [distance $here $origin]
-            if {$current <= $limit} {
+            set across [llength [macro_between $here $origin $boxes]]
+            if {$current <= $limit && !$across} {
                 continue
             }
             set best ""
-            set best_distance $current
+            set best_distance [expr {$across ? $limit : $current}]
             dict for {other candidate} $leaves {
                 lassign $candidate other_net other_tree other_origin
                 if {$other_tree ne $tree || [llength [$other_net getITerms]] - 1 >= $clock_leaf_sinks} {
                     continue
                 }
                 set d [distance $here $other_origin]
-                if {$d < $best_distance} {
+                if {$d < $best_distance && ![llength [macro_between $here $other_origin $boxes]]} {
                     set best $other_net
                     set best_distance $d
                 }
@@ -726,6 +802,7 @@ proc remove_idle_buffers {} {
 # and the long leaf net broke the clock pin slew limit at the typical corner
 proc move_far_leaf_buffers {leaf_nets limit} {
     set limit [database_units $limit]
+    set boxes [macro_boxes]
     set moved 0
     foreach net $leaf_nets {
         set driver [[$net getFirstOutput] getInst]
@@ -733,14 +810,24 @@ proc move_far_leaf_buffers {leaf_nets limit} {
         if {![string match sg13g2_buf_* [[$driver getMaster] getName]] || [llength $sinks] != [$net getITermCount] - 1} {
             continue
         }
-        set x 0
-        set y 0
-        foreach iterm $sinks {
-            lassign [center_of [$iterm getInst]] sink_x sink_y
-            incr x $sink_x
-            incr y $sink_y
+        set middle [sinks_middle $sinks]
+
+        # Take the side of a macro that holds most of the registers, rather than a spot inside it
+        # The legalizer would otherwise put the buffer on the macro's nearer side, away from some of its registers.
+        set box [box_containing $middle $boxes]
+        if {[llength $box]} {
+            set sides {}
+            foreach iterm $sinks {
+                dict lappend sides [box_side $box [center_of [$iterm getInst]]] $iterm
+            }
+            set largest {}
+            dict for {side group} $sides {
+                if {[llength $group] > [llength $largest]} {
+                    set largest $group
+                }
+            }
+            set middle [sinks_middle $largest]
         }
-        set middle [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
         set here [center_of $driver]
         if {[distance $here $middle] > $limit} {
             set box [$driver getBBox]
@@ -789,4 +876,93 @@ proc assign_trunk_rule {trunk} {
         }
     }
     return $added
+}
+
+# Give registers across a macro from their leaf buffer a leaf of their own
+# The stray pass moves such a register to a sibling leaf on its side when one has room. The rest get a new leaf
+# buffer at their middle, on the same input net as their leaf, or their leaf buffer moves to them when none of its
+# registers stays on its side.
+proc split_leaves_at_macros {leaf_nets} {
+    set block [ord::get_db_block]
+    set boxes [macro_boxes]
+    set split 0
+    set moved 0
+    foreach net $leaf_nets {
+        if {[drives_macro $net]} {
+            continue
+        }
+        set driver [[$net getFirstOutput] getInst]
+        set here [center_of $driver]
+        set groups {}
+        set staying 0
+        foreach iterm [register_sinks $net] {
+            set point [center_of [$iterm getInst]]
+            set box [macro_between $here $point $boxes]
+            if {[llength $box]} {
+                dict lappend groups [list $box [box_side $box $point]] $iterm
+            } else {
+                incr staying
+            }
+        }
+        if {![dict size $groups]} {
+            continue
+        }
+        if {!$staying && [dict size $groups] == 1} {
+            set group [lindex [dict values $groups] 0]
+            lassign [sinks_middle $group] x y
+            set box [$driver getBBox]
+            $driver setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+            puts [format "moved leaf buffer %s across a macro to its %d registers" [$driver getName] [llength $group]]
+            incr moved
+            continue
+        }
+        set index 0
+        dict for {key group} $groups {
+            set name [$driver getName]_side_$index
+            set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+            set output [odb::dbNet_create $block ${name}_clock]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+            [$buffer findITerm X] connect $output
+            move_sinks $group $output
+            lassign [sinks_middle $group] x y
+            $buffer setLocation [expr {$x - [[$driver getMaster] getWidth] / 2}] \
+                [expr {$y - [[$driver getMaster] getHeight] / 2}]
+            $buffer setPlacementStatus PLACED
+            puts [format "gave %d registers of %s across a macro the leaf %s" [llength $group] [$net getName] $name]
+            incr split
+            incr index
+        }
+    }
+    puts "$split leaves split and $moved leaf buffers moved at macros"
+}
+
+# Check that no register faces its leaf buffer across a macro
+proc check_leaf_sides {leaf_nets} {
+    set boxes [macro_boxes]
+    set across {}
+    set farthest 0
+    set farthest_pin ""
+    foreach net $leaf_nets {
+        if {[drives_macro $net]} {
+            continue
+        }
+        set here [center_of [[$net getFirstOutput] getInst]]
+        foreach iterm [register_sinks $net] {
+            set point [center_of [$iterm getInst]]
+            set label [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            if {[llength [macro_between $here $point $boxes]]} {
+                lappend across $label
+            }
+            if {[distance $here $point] > $farthest} {
+                set farthest [distance $here $point]
+                set farthest_pin $label
+            }
+        }
+    }
+    if {[llength $across]} {
+        error "[llength $across] registers face their leaf buffer across a macro, such as [lrange $across 0 4]"
+    }
+    puts [format "no register across a macro from its leaf buffer; farthest %s at %.1f um" $farthest_pin \
+        [microns $farthest]]
 }

@@ -184,9 +184,18 @@ move_far_leaf_buffers [find_leaf_nets] $clock_stray_distance
 # A leaf buffer that the tree builder left beside its gate moves to its registers only now, and a register hung
 # on a sibling leaf could then stay far from its own: one run left u_out_queue.write_address[0] 212 um from its
 # leaf buffer and 227 ps of clock pin slew at the typical corner, while two sibling leaves stood within 80 um.
+# Distances count from the legal places, since a buffer left inside a macro's halo lands on one of its sides.
+detailed_placement
 move_stray_sinks [find_leaf_nets] $clock_stray_distance
+
+# Split leaves at macros
+# In release 1.1 a leaf buffer moved to the middle of its registers landed inside the output queue, the stray pass
+# kept two registers 87 and 96 um from that spot, and the legalizer then put the buffer below the macro with the
+# registers above it, so the leaf took 800 um of wire around the macro and 147 ps at the typical corner.
+split_leaves_at_macros [find_leaf_nets]
 remove_idle_buffers
 detailed_placement
+check_leaf_sides [find_leaf_nets]
 check_macro_leaves $macro_leaf_reach
 
 # Measure the tree with propagated clocks
