@@ -44,7 +44,7 @@ $(HASH)/scan.sha: $(OUT)/2_floorplan.odb flow/scan_replace.tcl flow/scan.tcl $(C
 	$(stamp)
 $(HASH)/pdn.sha: $(OUT)/3_scan.odb flow/pdn.tcl $(COMMON) FORCE
 	$(stamp)
-$(HASH)/global_place.sha: $(OUT)/4_pdn.odb flow/global_place.tcl flow/scan.tcl $(COMMON) $(SDC) FORCE
+$(HASH)/global_place.sha: $(OUT)/4_pdn.odb flow/global_place.tcl flow/scan.tcl flow/spares.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 $(HASH)/place.sha: $(OUT)/5_global_place.odb flow/place.tcl flow/check_mode.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)

@@ -53,16 +53,115 @@ proc read_constraints {file} {
 }
 
 # Check that every endpoint is constrained
+# A spare flop's clock pin is tied low, and check_setup lists it as an unclocked register pin. Accept exactly those
+# pins, spare flops whose CLK is on a spare tie net, and fail on anything else it reports.
 proc check_constraints {report} {
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $report
     set handle [open $report]
     set text [string trim [read $handle]]
     close $handle
-    if {$text ne ""} {
-        puts $text
+    set sections {}
+    foreach line [split $text "\n"] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {[string match " *" $line] && [llength $sections]} {
+            lset sections end 1 end+1 [string trim $line]
+        } else {
+            lappend sections [list [string trim $line] {}]
+        }
+    }
+    set problems {}
+    set spares 0
+    foreach section $sections {
+        lassign $section header pins
+        if {[regexp {There (?:is|are) (\d+) unclocked register/latch pins?} $header -> count]} {
+            set others {}
+            foreach pin $pins {
+                if {![spare_clock_pin $pin]} {
+                    lappend others $pin
+                }
+            }
+            if {$count == [llength $pins] && ![llength $others]} {
+                incr spares $count
+                continue
+            }
+            set section [list $header $others]
+        }
+        lappend problems [join [list [lindex $section 0] {*}[lrange [lindex $section 1] 0 9]] "\n  "]
+    }
+    if {[llength $problems]} {
+        puts [join $problems "\n"]
         error "check_setup found problems, see $report"
     }
-    puts "check_setup clean"
+    puts "check_setup clean[expr {$spares ? ", but for the $spares tied clock pins of spare flops" : ""}]"
+}
+
+# A spare flop's clock pin on a spare tie net
+proc spare_clock_pin {name} {
+    set block [ord::get_db_block]
+    if {![regexp {^([^/]+)/CLK$} $name -> inst_name] || ![string match ${::spare_prefix}* $inst_name]} {
+        return 0
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $::spare_flop} {
+        return 0
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    set tie [$driver getInst]
+    return [expr {[string match ${::spare_prefix}* [$tie getName]] && [[$tie getMaster] getName] eq [lindex $::tie_low 0]
+        && [[$driver getMTerm] getName] eq [lindex $::tie_low 1]}]
+}
+
+# Check the spares against their record
+# Fail on a spare cell that is missing, unlocked, moved or turned since insertion, or one that the record lacks
+proc check_spares {record} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set handle [open $record]
+    set text [read $handle]
+    close $handle
+    set problems {}
+    set recorded {}
+    set pattern {"name": "([^"]+)", "master": "([^"]+)", "x": ([-\d.]+), "y": ([-\d.]+), "orient": "(\w+)"}
+    foreach {- name master x y orient} [regexp -all -inline $pattern $text] {
+        dict set recorded $name 1
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend problems "$name is gone"
+            continue
+        }
+        lassign [$inst getLocation] ix iy
+        if {[$inst getPlacementStatus] ne "LOCKED"} {
+            lappend problems "$name is [$inst getPlacementStatus]"
+        }
+        if {[[$inst getMaster] getName] ne $master} {
+            lappend problems "$name is a [[$inst getMaster] getName]"
+        }
+        if {round($x * $dbu) != $ix || round($y * $dbu) != $iy || [$inst getOrient] ne $orient} {
+            lappend problems [format "%s moved to (%.3f, %.3f) %s" $name [expr {$ix / double($dbu)}] \
+                [expr {$iy / double($dbu)}] [$inst getOrient]]
+        }
+    }
+    if {![dict size $recorded]} {
+        error "$record lists no spare cells"
+    }
+    foreach inst [$block getInsts] {
+        if {[string match ${::spare_prefix}* [$inst getName]] && ![dict exists $recorded [$inst getName]]} {
+            lappend problems "[$inst getName] is not in $record"
+        }
+    }
+    if {[llength $problems]} {
+        error "[llength $problems] spare cells are not as inserted, such as [lrange $problems 0 4]"
+    }
+    puts "[dict size $recorded] spare cells locked where they were inserted"
 }
 
 # Load a stage

@@ -1,4 +1,4 @@
-# Global placement and scan stitching
+# Global placement, scan stitching and spare cells
 source flow/common.tcl
 source flow/scan.tcl
 
@@ -30,6 +30,10 @@ global_placement -density $place_density -pad_left 1 -pad_right 1
 # Stitch the chains by location
 scan_stitch $block $::env(STAGE_DIR)/scan_chains.json
 
+# Insert the spare cells
+# Put them in now so that their flops join the scan enable and reset trees built next
+source flow/spares.tcl
+
 # Buffer the wide nets by location
 # Build these trees here, between two placements, because the placer's repair takes many minutes on them
 set tree_master [[ord::get_db] findMaster $tree_buffer]
@@ -39,6 +43,9 @@ foreach net $wide_nets {
 
 # Place again for timing, from the first placement
 global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven -skip_initial_place
+
+# Check that placement kept the spares where they were put
+check_spares $::env(STAGE_DIR)/spares.json
 
 # Read the constraints again, now that the scan ports reach their chains, and check them
 read_constraints constraints/gienah_efc_func.sdc

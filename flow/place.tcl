@@ -20,6 +20,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 check_macros
+check_spares $::env(STAGE_DIR)/spares.json
 
 # Connect the supplies of the cells added since the grid, and check the grid with every cell placed
 global_connect

@@ -1,8 +1,13 @@
 # Scan insertion on the database
 
+# Scan flops of the design
+# Spare flops take no part in the chains
 proc scan_flops {block} {
     set flops {}
     foreach inst [$block getInsts] {
+        if {[string match ${::spare_prefix}* [$inst getName]]} {
+            continue
+        }
         set master [$inst getMaster]
         if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
             lappend flops $inst

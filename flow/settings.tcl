@@ -84,3 +84,19 @@ set tree_fanout 8
 set place_density 0.60
 set max_slew_margin 20
 set max_cap_margin 20
+
+# Spare cells
+# A grid point gets a cluster where at least spare_min_free of its square is standard-cell rows, and a blocked
+# point moves at most spare_shift_max to the nearest free spot
+set spare_prefix spare_
+set spare_pitch 200.0
+set spare_reach 150.0
+set spare_min_free 0.2
+set spare_shift_max 80.0
+set spare_rows 3
+set spare_flop sg13g2_sdfrbpq_1
+set spare_flops {clk_core 1 clk_fab 4 clk_dl 1}
+set spare_gates {mux sg13g2_mux2_1 2 nand sg13g2_nand2_1 2 nor sg13g2_nor2_1 2 aoi sg13g2_a21oi_1 1 oai sg13g2_o21ai_1 1 xor sg13g2_xor2_1 1 inv sg13g2_inv_1 2 buf sg13g2_buf_2 1 diode sg13g2_antennanp 1}
+set spare_tie_loads 8
+set spare_domain_radius 100.0
+set spare_domain_threshold 8

@@ -72,7 +72,8 @@ def main():
     odb_path, chains_path = Path(sys.argv[1]), Path(sys.argv[2])
     settings = read_settings(SETTINGS)
     needed = ["target_utilization", "aspect_ratio", "macro_halo", "pin_channel", "pair_gap", "queue_east_clearance",
-              "queue_lane_gap_min", "region_density_max", "utilization_tolerance", "scan_max_chain", "signal_layers"]
+              "queue_lane_gap_min", "region_density_max", "utilization_tolerance", "scan_max_chain", "signal_layers",
+              "spare_prefix"]
     missing = [name for name in needed if name not in settings]
     if missing:
         print(f"FAIL  settings: {SETTINGS} lacks {', '.join(missing)}")
@@ -448,7 +449,8 @@ def check_chains(block, chains_path, settings):
             problems.append(f"chain {index} differs from {chains_path.name}")
         lengths.append(len(members))
 
-    unchained = set(scan_flops) - visited_flops
+    spares = {name for name in scan_flops if name.startswith(settings["spare_prefix"])}
+    unchained = set(scan_flops) - visited_flops - spares
     if unchained:
         problems.append(f"{len(unchained)} scan flops in no chain, such as {sorted(unchained)[0]}")
     plain = [inst.getName() for inst in block.getInsts()
@@ -477,7 +479,8 @@ def check_chains(block, chains_path, settings):
 
     report("scan chains", not problems,
            f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
-           f"{len(visited_flops)} of {len(scan_flops)} flops, {len(gates)} clock gates on scan_en" +
+           f"{len(visited_flops)} of {len(scan_flops) - len(spares)} flops, {len(spares)} spare flops outside them, "
+           f"{len(gates)} clock gates on scan_en" +
            (f"; {'; '.join(problems[:5])}" if problems else ""))
 
 
