@@ -413,7 +413,7 @@ The kit asks 1.08 to 1.25 ns of hold on ``A_DIN`` and ``A_BM`` at the slow corne
 
 The leaf balancing at global routing delays a macro leaf whose pin arrives more than 0.42 ns before L at the slow corner (a goal of 0.40 ns and a tolerance of 0.02 ns), and any other leaf past 0.52 ns. Between global routing and release_1_0's final database the gap between the macro pins and the latest sink grew by up to 0.10 ns, so a macro pin reaches the routed database about 0.52 ns before L at the most. The repair on the routed database delays a leaf only past 0.58 ns, so it does not change a macro leaf's trunk net, and the 0.6 ns limit keeps about 0.08 ns. A pin whose register tap is later than the aim arrives with its tap plus one leaf buffer, which is still earlier than the flops below that tap. Clock arrivals at the fast corner are 0.41 to 0.46 times their slow values, so a window that holds at the slow corner holds at the fast one, and a macro pin, being early, never sets the insertion delay.
 
-The delay cells of the balancing at global routing come after that stage's repair, so a macro pin that they move later leaves hold at its inputs short. In releases 1.1 and 1.2 nothing repaired it before the routed database, whose repair added 192 hold buffers against 85 in release 1.0. Hold repair in the balancing's own session stopped on the delay cells' nets (EST-0104), so the balanced database is saved and a stage of its own reads it with the parasitics of its global routes, repairs hold in both modes and then the antennas, ahead of detailed routing. Run hold_stage tried it on the global-route database of run release_1_2, which is release 1.1's: it added 84 hold buffers and took hold from -0.109 to +0.097 ns at the slow corner and from -0.054 to +0.053 ns at the fast one (runs/hold_stage.rst).
+The delay cells of the balancing at global routing come after that stage's repair, so a macro pin that they move later leaves hold at its inputs short. In releases 1.1 and 1.2 nothing repaired it before the routed database, whose repair added 192 hold buffers against 85 in release 1.0. Hold repair in the balancing's own session stopped on the delay cells' nets (EST-0104), so the balanced database is saved and a stage of its own reads it with the parasitics of its global routes, repairs hold in both modes and then the antennas, ahead of detailed routing. Run hold_stage tried it on the global-route database of run release_1_2, which is release 1.1's. It added 84 hold buffers and 10 slew repair cells and took hold from -0.109 to +0.108 ns at the slow corner and from -0.054 to +0.034 ns at the fast one (runs/hold_stage.rst).
 
 In run slew_driver the macro pins arrived 0.27 to 0.40 ns before the latest sink at the slow corner and 0.11 to 0.22 ns at the fast one. The worst read setup was +0.403 ns, the least input hold +0.112 ns at the slow corner and +0.062 ns at the fast one, and the least write setup +5.023 ns (runs/release_44aeed1.rst).
 
@@ -465,7 +465,7 @@ A grid cluster holds the cells that the counter clear of release 1.2 used most, 
 
 A channel cluster holds the same gates without a flop. Every gate input is tied low by a tie cell of its own cluster, and every output is left open. Spare gates and ties are dont_touch, so that repair never removes or sizes them, and every spare is placed at insertion and locked there.
 
-A spare flop takes the domain of the logic around its cluster: ``clk_fab`` where at least 8 registers of that domain lie within 100 um of the cluster's centre (the register file's area), ``clk_dl`` where 8 of that domain do (beside the downlink logic), and ``clk_core`` elsewhere. Its clock pin, D and SCD are tied low, and it is in no scan chain. Its scan enable is on the scan-enable tree and its reset on its domain's reset tree from the start, because a metal-only change can add no buffer where those trees' nets are full. The flops are not dont_touch, because a dont_touch flop stops the tree builders when they move its reset or scan enable onto a new branch.
+A spare flop takes the domain of the logic around its cluster: ``clk_fab`` where at least 8 registers of that domain lie within 100 um of the cluster's centre (the register file's area), ``clk_dl`` where 8 of that domain do (beside the downlink logic), and ``clk_core`` where 8 of that domain do. A cluster with fewer registers around it holds gates only, because a flop there would have no clock leaf within reach. Its clock pin, D and SCD are tied low, and it is in no scan chain. Its scan enable is on the scan-enable tree and its reset on its domain's reset tree from the start, because a metal-only change can add no buffer where those trees' nets are full. The flops are not dont_touch, because a dont_touch flop stops the tree builders when they move its reset or scan enable onto a new branch.
 
 Every cell of a cluster is named under the prefix ``spare_`` with its cluster's grid position and its role, for example ``spare_c03_r07_nand_1`` in the grid cluster of column 3 and row 7, counted from the south-west, or ``spare_lane2_xor_0`` in lane 2's pin channel. The insertion stage writes the clusters, their cells and places to spare map ``spares.json`` in the build folder. Scan stitching and the floorplan check pass over the prefix, and so does the flow's constraint check, which accepts a spare flop's tied clock pin as the only unclocked register pin.
 

@@ -161,7 +161,16 @@ proc domain_at {x y} {
             return $clock
         }
     }
-    return clk_core
+
+    # Leave the flop out where too few registers lie around to have a clock leaf near
+    set count 0
+    foreach point [dict get $::registers clk_core] {
+        lassign $point rx ry
+        if {abs($rx - $x) + abs($ry - $y) <= $radius} {
+            incr count
+        }
+    }
+    return [expr {$count >= $::spare_domain_threshold ? "clk_core" : ""}]
 }
 
 # Lay out one cluster

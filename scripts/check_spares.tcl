@@ -138,7 +138,7 @@ proc main {} {
         set name [dict get $cluster name]
         set kind [dict get $cluster kind]
         set domain [dict get $cluster domain]
-        if {$kind eq "grid" && ($domain ni {clk_core clk_fab clk_dl} || ![regexp "^${prefix}c\\d+_r\\d+\$" $name])} {
+        if {$kind eq "grid" && ($domain ni {clk_core clk_fab clk_dl null} || ![regexp "^${prefix}c\\d+_r\\d+\$" $name])} {
             fail spares.json "grid cluster $name has domain $domain"
             return
         }
@@ -254,7 +254,7 @@ proc main {} {
         }
         foreach {role count} $role_counts {
             if {$role eq "flop"} {
-                set count [expr {[dict get $cluster kind] eq "channel" ? 0 : $domain eq "clk_fab" ? 4 : 1}]
+                set count [expr {$domain eq "null" ? 0 : $domain eq "clk_fab" ? 4 : 1}]
             }
             set found [expr {[dict exists $held $role] ? [dict get $held $role] : 0}]
             if {$found != $count} {

@@ -2,11 +2,11 @@
 
 Gienah-EFC is the event formatter and compressor of a lightning imager's processing ASIC. It takes 40-bit events from four quadrant event detectors, stores each lane's frame in SRAM with SEC-DED protection, merges the four lanes of a finished frame into raster order, drops the weakest events when the frame would not fit the output queue, codes the rest in exponential-Golomb and Rice codes, and hands framed 32-bit words with a header, time code and CRC-16 to the downlink. It is one flat block, `gienah_efc`, in IHP SG13G2, with ten SRAM macros, closed at 140 MHz for a 15-year life with aging derates.
 
-Release 1.2 is commit 0250160. It adds a clear of the core status counters (register `CLEAR` at 0x018, `ID` 0xEFC00002), made as an ECO on the routed database of release 1.1. Release 1.1's RTL, testbench and flow stay as they are in rtl/, tb/, model/ and flow/, so that make rebuilds its database, and the change is kept as patches in eco/ that make applies to a copy under build/eco. The ECO's stages (flow/clear_*.tcl) patch release 1.1's final database, and signoff/gienah_efc_eco.toml signs it off with the same locked limits, a `[frozen]` table and the ECO's targets. Run release_1_2 made it from a clean checkout of commit 0250160 with an empty build folder and the locked limits beside it: `make signoff` rebuilt release 1.1's database, which the start check found equal to the release by its digests, made the ECO, and gave SIGNOFF PASS from the sign-off command with every one of the project's own checks passing; `make views` wrote the hand-off views, and `signoff run --release` on the same layout gave SIGNOFF PASS with nothing open (runs/release_1_2.rst). The table of targets and results below comes from run release_1_2, where it names no other run.
+Release 2.0 is in work and not made yet. It is a base-layer respin with exactly release 1.2's function: the RTL, testbench and reference model of release 1.2 with its patch folded in, laid out afresh from synthesis by release 1.1's flow, with about 1,400 spare cells in clusters over the standard-cell area so that later changes can be made in the metal layers alone. The same respin repairs hold after the clock leaf balancing in a stage of its own, builds every clock leaf with at most 7 sinks, and keeps each leaf buffer on the same side of every macro as its registers, which was the cause of the 147 ps clock-pin slew at the typical corner in releases 1.1 and 1.2 (runs/clock_leaf_sides.rst). Until release 2.0 is made, the layout figures below are release 1.2's.
 
-Release 1.1 is commit dc6306b, made by run release_1_1 (runs/release_1_1.rst), and still builds from that commit and, unchanged, as the start of release 1.2. Release 1.1 gives every macro clock pin a clock leaf of its own, which moved the worst setup slack at the slow corner from +0.066 to +0.288 ns.
+Release 1.2 is commit 0250160, made by run release_1_2 (runs/release_1_2.rst). It added a clear of the core status counters (register `CLEAR` at 0x018, `ID` 0xEFC00002) as an ECO on the routed database of release 1.1, and gave SIGNOFF PASS with every own check passing. Release 1.1 is commit dc6306b, made by run release_1_1 (runs/release_1_1.rst), which gave every macro clock pin a clock leaf of its own. Release 1.0 is commit d05ed7c, made by run release_1_0 (runs/release_1_0.rst). The RTL was frozen at commit e660929, and with it the outline: a core of 1,638.72 by 2,290.68 um in a die of 1,668.48 by 2,313.36 um (3.860 mm2), which release 2.0 keeps.
 
-Release 1.0 is commit d05ed7c, made by run release_1_0 (runs/release_1_0.rst), and still builds from that commit. runs/release_1_1.rst compares releases 1.0 and 1.1, and runs/release_1_2.rst releases 1.1 and 1.2. The RTL was frozen at commit e660929, and with it the outline: a core of 1,638.72 by 2,290.68 um in a die of 1,668.48 by 2,313.36 um (3.860 mm2). Release 1.2 changes the RTL by the patch eco/rtl.patch only, and keeps the outline.
+To rebuild an earlier release, clone the repository into a new folder, check out the release's commit and run `make signoff` there with an empty build folder. Release 1.2's commit rebuilds release 1.1's database first, checks it against release 1.1's digests and then makes the ECO, in about 4 h 30 min. These rebuilds were not run again for release 2.0. The locked limits now hold release 1.2's folded RTL and testbench, so the sign-off command's lock group fails on those older commits beside the current lock, while every other group judges them as before.
 
 ![Routed layout of run release_1_2](runs/gienah_efc_routed.png)
 
