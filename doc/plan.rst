@@ -374,7 +374,7 @@ One cut a via is enough for a 15-year life. The kit's SG13G2 Process Specificati
 
 The trunk is routed before any other net, alone on Metal4 and Metal5. Its wires, via landings and patches are then lifted with their room kept as routing obstructions, every other net is routed around that room, and the same wires are attached again. The delay cells that bring each domain's leaves within a skew goal of 0.50 ns go ahead of early leaf buffers at global routing, so that the trunk is routed with them. The repair on the routed database keeps the trunk's room for the nets it changes too. It adds leaf delay cells only past a skew of 0.56 ns, and a trunk net it changes is routed with the other changed nets over the whole signal range. It reads the routed parasitics with the capacitance at 1.12 times nominal at the slow corner and 0.88 at the fast one, as sign-off scales its extraction. The clock pins are 0.8 um deep, so that each holds the minimum metal area where the trunk's via stack lands on it.
 
-Each leaf buffer drives at most 7 sinks, one under the kit's fanout limit of 8, so that every leaf can take one more flop by a metal-only change. A leaf buffer and its registers stand on the same side of every macro. The macros block Metal1 to Metal4, and Metal2 and Metal4 are the only vertical signal layers, so a leaf wire that crosses a macro runs round its end. In releases 1.1 and 1.2 a leaf buffer moved to the middle of its registers landed inside the output queue's bank 0, the legalizer put it below the macro with two registers above it, and the 170 um between them took 800 um of wire. That gave 147 ps of clock-pin slew at the typical corner at ``u_out_queue.launch_address[2]``, against sign-off's 150 ps and about 53 ps at the worst leaf of 8 registers laid out as planned. The tree stage therefore moves a leaf buffer to the side of a macro that holds most of its registers, moves a stray register only to a leaf on its own side, gives each register still across a macro a leaf of its own, and stops where any register is left across one. The leaves are built to at most 140 ps at the typical corner.
+Each leaf buffer drives at most 7 sinks, one under the kit's fanout limit of 8, so that every leaf can take one more flop by a metal-only change. A leaf buffer and its registers stand on the same side of every macro. The macros block Metal1 to Metal4, and Metal2 and Metal4 are the only vertical signal layers, so a leaf wire that crosses a macro runs round its end. In releases 1.1 and 1.2 a leaf buffer moved to the middle of its registers landed inside the output queue's bank 0, the legalizer put it below the macro with two registers above it, and the 170 um between them took 800 um of wire. That gave 147 ps of clock-pin slew at the typical corner at ``u_out_queue.launch_address[2]``, against sign-off's 150 ps and about 53 ps at the worst leaf of 8 registers laid out as planned. The tree stage therefore moves a leaf buffer to the side of a macro that holds most of its registers, moves a stray register only to a leaf on its own side, gives each register still across a macro a leaf of its own, and stops where any register is left across one. The leaves are built to at most 140 ps at the typical corner, and the sign-off configuration holds the worst clock-pin slew at that corner to 140 ps as a goal, where the sign-off command's own limit is 150 ps.
 
 The grid has Metal1 rails, TopMetal1 stripes as the block's supply pins, and Metal5 stripes over the macros to reach their supply straps on Metal4. Metal5 elsewhere is kept for clock ribs and signals, and no shape of the block lies on TopMetal2. Static IR drop is at most 2% on each rail.
 

@@ -104,3 +104,8 @@ reason = "the word counts and the older-bank level change only at a handover, an
 
 # The two-port queue macros, written on clk_core and read on clk_dl, cross inside, where the check does not look.
 # A bank is read only after its handed level has crossed, which the entries above cover.
+
+# Release 2.0 builds the clock leaves to 140 ps at the typical corner, under the 150 ps that the clocks group holds
+[[goal]]
+figure = "clock_slew_ps"
+max = 140
