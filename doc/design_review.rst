@@ -1,7 +1,7 @@
 Gienah-EFC design review record
 ===============================
 
-The plan was reviewed before any design work by readers who took concrete cases through it step by step and reported only the faults that they could show with a failing case. The table keeps each finding, the fix now in the specification, and the test or run that covers it. Findings DR1 to DR15 come from the first review of the plan. RC1 to RC5 come from a second review of the plan. EFC1 was found while the specification was written. RV1 to RV16 come from a review of the specification itself, made after the specification had settled the points that the plan left open. LR1 to LR5 come from a reading of the signed-off layout's records, documents, flow and constraints, with nothing run. R11-1 to R11-5 come from a reading of the plan for release 1.1 (a leaf of its own for each macro clock pin) against the requirements, the released layout's records and the flow. R11-6 onwards come from a review of the changed specification by readers who took the macro clocking through concrete cases on release 1.0's final layout and on a trial of the new clock tree at global routing. R12-1 to R12-6 come from a reading of the plan for release 1.2 (a counter clear, laid out as an ECO on release 1.1's routed database) against the requirements, the register file, the flow and the sign-off configuration. R12-7 onwards come from a review of the changed specification by readers with no part in it, who took the clear's outcomes, scan shift, the clock gates and the frozen check through concrete cases, in simulations of their own and on the ECO's first trial databases. R20-1 to R20-5 come from a reading of the plan for release 2.0 (a base-layer respin with spare cells) against the requirements, the flow and the released layout's records.
+The plan was reviewed before any design work by readers who took concrete cases through it step by step and reported only the faults that they could show with a failing case. The table keeps each finding, the fix now in the specification, and the test or run that covers it. Findings DR1 to DR15 come from the first review of the plan. RC1 to RC5 come from a second review of the plan. EFC1 was found while the specification was written. RV1 to RV16 come from a review of the specification itself, made after the specification had settled the points that the plan left open. LR1 to LR5 come from a reading of the signed-off layout's records, documents, flow and constraints, with nothing run. R11-1 to R11-5 come from a reading of the plan for release 1.1 (a leaf of its own for each macro clock pin) against the requirements, the released layout's records and the flow. R11-6 onwards come from a review of the changed specification by readers who took the macro clocking through concrete cases on release 1.0's final layout and on a trial of the new clock tree at global routing. R12-1 to R12-6 come from a reading of the plan for release 1.2 (a counter clear, laid out as an ECO on release 1.1's routed database) against the requirements, the register file, the flow and the sign-off configuration. R12-7 onwards come from a review of the changed specification by readers with no part in it, who took the clear's outcomes, scan shift, the clock gates and the frozen check through concrete cases, in simulations of their own and on the ECO's first trial databases. R20-1 to R20-5 come from a reading of the plan for release 2.0 (a base-layer respin with spare cells) against the requirements, the flow and the released layout's records. R20-6 onwards come from a review of the changed specification by a reader with no part in it, who took the spares, the leaves and the hold stage through concrete cases on a trial placement with the spares and on release 1.1's routed layout.
 
 Test names refer to the runs of the top-level testbench (``+test=NAME``) and to the directed cases of tests/cases/cases.hex, which the ``cases`` run executes.
 
@@ -354,5 +354,35 @@ Test names refer to the runs of the top-level testbench (``+test=NAME``) and to 
      - A cell in the middle of a lane's pin channel lies about 164 to 300 um from the nearest place where a grid cluster can go, beyond the 150 um reach, on the macro read path.
      - A small cluster of gates at the middle of each lane's pin channel and of the output queue's channel.
      - The spare check's cluster list.
+   * - R20-6
+     - high
+     - Grid clusters stood wherever a fifth of their square was cell rows, so on the trial placement three spare flops in empty corners had no logic within 100 um and their nearest leaf of the domain lay 236 to 349 um away. 8 of 79 flops had no leaf within 100 um on release 1.1's tree, which would fail the spare check.
+     - A grid cluster holds a flop only where at least 8 registers of its domain lie within 100 um of its centre, and gates only elsewhere.
+     - The spare check on the final database (no leaf).
+   * - R20-7
+     - medium
+     - The check passes a flop with a gated leaf near it, but only 243 of 2,528 core leaves of release 1.1 are ungated, so 37 of 79 spare flops had no ungated leaf within 100 um, and a free-running new register could not use them.
+     - The specification says that such a flop serves a register that follows a nearby gate's enable, and that a free-running one there needs a longer clock wire that must be timed. The check reports the nearest ungated leaf of every flop, and the count is listed as open.
+     - The spare check's report on the final database.
+   * - R20-8
+     - medium
+     - The aim of 140 ps of clock-pin slew at the typical corner was judged nowhere, since the sign-off command holds 150 ps and the flow times only the slow and fast corners.
+     - The sign-off configuration holds the figure ``clock_slew_ps`` to 140 ps as a goal.
+     - Sign-off group goals of the release run.
+   * - R20-9
+     - low
+     - The reach of about 150 um fails on the trial placement for 5 cells in the gaps between lane pairs (up to 194 um), and 76 cells at the ends of the output queue's 703 um channel lie up to 192 um from its one cluster.
+     - None in the layout. The specification and integration notes give the reach as measured.
+     - The insertion stage's reach report.
+   * - R20-10
+     - low
+     - The share of about 2% has no stated base, and the trial's 1,407 spares are 2.9% of its placed cells.
+     - The count and share are given against the placed and the final database of the release run, and the utilization check bounds them.
+     - The insertion stage's report and check-utilization of the release run.
+   * - R20-11
+     - low
+     - The specification quoted the hold stage's slack after its hold repair, not at its end after the slew and antenna repairs (+0.034 ns at the fast corner, not +0.053 ns).
+     - The specification quotes the stage's end figures.
+     - Run hold_stage.
 
 The review of release 1.2 found no fault in the following, each worked through concrete cases and, where marked, in a simulation of the patched register file: the count kept in the take cycle for every counter, the lane counters with several lanes in one cycle and a saturated counter (simulated); a snapshot in the take cycle; a configuration write, a second ``CLEAR`` write, a write in the cycle in which the held copy loads, and an injection, each meeting a clear; fabric and core resets at each point of the handshake (simulated); reads of ``ID``, ``CLEAR`` and 0x01C, and ``STATE`` bit 0; ``PROGRESS``, which is never cleared; each counter gate and the read data gate driving only their own registers, so that opening them changes no other register; the take enable that the ECO uses being the RTL's own; the scan order of the new flops and their hold in both modes on a placement estimate; the crossing of the new held bits, which cannot glitch into the counters; and that the RTL, the scripts and the constraints of release 1.1 are unchanged.
