@@ -39,69 +39,46 @@ To rebuild an earlier release, clone the repository into a new folder, check out
 | Mutants | 26 of 30 drawn, 14 of 20 in control | 29 of 30, 20 of 20 | release_1_2 (sign-off mutants) |
 | Liberty views against the block's own timing | interface setup, hold and clock-to-output | within 0.027 ns at slow and 0.008 ns at fast, with the derates | release_1_2 (scripts/liberty_compare.tcl, runs/release_1_2.rst) |
 
-The targets of the counter clear ECO, run release_1_2:
-
-| Target of the ECO | Limit | Measured | Run |
-|---|---|---|---|
-| Start | release 1.1's routed database, checked in every run | final DEF and netlist digests, cells, wire, setup and hold equal to runs/release_1_1_start.json | release_1_2 (check-start) |
-| Sign-off of the ECO's configuration | SIGNOFF PASS with the frozen group judged | SIGNOFF PASS, 31 groups, frozen 7 of 7 with the 12 new clock sinks excepted | release_1_2 |
-| Logic | the layout proved against the new RTL and its synthesis | equiv and rtl passed; the testbench passed on the RTL and, in gatesim, on the ECO's netlist | release_1_2 |
-| Setup at the slow corner, with the aging derate | at least +0.15 ns | +0.288 ns | release_1_2 |
-| Hold at both corners | above 0 | +0.060 ns (fast), +0.112 ns (slow) | release_1_2 |
-| Clock-pin slew at the typical corner | at most 150 ps | 147 ps | release_1_2 |
-| Cells added and removed | about 300 | 347 added (with 32 fanout buffers), and 7 antenna diodes; none removed | release_1_2 (frozen) |
-| Base cells moved or resized | none | none; 809 nets rerouted | release_1_2 (frozen) |
-| Drain of a full frame | unchanged | 1,073 cycles | release_1_2 (bench) |
-| Own checks | all pass | all pass | release_1_2 |
-
-The block is one flat level, so its own timing is the flat timing. The figures of release 1.0 are in runs/release_1_0.rst, runs/release_1_1.rst sets them beside those of release 1.1, and runs/release_1_2.rst sets release 1.1's beside those of release 1.2.
+The block is one flat level, so its own timing is the flat timing. The figures of release 1.0 are in runs/release_1_0.rst, runs/release_1_1.rst sets them beside those of release 1.1, and runs/release_1_2.rst sets release 1.1's beside those of release 1.2 and gives the ECO's own targets.
 
 ## Status
 
 Closed:
 
-- The specification, the interface description and the review record, with every review finding fixed and covered by a test or a run, or listed below. R11-1 to R11-8 cover the macro clock leaves.
-- The RTL, frozen at commit e660929 with the outline. The cells grew by 1.41 from the frozen netlist to the routed design against the planned 1.25, half of it through the mux-D scan flops, so the routed design fills 56.1% of the core against 52%, within the utilization check's 5 points.
-- The reference model, the testbench (twelve runs on the RTL, the synthesized and the final netlist), coverage and mutants.
-- Release 1.2, run release_1_2: from a clean checkout of commit 0250160, release 1.1's flow to its routed database, the start check against release 1.1's digests, the counter clear ECO to GDS, the sign-off command with the ECO's configuration and the locked limits applying (SIGNOFF PASS, 31 groups passed, with frozen, the ECO's goals and the record), every own check, and `signoff run --release` on the same layout (SIGNOFF PASS, nothing open), with its hand-off views (doc/integration.rst) and the picture above.
-- Release 1.1, run release_1_1: the flow from a clean checkout of commit dc6306b to GDS, the sign-off command with the locked limits applying (SIGNOFF PASS, 30 groups passed, with the outline goal and the record), every own check, and `signoff run --release` on the same layout (SIGNOFF PASS, nothing open), with its hand-off views (doc/integration.rst). The setup aim of +0.15 ns is met at +0.288 ns.
-- Release 1.0, run release_1_0, from commit d05ed7c, in the same way.
-- Macro clocking: each macro clock pin has a leaf buffer of its own in its pin channel, fed from a register tap of its rib below the tap's delay cells, and the tree stage stops with the pin's name where none fits. The leaf balancing sees these leaves. The specification derives the macro clock arrival from the read, write and hold paths at both corners (Clock tree and power grid, Macro clocks).
-- The repair on the routed database estimates the wire of each net that it adds or changes. Replayed on release 1.0's routed database, its first pass read +0.086 ns and the same path +0.084 ns once routed and extracted, where it had read -0.016 and -0.199 ns (runs/eco_wire_estimates.rst). The slew pass repairs hold again and buffers a driver that misses its own slew limit.
-- The clock-trunk check of `make signoff` judges the whole trunk rule of the specification on every run (segments, spacing, cut placement, no landing or patch in series, current against the 15-year limit), and each part fails on a bad input of its own in tests/cases/.
-- The Liberty views carry the supply pins as pg_pin groups, with related power and ground pins on every signal pin.
-
-- The counter clear of release 1.2: the specification and interface description with every outcome where a clear meets a count, a snapshot, a configuration write or a reset, reviewed (R12-1 to R12-13); the RTL, testbench and reference model changes as patches in eco/; the ECO stages on release 1.1's database with the start check; run clear_1 and the release run release_1_2.
+- The specification, the interface description and the review record, with every review finding fixed and covered by a test or a run, or listed below. R20-1 to R20-11 cover release 2.0's spares, leaves and hold stage.
+- The RTL, frozen at commit e660929 with the outline, and changed since only by release 1.2's counter clear, which rtl/ now holds. tb/ and model/ hold release 1.2's testbench and reference model.
+- The reference model, the testbench (twelve runs on the RTL, the synthesized and the final netlist), coverage and mutants: on the RTL of release 2.0 the sign-off groups lock, design, bench, coverage and mutants pass (drain 1,073 cycles, 29 of 30 and 20 of 20 mutants), as `make ci` runs them.
+- Releases 1.2 (run release_1_2, commit 0250160), 1.1 (run release_1_1, commit dc6306b) and 1.0 (run release_1_0, commit d05ed7c), each made by `make signoff` from a clean checkout with SIGNOFF PASS, every own check passing, `signoff run --release` passing with nothing open, and its hand-off views.
+- Macro clocking, the repair on the routed database with its wire estimates, the clock-trunk check of the whole trunk rule, and the Liberty views with their supply pins, as in release 1.1.
+- The flow of release 2.0: spare insertion after the scan stitching (flow/spares.tcl), the hold stage after the leaf balancing (flow/hold.tcl, run hold_stage), leaves of at most 7 sinks kept on one side of every macro (run leaf_sides_tree), the spare check with its bad inputs (scripts/check_spares.tcl, make test-check-spares), and a sign-off goal of 140 ps for the typical clock-pin slew.
 
 Open:
 
-- In release 1.2 (runs clear_1 and release_1_2) the ECO moved loads of a few base nets that had six or more onto new buffers (the lane pulse nets, a fabric reset net, `u_regs.snapshot_wait`, `u_regs.held_load`, two bits of `u_regs.write_index`), so that no base net goes over the fanout limit with the new loads and routing's antenna diodes. The equivalence check proves the logic, and timing passed, but these base loads see one buffer more.
-- flow/clear_finish.tcl, flow/clear_repair.tcl and the ECO's Makefile rules repeat the openings and reports of release 1.1's finish, repair and routing scripts, which stay as they are because release 1.1's flow is frozen.
-
-- The worst setup classes (merge select and decoder) stop at +0.288 ns because the repair on the routed database aims at +0.25 ns and leaves a path above that alone.
-- The leaf balancing at global routing runs after that stage's hold repair, so the delay cells that it puts ahead of early macro leaves leave hold at those macros' inputs short (-0.109 ns at the bank 3.x inputs at global routing) until the repair on the routed database, which added 192 hold buffers against 85 in release 1.0 (runs/release_44aeed1.rst, the same layout as release 1.1).
+- Release 2.0 is not made. Its trial to global routing and its full run are recorded in runs/release_2_0_trial.rst, and the release run (`make signoff` from a clean checkout with the lock applying, about 4 h 15 min), `make views`, the picture and `signoff run --release` are still to run. Until then no layout figure of release 2.0 is signed off, and the table above is release 1.2's.
+- Only about one clock leaf in ten is ungated, so many spare flops have no ungated leaf within the tree's stray distance of 100 um and can serve only a register that follows a nearby gate's enable, unless a longer clock wire is timed (review finding R20-7). The spare check reports the nearest ungated leaf of every flop.
+- Spares are about 2.9% of the placed cells against about 2% planned, because the grid covers every square with a fifth of its area in cell rows, and ten of those clusters lie where too few registers are for a flop and hold gates only. Five cells in the gaps between lane pairs lie up to about 194 um from a cluster, and cells at the ends of the output queue's channel up to about 192 um (R20-9).
+- The worst setup classes (merge select and decoder) stop at +0.288 ns in release 1.2 because the repair on the routed database aims at +0.25 ns and leaves a path above that alone.
 - The clock-trunk check takes its load pins at the typical corner and its wire at the nominal extraction, as the one-off measurement did. With the 1.32 V pins and the slow corner's 1.12 capacitance, the worst cut of release 1.0's layout would read 0.074 mA (44% of its limit) against 0.0665 mA. OpenSTA does not check the names of the Liberty views' related supply pins.
-- The clock-pin slew at the typical corner is 147 ps against sign-off's 150 ps in releases 1.1 and 1.2 (139 ps in release 1.0), at `u_out_queue.launch_address[2]`, which leaves little margin for a later layout change.
 - `make test-own-checks` fails in `test-check-clock-slew` on the layouts of releases 1.1 and 1.2: its bad input weakens the clock buffer with the most flops, which then drives its eight flops at 0.154 ns, so the clock slew check passes it (0.171 ns worst). The check fails as it should on a second bad input, `test-check-clock-slew-trunk`, which weakens the driver of the longest clock net (runs/release_1_1.rst).
 - About 48,800 cells are synthesized against the planned 32,000, because the design needs about 13,100 flops, nearly half of them in the histograms, lane FIFOs, stored positions and head FIFOs.
 - A run of long codes bunched at the end of a full frame can add up to about 70 cycles to the drain, because the queue takes one word a cycle.
 - One of 30 drawn mutants survives. It removes the reset of frame control's code snapshot, which is loaded with every strobe before the lanes read it, so no port shows it (doc/verification.rst).
 - The Liberty views take each input with an ideal edge at the pin, so they read an input's setup up to 0.03 ns smaller than the block's own timing with an `sg13g2_buf_4` driver at the slow corner, and each output has one clock-to-output arc.
-- runs/measure/trunk_geometry.py repeats the clock-trunk check's wire walk. The script is kept because it made the figures of runs/trunk_via_stacks.rst. The slew pass's driver and load buffering in flow/eco_slew.tcl repeat a few lines, kept as they built release 1.1.
+- runs/measure/trunk_geometry.py repeats the clock-trunk check's wire walk. The script is kept because it made the figures of runs/trunk_via_stacks.rst. The slew pass's driver and load buffering in flow/eco_slew.tcl repeat a few lines.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: self-test of the reference model and of its patched copy, directed cases regenerated unchanged, sign-off of lock, design, testbench, coverage and mutants on the patched RTL and testbench, and release 1.1's flow to placement with the early sign-off and the floorplan check |
-| `make place` | synthesis, floorplan, scan, power grid and placement under build/gienah_efc/ |
-| `make finish` | the clock tree, repair, global and detailed routing, the repair on the routed database and fill |
-| `make clear` | the counter clear ECO on release 1.1's final database: the start check against runs/release_1_1_start.json, synthesis of the patched RTL, the patch, routing of the changed nets, repair of the ECO's own nets where they miss, fill and the final database under build/gienah_efc_eco/ |
-| `make signoff` | every stage from a clean checkout to the ECO's GDS, then the sign-off command with the ECO's configuration and the project's own checks on the ECO's layout (scan shift, four-state reset state, clock slew, insertion delay and skew, utilization, clock-trunk rule, TopMetal2, aging derate) |
+| `make ci` | the test command: self-test of the reference model, directed cases regenerated unchanged, sign-off of lock, design, testbench, coverage and mutants, and the flow to placement with the early sign-off and the floorplan check |
+| `make place` | synthesis, floorplan, scan, power grid, global placement with the scan stitching and the spare cells, and placement under build/gienah_efc/ |
+| `make hold` | the clock tree, repair, global routing with the leaf balancing, and the hold stage on the balanced database |
+| `make finish` | the stages above, then detailed routing, the repair on the routed database and fill |
+| `make signoff` | every stage from a clean checkout to GDS, then the sign-off command and the project's own checks (scan shift, four-state reset state, clock slew, insertion delay and skew, utilization, clock-trunk rule, TopMetal2, aging derate, spare cells) |
 | `make test-own-checks` | each own check on a bad input, where it must fail |
-| `make views` | the hand-off views of the ECO's final database under build/gienah_efc_eco/views/: GDS, LEF, netlists, SPEF and Liberty at both corners, SDC and timing reports of both modes, clock-trunk report, scan chains and a manifest (`RUN=name` names the run in it) |
+| `make views` | the hand-off views of the final database under build/gienah_efc/views/: GDS, LEF, netlists, SPEF and Liberty at both corners, SDC and timing reports of both modes, clock-trunk report, scan chains and a manifest (`RUN=name` names the run in it) |
 
-The project needs these tools on the machine: `signoff` (the sign-off command), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make, GNU patch and Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`. `.ci/run` installs pytest, and make and patch where they are missing, and checks that the others are present.
+The project needs these tools on the machine: `signoff` (the sign-off command), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make and Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`. `.ci/run` installs pytest, and make where it is missing, and checks that the others are present.
 
 ## Documents
 
