@@ -54,9 +54,9 @@ Closed:
 
 Open:
 
-- Release 2.0 is not made. Its trial to global routing and its full run are recorded in runs/release_2_0_trial.rst, and the release run (`make signoff` from a clean checkout with the lock applying, about 4 h 15 min), `make views`, the picture and `signoff run --release` are still to run. Until then no layout figure of release 2.0 is signed off, and the table above is release 1.2's.
-- Only about one clock leaf in ten is ungated, so many spare flops have no ungated leaf within the tree's stray distance of 100 um and can serve only a register that follows a nearby gate's enable, unless a longer clock wire is timed (review finding R20-7). The spare check reports the nearest ungated leaf of every flop.
-- Spares are about 2.9% of the placed cells against about 2% planned, because the grid covers every square with a fifth of its area in cell rows, and ten of those clusters lie where too few registers are for a flop and hold gates only. Five cells in the gaps between lane pairs lie up to about 194 um from a cluster, and cells at the ends of the output queue's channel up to about 192 um (R20-9).
+- Release 2.0 is not made. Its trial to global routing is recorded in runs/release_2_0_trial.rst, and the release run (`make signoff` from a clean checkout with the lock applying, about 4 h 15 min), `make views`, the picture and `signoff run --release` are still to run. Until then no layout figure of release 2.0 is signed off, and the table above is release 1.2's.
+- Only about one clock leaf in ten is ungated, so some spare flops have no ungated leaf within the tree's stray distance of 100 um and can serve only a register that follows a nearby gate's enable, unless a longer clock wire is timed (review finding R20-7). In run trial_2_0, 16 of the 69 spare flops had none at global routing. The spare check reports the nearest ungated leaf of every flop.
+- Spares are 1,397 cells, 2.9% of the placed cells in run trial_2_0, against about 2% planned, because the grid covers every square with a fifth of its area in cell rows, and ten of those clusters lie where too few registers are for a flop and hold gates only. Five cells in the gaps between lane pairs lie up to about 194 um from a cluster, and cells at the ends of the output queue's channel up to about 192 um (R20-9).
 - The worst setup classes (merge select and decoder) stop at +0.288 ns in release 1.2 because the repair on the routed database aims at +0.25 ns and leaves a path above that alone.
 - The clock-trunk check takes its load pins at the typical corner and its wire at the nominal extraction, as the one-off measurement did. With the 1.32 V pins and the slow corner's 1.12 capacitance, the worst cut of release 1.0's layout would read 0.074 mA (44% of its limit) against 0.0665 mA. OpenSTA does not check the names of the Liberty views' related supply pins.
 - `make test-own-checks` fails in `test-check-clock-slew` on the layouts of releases 1.1 and 1.2: its bad input weakens the clock buffer with the most flops, which then drives its eight flops at 0.154 ns, so the clock slew check passes it (0.171 ns worst). The check fails as it should on a second bad input, `test-check-clock-slew-trunk`, which weakens the driver of the longest clock net (runs/release_1_1.rst).
