@@ -292,6 +292,13 @@ There are 26 chains. Chains 0 to 23 are on ``clk_core`` with 536 or 537 flops ea
 
 Only these two modes are timed. A capture cycle (``scan_en`` low with ``test_mode`` high) is covered by neither set of constraints.
 
+Spare cells
+-----------
+
+From release 2.0 the block carries spare cells for later changes in the metal layers alone. They stand in clusters on a grid of about 200 um, each with a mux-D scan flop with reset (four in the register file's area), two 2-input muxes, two nand2, two nor2, an and-or-invert and an or-and-invert gate, an xor2, two inverters, a buffer of drive 2, an antenna diode and its own tie cells, and in a small cluster of gates at the middle of each macro pin channel. Every spare input is tied low and every output left open. A spare flop's scan enable and reset are on their trees, its clock pin is tied low, and it is in no scan chain, so the scan chain view lists no spare. Their names begin with ``spare_`` and give the cluster's grid column and row or its channel (for example ``spare_c03_r07_nand_1``), and the build folder's spares.json maps every cluster and cell. The Gienah-EFC specification, section Spare cells, says how a change uses them.
+
+In run trial_2_0 there were 78 clusters with 1,397 cells and 69 flops (60 on ``clk_core``, 8 on ``clk_fab`` and 1 on ``clk_dl``), 2.9% of the placed cells. The spares do not change the function, the ports or the timing at the ports.
+
 Timing exceptions
 -----------------
 
