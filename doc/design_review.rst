@@ -386,3 +386,5 @@ Test names refer to the runs of the top-level testbench (``+test=NAME``) and to 
      - Run hold_stage.
 
 The review of release 1.2 found no fault in the following, each worked through concrete cases and, where marked, in a simulation of the patched register file: the count kept in the take cycle for every counter, the lane counters with several lanes in one cycle and a saturated counter (simulated); a snapshot in the take cycle; a configuration write, a second ``CLEAR`` write, a write in the cycle in which the held copy loads, and an injection, each meeting a clear; fabric and core resets at each point of the handshake (simulated); reads of ``ID``, ``CLEAR`` and 0x01C, and ``STATE`` bit 0; ``PROGRESS``, which is never cleared; each counter gate and the read data gate driving only their own registers, so that opening them changes no other register; the take enable that the ECO uses being the RTL's own; the scan order of the new flops and their hold in both modes on a placement estimate; the crossing of the new held bits, which cannot glitch into the counters; and that the RTL, the scripts and the constraints of release 1.1 are unchanged.
+
+The review of release 2.0 found no fault in the following, each worked through concrete cases on the trial placement with the spares and on release 1.1's routed layout: the spares against the structure, crossings, constrained, equivalence and LVS checks of the sign-off command, since a diode has no output, open outputs are no finding, a flop with a tied clock has no domain and an unmatched register alone fails no equivalence; gate-level and four-state simulation and scan shift; tie loads of at most 8; the spare flops' scan enable and reset on their trees; the 7-sink limit through the stray, split and macro leaf steps; the test for a macro between a leaf and its register on the bucket and queue geometry; the order of balancing, hold repair, antennas and detailed routing; and the timing and drain targets of release 2.0 against the requirements.
