@@ -966,3 +966,20 @@ proc check_leaf_sides {leaf_nets} {
     puts [format "no register across a macro from its leaf buffer; farthest %s at %.1f um" $farthest_pin \
         [microns $farthest]]
 }
+
+# Split clock nets over the fanout limit, and leaves over their sink count, by location
+proc split_full_clock_nets {} {
+    global clock_leaf_buffers clock_leaf_sinks clock_fanout
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster [lindex $clock_leaf_buffers 0]]
+    foreach {net leaf} [walk_clock_trees] {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            incr loads [$iterm isInputSignal]
+        }
+        set limit [expr {$leaf ? $clock_leaf_sinks : $clock_fanout}]
+        if {$loads > $limit} {
+            buffer_by_location $block $net $master $limit
+        }
+    }
+}

@@ -146,17 +146,7 @@ buffer_gate_outputs [lindex $clock_leaf_buffers 0]
 
 # Split the clock nets over the fanout limit, and leaves over their sink count
 # The tree builder leaves some small trees as one buffer driving all their sinks
-set leaf_master [[ord::get_db] findMaster [lindex $clock_leaf_buffers 0]]
-foreach {net leaf} [walk_clock_trees] {
-    set loads 0
-    foreach iterm [$net getITerms] {
-        incr loads [$iterm isInputSignal]
-    }
-    set limit [expr {$leaf ? $clock_leaf_sinks : $clock_fanout}]
-    if {$loads > $limit} {
-        buffer_by_location $block $net $leaf_master $limit
-    }
-}
+split_full_clock_nets
 
 # Move stray registers
 set leaf_nets [find_leaf_nets]
@@ -193,6 +183,10 @@ move_stray_sinks [find_leaf_nets] $clock_stray_distance
 # kept two registers 87 and 96 um from that spot, and the legalizer then put the buffer below the macro with the
 # registers above it, so the leaf took 800 um of wire around the macro and 147 ps at the typical corner.
 split_leaves_at_macros [find_leaf_nets]
+
+# Split again where a new leaf took the last room on its input net
+# One run left a tap's first buffer driving 9 leaves after such a split.
+split_full_clock_nets
 remove_idle_buffers
 detailed_placement
 check_leaf_sides [find_leaf_nets]
