@@ -2,7 +2,19 @@
 
 Gienah-EFC is the event formatter and compressor of a lightning imager's processing ASIC. It takes 40-bit events from four quadrant event detectors, stores each lane's frame in SRAM with SEC-DED protection, merges the four lanes of a finished frame into raster order, drops the weakest events when the frame would not fit the output queue, codes the rest in exponential-Golomb and Rice codes, and hands framed 32-bit words with a header, time code and CRC-16 to the downlink. It is one flat block, `gienah_efc`, in IHP SG13G2, with ten SRAM macros, closed at 140 MHz for a 15-year life with aging derates.
 
-Release 2.0 is in work and not made yet. It is a base-layer respin with exactly release 1.2's function: the RTL, testbench and reference model of release 1.2 with its patch folded in, laid out afresh from synthesis by release 1.1's flow, with about 1,400 spare cells in clusters over the standard-cell area so that later changes can be made in the metal layers alone. The same respin repairs hold after the clock leaf balancing in a stage of its own, builds every clock leaf with at most 7 sinks, and keeps each leaf buffer on the same side of every macro as its registers, which was the cause of the 147 ps clock-pin slew at the typical corner in releases 1.1 and 1.2 (runs/clock_leaf_sides.rst). Until release 2.0 is made, the layout figures below are release 1.2's.
+Release 2.0 is in work and not made yet. It is a base-layer respin with exactly release 1.2's function: the RTL, testbench and reference model of release 1.2 with its patch folded in, laid out afresh from synthesis by release 1.1's flow, with about 1,400 spare cells in clusters over the standard-cell area so that later changes can be made in the metal layers alone. The same respin repairs hold after the clock leaf balancing in a stage of its own, builds every clock leaf with at most 7 sinks, and keeps each leaf buffer on the same side of every macro as its registers, which was the cause of the 147 ps clock-pin slew at the typical corner in releases 1.1 and 1.2 (runs/clock_leaf_sides.rst). Until release 2.0 is made, the table of targets below is release 1.2's. Run full_2_0 took release 2.0's flow to GDS and failed sign-off on one clock net over the fanout limit, which the tree stage now avoids, and the release run is still to come (runs/release_2_0_trial.rst).
+
+| Target of release 2.0 | Aim | Run full_2_0 (not a release) |
+|---|---|---|
+| Sign-off | SIGNOFF PASS, every own check passing | SIGNOFF FAIL in electrical (one clock buffer driving 9 leaves, fixed in the flow since); 25 groups passed, DRC, coverage, mutants and the record not in that run; every own check passed, the spare check among them |
+| Setup, slow corner with the aging derate | +0.15 ns or more | +0.144 ns, one path whose last net runs round a macro |
+| Hold, both corners and modes | above 0 | +0.060 ns (fast), +0.144 ns (slow) |
+| Clock slew at every tree pin | at most 0.4 ns | 0.294 ns (slow) |
+| Clock-pin slew, typical corner | at most 140 ps | 79.6 ps (147 ps in release 1.2) |
+| Drain of a full frame | 1,073 cycles | 1,073 cycles |
+| Spares | about 2% of the placed cells, a leaf with room for every spare flop, utilization inside its check | 1,397 cells (2.9%), 69 flops each with a leaf within 100 um, 56.7% against 57% |
+| Hold cells | recorded against 85 (release 1.0) and 192 (release 1.1) in the routed repair | 203 in the routed repair, 179 in the new hold stage, 111 at global routing |
+
 
 Release 1.2 is commit 0250160, made by run release_1_2 (runs/release_1_2.rst). It added a clear of the core status counters (register `CLEAR` at 0x018, `ID` 0xEFC00002) as an ECO on the routed database of release 1.1, and gave SIGNOFF PASS with every own check passing. Release 1.1 is commit dc6306b, made by run release_1_1 (runs/release_1_1.rst), which gave every macro clock pin a clock leaf of its own. Release 1.0 is commit d05ed7c, made by run release_1_0 (runs/release_1_0.rst). The RTL was frozen at commit e660929, and with it the outline: a core of 1,638.72 by 2,290.68 um in a die of 1,668.48 by 2,313.36 um (3.860 mm2), which release 2.0 keeps.
 
@@ -50,11 +62,14 @@ Closed:
 - The reference model, the testbench (twelve runs on the RTL, the synthesized and the final netlist), coverage and mutants: on the RTL of release 2.0 the sign-off groups lock, design, bench, coverage and mutants pass (drain 1,073 cycles, 29 of 30 and 20 of 20 mutants), as `make ci` runs them.
 - Releases 1.2 (run release_1_2, commit 0250160), 1.1 (run release_1_1, commit dc6306b) and 1.0 (run release_1_0, commit d05ed7c), each made by `make signoff` from a clean checkout with SIGNOFF PASS, every own check passing, `signoff run --release` passing with nothing open, and its hand-off views.
 - Macro clocking, the repair on the routed database with its wire estimates, the clock-trunk check of the whole trunk rule, and the Liberty views with their supply pins, as in release 1.1.
-- The flow of release 2.0: spare insertion after the scan stitching (flow/spares.tcl), the hold stage after the leaf balancing (flow/hold.tcl, run hold_stage), leaves of at most 7 sinks kept on one side of every macro (run leaf_sides_tree), the spare check with its bad inputs (scripts/check_spares.tcl, make test-check-spares), and a sign-off goal of 140 ps for the typical clock-pin slew.
+- The flow of release 2.0: spare insertion after the scan stitching (flow/spares.tcl), the hold stage after the leaf balancing (flow/hold.tcl, runs hold_stage and trial_2_0), leaves of at most 7 sinks kept on one side of every macro, which took the typical clock-pin slew from 147 to 79.6 ps (runs leaf_sides_tree and full_2_0), the spare check with its bad inputs (scripts/check_spares.tcl, make test-check-spares, seen to fail on each on the global-route database of run trial_2_0), and a sign-off goal of 140 ps for the typical clock-pin slew.
 
 Open:
 
-- Release 2.0 is not made. Its trial to global routing is recorded in runs/release_2_0_trial.rst, and the release run (`make signoff` from a clean checkout with the lock applying, about 4 h 15 min), `make views`, the picture and `signoff run --release` are still to run. Until then no layout figure of release 2.0 is signed off, and the table above is release 1.2's.
+- Release 2.0 is not made. Its trial and full run are recorded in runs/release_2_0_trial.rst, and the release run (`make signoff` from a clean checkout with the lock applying, about 4 h 15 min), `make views`, the picture and `signoff run --release` are still to run. Until then no layout figure of release 2.0 is signed off.
+- The tree stage's second fanout split after the split at macros was tried on the tree stage alone; no routed layout has it yet.
+- Setup of run full_2_0 is +0.144 ns against the +0.15 ns aim at `u_bucket_store.read_select[0]` to `u_merge.transport_fixed[0]`, whose last net runs 1,029 um round a macro's end. The repair on the routed database estimates such nets straight over the macro and read that path at +0.251 ns.
+- The hold stage closes the hold that the leaf balancing leaves at global routing, but the routed repair of run full_2_0 still added 203 hold buffers against 192 in release 1.1 and 85 in release 1.0, since its setup pass moves hold below its 0.06 ns margin at about 230 endpoints.
 - Only about one clock leaf in ten is ungated, so some spare flops have no ungated leaf within the tree's stray distance of 100 um and can serve only a register that follows a nearby gate's enable, unless a longer clock wire is timed (review finding R20-7). In run trial_2_0, 16 of the 69 spare flops had none at global routing. The spare check reports the nearest ungated leaf of every flop.
 - Spares are 1,397 cells, 2.9% of the placed cells in run trial_2_0, against about 2% planned, because the grid covers every square with a fifth of its area in cell rows, and ten of those clusters lie where too few registers are for a flop and hold gates only. Five cells in the gaps between lane pairs lie up to about 194 um from a cluster, and cells at the ends of the output queue's channel up to about 192 um (R20-9).
 - The worst setup classes (merge select and decoder) stop at +0.288 ns in release 1.2 because the repair on the routed database aims at +0.25 ns and leaves a path above that alone.
