@@ -4,7 +4,7 @@ Gienah-EFC is the event formatter and compressor of a lightning imager's process
 
 Release 2.0 is in work and not made yet. It is a base-layer respin with exactly release 1.2's function: the RTL, testbench and reference model of release 1.2 with its patch folded in, laid out afresh from synthesis by release 1.1's flow, with about 1,400 spare cells in clusters over the standard-cell area so that later changes can be made in the metal layers alone. The same respin repairs hold after the clock leaf balancing in a stage of its own, builds every clock leaf with at most 7 sinks, and keeps each leaf buffer on the same side of every macro as its registers, which was the cause of the 147 ps clock-pin slew at the typical corner in releases 1.1 and 1.2 (runs/clock_leaf_sides.rst). Until release 2.0 is made, the table of targets below is release 1.2's. Run full_2_0 took release 2.0's flow to GDS and failed sign-off on one clock net over the fanout limit, which the tree stage now avoids, and the release run is still to come (runs/release_2_0_trial.rst).
 
-| Target of release 2.0 | Aim | Run full_2_0 (not a release) |
+| Target of release 2.0 | Aim | Run full_2_0 (flow of commit 5dbf544, not a release) |
 |---|---|---|
 | Sign-off | SIGNOFF PASS, every own check passing | SIGNOFF FAIL in electrical (one clock buffer driving 9 leaves, fixed in the flow since); 25 groups passed, DRC, coverage, mutants and the record not in that run; every own check passed, the spare check among them |
 | Setup, slow corner with the aging derate | +0.15 ns or more | +0.144 ns, one path whose last net runs round a macro |
