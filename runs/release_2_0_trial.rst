@@ -125,4 +125,6 @@ Three results were not as aimed:
 - Setup is +0.144 ns against the aim of +0.15 ns, at one path, ``u_bucket_store.read_select[0]`` to ``u_merge.transport_fixed[0]`` (the next is +0.253 ns). Its last net is 1,029 um of wire for about 490 um between the buffer above lane 1's macros and the flop in lane 1's pin channel, so it runs round a macro's end, as the clock leaves did. The repair on the routed database and its slew pass estimate such a net straight over the macro, and read the path at +0.237 and +0.251 ns, and the launch clock arrives 0.475 ns after the capture clock on it.
 - The hold stage closed the hold of the global routes (+0.002 ns slow and -0.012 ns fast on the routed database before its repair), but the routed repair still added 203 hold buffers. Its setup pass moved hold to -0.078 ns slow and -0.031 ns fast, and its hold margin of 0.06 ns takes in every endpoint below that. The count of hold cells therefore did not fall against release 1.1's 192, and the stage's own 179 come on top.
 
+``make -k test-own-checks`` on run full_2_0's final database (with the final database and GDS held as built, ``-o``) saw every own check fail on its bad input, the four spare check cases and the second clock slew case among them, except ``test-check-clock-slew``, whose weakened buffer still leaves its flops under 0.4 ns, as on releases 1.1 and 1.2 (a listed miss). The CI script passed on a clean clone of commit e965047 in 16 min 9 s.
+
 DRC was still running when this record was written; its result stands in the README.
