@@ -67,7 +67,7 @@ Closed:
 Open:
 
 - Release 2.0 is not made. Its trial and full run are recorded in runs/release_2_0_trial.rst, and the release run (`make signoff` from a clean checkout with the lock applying, about 4 h 15 min), `make views`, the picture and `signoff run --release` are still to run. Until then no layout figure of release 2.0 is signed off.
-- The tree stage's second fanout split after the split at macros was tried on the tree stage alone; no routed layout has it yet.
+- The tree stage's second fanout split after the split at macros was tried on the tree stage alone; no routed layout has it yet. tb/pending, the one list of open sign-off items, holds run full_2_0's electrical miss until a run with it passes.
 - Setup of run full_2_0 is +0.144 ns against the +0.15 ns aim at `u_bucket_store.read_select[0]` to `u_merge.transport_fixed[0]`, whose last net runs 1,029 um round a macro's end. The repair on the routed database estimates such nets straight over the macro and read that path at +0.251 ns.
 - The hold stage closes the hold that the leaf balancing leaves at global routing, but the routed repair of run full_2_0 still added 203 hold buffers against 192 in release 1.1 and 85 in release 1.0, since its setup pass moves hold below its 0.06 ns margin at about 230 endpoints.
 - Only about one clock leaf in ten is ungated, so some spare flops have no ungated leaf within the tree's stray distance of 100 um and can serve only a register that follows a nearby gate's enable, unless a longer clock wire is timed (review finding R20-7). In run trial_2_0, 16 of the 69 spare flops had none at global routing. The spare check reports the nearest ungated leaf of every flop.
