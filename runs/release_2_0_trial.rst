@@ -127,4 +127,4 @@ Three results were not as aimed:
 
 ``make -k test-own-checks`` on run full_2_0's final database (with the final database and GDS held as built, ``-o``) saw every own check fail on its bad input, the four spare check cases and the second clock slew case among them, except ``test-check-clock-slew``, whose weakened buffer still leaves its flops under 0.4 ns, as on releases 1.1 and 1.2 (a listed miss). The CI script passed on a clean clone of commit e965047 in 16 min 9 s.
 
-DRC was still running when this record was written; its result stands in the README.
+The whole sign-off run on the same layout ended ``SIGNOFF FAIL gienah_efc (not signed off): 28 passed; failed: electrical, record``. DRC passed with the kit's extra rules (4,888 s), and so did coverage and mutants. The record failed because runs/signoff.csv still holds release 1.1's figures, which the release run records afresh.

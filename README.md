@@ -6,7 +6,7 @@ Release 2.0 is in work and not made yet. It is a base-layer respin with exactly 
 
 | Target of release 2.0 | Aim | Run full_2_0 (flow of commit 5dbf544, not a release) |
 |---|---|---|
-| Sign-off | SIGNOFF PASS, every own check passing | SIGNOFF FAIL in electrical (one clock buffer driving 9 leaves, fixed in the flow since); 25 groups passed, DRC, coverage, mutants and the record not in that run; every own check passed, the spare check among them |
+| Sign-off | SIGNOFF PASS, every own check passing | SIGNOFF FAIL, 28 groups passed with DRC and LVS; failed electrical (one clock buffer driving 9 leaves, fixed in the flow since) and record (runs/signoff.csv still release 1.1's); every own check passed, the spare check among them |
 | Setup, slow corner with the aging derate | +0.15 ns or more | +0.144 ns, one path whose last net runs round a macro |
 | Hold, both corners and modes | above 0 | +0.060 ns (fast), +0.144 ns (slow) |
 | Clock slew at every tree pin | at most 0.4 ns | 0.294 ns (slow) |
@@ -67,7 +67,7 @@ Closed:
 Open:
 
 - Release 2.0 is not made. Its trial and full run are recorded in runs/release_2_0_trial.rst, and the release run (`make signoff` from a clean checkout with the lock applying, about 4 h 15 min), `make views`, the picture and `signoff run --release` are still to run. Until then no layout figure of release 2.0 is signed off.
-- The tree stage's second fanout split after the split at macros was tried on the tree stage alone; no routed layout has it yet. tb/pending, the one list of open sign-off items, holds run full_2_0's electrical miss until a run with it passes.
+- The tree stage's second fanout split after the split at macros was tried on the tree stage alone; no routed layout has it yet. tb/pending, the one list of open sign-off items, holds run full_2_0's electrical and record misses until a run passes them.
 - Setup of run full_2_0 is +0.144 ns against the +0.15 ns aim at `u_bucket_store.read_select[0]` to `u_merge.transport_fixed[0]`, whose last net runs 1,029 um round a macro's end. The repair on the routed database estimates such nets straight over the macro and read that path at +0.251 ns.
 - The hold stage closes the hold that the leaf balancing leaves at global routing, but the routed repair of run full_2_0 still added 203 hold buffers against 192 in release 1.1 and 85 in release 1.0, since its setup pass moves hold below its 0.06 ns margin at about 230 endpoints.
 - Only about one clock leaf in ten is ungated, so some spare flops have no ungated leaf within the tree's stray distance of 100 um and can serve only a register that follows a nearby gate's enable, unless a longer clock wire is timed (review finding R20-7). In run trial_2_0, 16 of the 69 spare flops had none at global routing. The spare check reports the nearest ungated leaf of every flop.
