@@ -91,7 +91,6 @@ module efc_regs
     logic        held_load;
     logic        awake;
     logic        selected;
-    logic        ready_before;
 
     logic        write_phase;
     logic [2:0]  write_index;
@@ -105,31 +104,32 @@ module efc_regs
     logic        snapshot_ack;
     logic        core_alive;
 
-    // synchronize the core's levels
+    // Synchronize the core's levels without the fabric reset. A fabric reset leaves these levels as they are, and
+    // a reset copy would show stale values for two cycles after the bus side is let go.
     efc_sync u_config_ack_sync (
         .clk      (clk_fab),
-        .rst_n    (fab_rst_n),
+        .rst_n    (1'b1),
         .async_in (config_ack),
         .sync_out (config_ack_fab)
     );
 
     efc_sync u_config_valid_sync (
         .clk      (clk_fab),
-        .rst_n    (fab_rst_n),
+        .rst_n    (1'b1),
         .async_in (cfg_valid),
         .sync_out (config_valid_fab)
     );
 
     efc_sync u_core_alive_sync (
         .clk      (clk_fab),
-        .rst_n    (fab_rst_n),
+        .rst_n    (1'b1),
         .async_in (core_alive),
         .sync_out (core_alive_fab)
     );
 
     efc_sync u_snapshot_ack_sync (
         .clk      (clk_fab),
-        .rst_n    (fab_rst_n),
+        .rst_n    (1'b1),
         .async_in (snapshot_ack),
         .sync_out (snapshot_ack_fab)
     );
@@ -230,17 +230,11 @@ module efc_regs
     end
 
     // The selection of the data phase has no reset, so that the slave still knows after a fabric reset whether the
-    // master waits on it for a transfer whose address phase was lost.
-    // A reset that asserts during an address phase pulls hready low before the edge, after the master has seen it
-    // high. The address phase still counts as taken when the data phase begun at the previous edge was idle or this
-    // slave's, because only the reset can then hold hready low.
+    // master waits on it for a transfer whose address phase ended during the reset.
     always_ff @(posedge clk_fab) begin
         if (ahb_hready) begin
             selected <= ahb_hsel && ahb_htrans[1];
-        end else if (ready_before && ahb_hsel && ahb_htrans[1]) begin
-            selected <= 1'b1;
         end
-        ready_before <= ahb_hready && (ahb_hsel || !ahb_htrans[1]);
     end
 
     // read the fabric registers, with a write of the same edge already applied
@@ -366,10 +360,13 @@ module efc_regs
                 cfg.code <= held_settings.code;
                 cfg.event_budget <= held_settings.event_budget;
                 cfg.lane_grace <= held_settings.lane_grace;
-                cfg.inject_lane <= held_settings.inject_lane;
-                cfg.inject_bit_a <= held_settings.inject_bit_a;
-                cfg.inject_bit_b <= held_settings.inject_bit_b;
-                cfg.inject_two <= held_settings.inject_two;
+                // Load the injection fields only with an arming, so that a later copy never changes an armed one
+                if (held_settings.inject_arm) begin
+                    cfg.inject_lane <= held_settings.inject_lane;
+                    cfg.inject_bit_a <= held_settings.inject_bit_a;
+                    cfg.inject_bit_b <= held_settings.inject_bit_b;
+                    cfg.inject_two <= held_settings.inject_two;
+                end
                 cfg.inject_toggle <= cfg.inject_toggle ^ held_settings.inject_arm;
                 cfg_valid <= 1'b1;
                 config_ack <= 1'b1;
