@@ -216,7 +216,7 @@ Resets
 
 Each domain has its own active-low reset (``rst_core_n``, ``rst_fab_n``, ``rst_dl_n``). A reset acts asynchronously when it falls and is released through a two-flop synchronizer of its domain, so the domain's logic leaves reset on the second rising clock edge after the pin rises. The resets therefore need no timing relation to the clocks. Hold each reset low for at least 250 ns, ten periods of ``clk_dl``, the slowest clock, with the clocks running. That covers the two-stage synchronizers of every domain that the reset must reach. In mode func the path from each reset pin to its synchronizer is bounded to 7.142 ns and removal is not checked (see Timing exceptions).
 
-While a domain is in reset, its ports accept nothing. ``laneK_ready`` and ``dl_valid`` are low, and ``ahb_hreadyout`` is low, so no bus transfer completes. ``laneK_ready`` stays low for two ``clk_core`` cycles after ``rst_core_n`` rises. An AHB-Lite access whose address phase ends while ``rst_fab_n`` is low or in the two ``clk_fab`` cycles after it rises gets an ERROR response. The core takes no frame strobe until it holds a configuration, at most 2 us after the last reset ends while ``clk_fab`` runs. The effects of one domain's reset on the others are given in the specification, section Resets, and the bus responses in the interface description, section Responses.
+While a domain is in reset, its ports accept nothing. ``laneK_ready`` and ``dl_valid`` are low, and ``ahb_hreadyout`` is low, so no bus transfer completes. ``laneK_ready`` is low at the first three rising ``clk_core`` edges after ``rst_core_n`` rises (see the interface description, section Event lanes). An AHB-Lite access whose address phase ends while ``rst_fab_n`` is low or in the two ``clk_fab`` cycles after it rises gets an ERROR response. The core takes no frame strobe until it holds a configuration, at most 2 us after the last reset ends while ``clk_fab`` runs. The effects of one domain's reset on the others are given in the specification, section Resets, and the bus responses in the interface description, section Responses.
 
 In run release_1_2 the project's reset check simulated the RTL of release 1.2 in four states with every clock running and a 300 ns reset, and found ``laneK_ready``, ``dl_valid``, ``dl_last``, ``ahb_hreadyout`` and ``ahb_hresp`` known at every rising edge of their clocks from 250 ns on (3,950 samples). The final netlist was not simulated for this.
 

@@ -95,7 +95,9 @@ Every output is driven by a flop, except ``scan_out`` in shift. The block accept
 Event lanes
 -----------
 
-A transfer takes place at a rising edge of ``clk_core`` where ``laneK_valid`` and ``laneK_ready`` are both high. The source may raise valid at any time and must hold valid and data until the transfer. ``laneK_ready`` can fall in the cycle after a transfer and can stay low for as long as the lane's writer waits for a bank. It is low while the core is in reset and for two cycles after.
+A transfer takes place at a rising edge of ``clk_core`` where ``laneK_valid`` and ``laneK_ready`` are both high. The source may raise valid at any time and must hold valid and data until the transfer. ``laneK_ready`` is low whenever the lane FIFO, with the transfers in flight, could fill: while the writer waits for a bank, and for a cycle after a forced close at full rate. It can fall without a transfer.
+
+``laneK_ready`` is low while the core is in reset. It is low at the first three rising ``clk_core`` edges after ``rst_core_n`` rises, so the first transfer can take place at the fourth.
 
 The frame of a transfer is decided by the strobes taken at or before the edge at which it is accepted:
 
@@ -103,9 +105,10 @@ The frame of a transfer is decided by the strobes taken at or before the edge at
 * a lane still open on the previous frame keeps it for ``LANE_GRACE`` ready-high edges counted from E, then closes it by force and opens the new frame;
 * a lane that closes frame n opens frame n+1 in the next cycle if strobe n+1 has been taken;
 * a marker accepted at the same edge as a strobe closes the lane's open frame first, and the lane then opens the new frame;
+* a marker accepted at the strobe's edge by a closed lane is an early marker, and the lane opens the new frame;
 * events accepted while the lane is closed are discarded, and markers accepted then are early markers.
 
-Strobes are taken only after the core holds a configuration, which is at most 2 us after the last reset ends while ``clk_fab`` runs. A strobe is skipped, with no frame opened and no frame number used, when four frames are already waiting for their drain to start. Strobes must be at least 16 ``clk_core`` cycles apart.
+Strobes are taken only after the core holds a configuration, which is at most 2 us after the last reset ends while ``clk_fab`` runs. Earlier strobes are ignored and not counted. A strobe is skipped, with no frame opened and no frame number used, when four frames are already waiting for their drain to start. Strobes must be at least 16 ``clk_core`` cycles apart.
 
 Merge order across lanes is row first, then column. Two events with equal row and column from different lanes leave in lane order, lane 0 first.
 
@@ -156,7 +159,7 @@ The registers are 32 bits wide at word addresses. Only 32-bit transfers (``hsize
      - ``INJECT``
      - read and write
      - 0x00000000
-     - [1:0] lane, [13:8] first bit, [21:16] second bit, [24] flip the second bit too; writing bit 31 as 1 arms one injection (bit 31 reads as zero)
+     - [1:0] lane, [13:8] first bit, [21:16] second bit, [24] flip the second bit too; writing bit 31 as 1 arms one injection (bit 31 reads as zero); a second bit equal to the first flips that bit once
    * - 0x014
      - ``STATE``
      - read
@@ -201,11 +204,11 @@ The registers are 32 bits wide at word addresses. Only 32-bit transfers (``hsize
      - ``PROGRESS``
      - read, core
      - 0
-     - [15:0] number of the latest frame whose strobe was taken, [31:16] number of the next frame to drain
+     - [15:0] number of the latest frame whose strobe was taken, [31:16] number of the next frame whose drain has not started
 
-This description is of release 1.2, which adds ``CLEAR`` and reads ``ID`` as 0xEFC00002. Releases 1.0 and 1.1 read ``ID`` as 0xEFC00001 and have no ``CLEAR``, so they answer 0x018 with ERROR like any unmapped address. Read ``ID`` before you use ``CLEAR`` on a block whose release you do not know.
+This description is of release 2.0, which reads ``ID`` as 0xEFC00002 as release 1.2 does. Release 1.2 added ``CLEAR``. Releases 1.0 and 1.1 read ``ID`` as 0xEFC00001 and have no ``CLEAR``, so they answer 0x018 with ERROR like any unmapped address. Read ``ID`` before you use ``CLEAR`` on a block whose release you do not know.
 
-``K_RICE`` and ``BIN_SHIFT`` written above 11 are stored as 11. ``EVENT_BUDGET`` is taken from bits [10:0] of the written word, and a value above 1,024 is stored as 1,024. In ``INJECT`` a bit number of 48 or more flips nothing. The lane and bits of an injection are those held when the arming write reaches the core, so write ``INJECT`` again only after the injection has acted. ``LANE_GRACE`` is taken when a grace period starts. Bits 39:0 of a bucket word are the event and bits 47:40 its check bits, so one flipped bit is corrected and two are uncorrectable.
+``K_RICE`` and ``BIN_SHIFT`` written above 11 are stored as 11. ``EVENT_BUDGET`` is taken from bits [10:0] of the written word, and a value above 1,024 is stored as 1,024. In ``INJECT`` a bit number of 48 or more flips nothing. The lane and bits of an injection are those held when the arming write reaches the core. A later write that arms nothing changes no armed injection, and one that arms again replaces it. ``LANE_GRACE`` is taken when a grace period starts. Bits 39:0 of a bucket word are the event and bits 47:40 its check bits, so one flipped bit is corrected and two are uncorrectable.
 
 The counters behind the ``read, core`` registers are 16 bits and saturate at 0xFFFF. A core reset clears all of them, and ``CLEAR`` clears the pairs that you choose (see `Counter clear`_). Counts of several lanes in one cycle are all added.
 
@@ -228,7 +231,7 @@ Responses
    * - a transfer to this slave whose address phase ended while ``rst_fab_n`` was asserted or in the two ``clk_fab`` cycles after it rose
      - ERROR, given in the first two cycles after the slave leaves reset
 
-The record of the last address phase is a flop without reset. At the first power-up, if ``ahb_hready`` stays low through the whole reset (a bus with this slave alone), its start value is unknown and the slave can give one ERROR response on the idle bus right after the reset, which no transfer receives. A reset that asserts inside an address cycle, after the master has seen ``ahb_hready`` high, counts that address phase as taken, so it ends with ERROR.
+The record of the last address phase is a flop without reset. At the first power-up, if ``ahb_hready`` stays low through the whole reset (a bus with this slave alone), its start value is unknown and the slave can give one ERROR response on the idle bus right after the reset, which no transfer receives. An address phase to this slave that ends while ``rst_fab_n`` is low gets the ERROR after the reset. One that the reset holds, because ``ahb_hready`` is low at its edge, ends after the reset and is handled normally.
 
 An ERROR response is the usual two cycles, ``ahb_hresp`` high with ``ahb_hreadyout`` low and then high. Write data is taken in the data phase. A read returns the register's value including a write whose data phase ends with the read's address phase, so a read that directly follows a write to the same register returns the value as stored, with clamped fields clamped. ``CLEAR`` and bit 31 of ``INJECT`` are the exceptions. They read as zero whatever was written, so a read never shows an armed clear or injection. ``STATE`` bit 0 reads as 1 directly after a configuration write or a ``CLEAR`` write. The core registers return the core's value at the snapshot.
 
@@ -273,7 +276,7 @@ Where requests meet
    * - the queue full and the code FIFO almost full together
      - one stall, released when both have cleared
    * - a lane transfer in the first cycle after ``rst_core_n`` ends
-     - not accepted, because ready is low for two cycles after the reset
+     - not accepted, because ready is low at the first three rising edges after the reset (see `Event lanes`_)
    * - an AHB access in the first cycle after ``rst_fab_n`` rises, with ``ahb_hready`` driven by this slave's ``ahb_hreadyout`` (a bus with this slave alone, or this slave's data phase before the reset)
      - the address phase is held while ``ahb_hreadyout`` is low and ends once the slave has left reset, so the access is handled as at any other time (OKAY for a valid access). A ``CLEAR`` write made this way acts, with the transfer after the default configuration.
    * - an AHB access in the first cycle after ``rst_fab_n`` rises, with ``ahb_hready`` high from another slave or an idle bus
@@ -302,6 +305,8 @@ Where requests meet
      - the clear acts if its request had already reached the core's synchronizer, which it does within about one core cycle of the held copy's load, and is dropped otherwise; either every chosen counter is cleared or none is
    * - a fabric reset after the core has taken a clear
      - the clear has acted
+   * - a fabric reset while the core holds an armed injection
+     - the injection stays armed with its own lane and bits and acts on the chosen lane's next stored event; one armed and not yet in the held copy is dropped
    * - the configuration sent after a fabric reset
      - the default configuration, with no clear, because the working copy returns to its defaults. A ``CLEAR`` write accepted after the reset goes with a later transfer.
    * - the held copy that the core takes after a core reset

@@ -237,8 +237,8 @@ Resets
      - Lanes close and hold ready low, buckets, histograms, frames and core status counters are cleared, and the configuration returns to its defaults until the configuration handshake has run again. Frame numbers restart at 0 with the first strobe after that.
      - A core status read ends with an ERROR response while the core is in reset, and configuration registers keep their values. A handed frame not yet taken by the downlink side is dropped, or sent whole if the handover had already been sampled. A frame being sent is finished.
    * - ``rst_fab_n``
-     - Registers return to their defaults and ``ahb_hreadyout`` is held low, so no transfer completes. A flop without reset records whether the last address phase on the bus selected this slave. If it did when the reset ends, the slave gives that transfer the two-cycle ERROR response, because its address was lost during the reset.
-     - The core receives the default configuration through the handshake and applies it to frames opened after that. Frames in flight are not disturbed.
+     - Registers return to their defaults and ``ahb_hreadyout`` is held low, so no transfer completes. A flop without reset records whether the last address phase that ended on the bus, at an edge with ``ahb_hready`` high, selected this slave. If it did when the reset ends, the slave gives that transfer the two-cycle ERROR response, because its address was lost during the reset.
+     - The core keeps its configuration and takes strobes with it until the default configuration arrives. The core receives the default configuration through the handshake and applies it to frames opened after that. Frames in flight are not disturbed, and an armed injection stays armed with its own lane and bits.
    * - ``rst_dl_n``
      - ``dl_valid`` is held low and the frame being read is dropped.
      - The core sees the bank as free once the held level falls. Handed frames are sent after the reset, older first.
@@ -495,9 +495,9 @@ When a change is laid out as an ECO on a release's routed database, no stage bef
      - a change request of the instrument's software, which must clear the core status counters at the start of an observation without a core reset, because a core reset drops the frames in flight
      - ECO on the routed database of release 1.1 (commit dc6306b), with the RTL change as a patch on rtl/efc_regs.sv and patches for the testbench and the reference model, at commit 0250160
    * - 2.0
-     - none: rtl/ holds release 1.2's RTL, with its patch folded in, and tb/ and model/ its testbench and reference model
-     - the base-layer respin with spare cells (see `Release 2.0`_), laid out afresh from this RTL
-     - the flow of release 1.1 from synthesis, with the spare cells and the hold stage
+     - release 1.2's RTL with its patch folded in, and four mends: the register file records an address phase only at an edge with ``ahb_hready`` high; the fabric side's synchronizers of the core's levels (configuration acknowledge and valid, core out of reset, snapshot acknowledge) have no fabric reset; the core loads the injection fields only from a copy that arms an injection; a lane closes at one edge every frame whose grace has run out, two at most
+     - failing tests on the RTL of release 1.2: an IDLE or BUSY data phase held through a fabric reset got the two-cycle ERROR; a core register read in the first cycles after a fabric reset got ERROR while the core ran; the default configuration after a fabric reset changed the lane and bits of an armed injection; with ``LANE_GRACE`` = 0 the second frame due at one catch-up edge closed an edge late and took a transfer of the next frame
+     - the base-layer respin with spare cells (see `Release 2.0`_), laid out afresh from this RTL by the flow of release 1.1 from synthesis, with the spare cells and the hold stage
 
 Counter clear
 -------------
@@ -540,7 +540,7 @@ Every other limit of this specification applies to release 1.2 as it did to rele
 Release 2.0
 -----------
 
-Release 2.0 is a base-layer respin. It carries exactly release 1.2's function, laid out afresh from synthesis by the flow of release 1.1 with the spare cells above, and it is signed off as the level ``gienah_efc`` under the same locked limits and the outline of release 1.0, with no ``[frozen]`` table because every cell is placed anew. Two known weaknesses of the flow are fixed at their cause in the same respin, because the clock tree and the hold repair are rebuilt anyway.
+Release 2.0 is a base-layer respin. It carries release 1.2's function with the four mends listed under `RTL freeze`_, laid out afresh from synthesis by the flow of release 1.1 with the spare cells above, and it is signed off as the level ``gienah_efc`` under the same locked limits and the outline of release 1.0, with no ``[frozen]`` table because every cell is placed anew. Two known weaknesses of the flow are fixed at their cause in the same respin, because the clock tree and the hold repair are rebuilt anyway.
 
 First, the leaf balancing at global routing used to follow that stage's hold repair, and the hold that its delay cells moved was left to the repair on the routed database. The balanced database is now saved, and a stage of its own repairs hold on it (see `Macro clocks`_).
 
