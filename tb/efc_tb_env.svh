@@ -1014,7 +1014,7 @@ class efc_tb_env;
             fail($sformatf("%s: %0d words differ from the expected %0d words", name, count, expected_count));
     endfunction
 
-    // AHB-Lite master, driven on the falling edge of clk_fab
+    // AHB-Lite master, driven on the falling edge of clk_fab and sampled at the rising edge
 
     ahb_request_t ahb_requests [$];
     logic [31:0] ahb_results [$];
@@ -1050,11 +1050,15 @@ class efc_tb_env;
         int waits = 0;
         int guard = 0;
         bit error_first = 1'b0;
+        logic ready;
+        logic response;
+        logic [31:0] read_data;
         ahb_results.delete();
         ahb_result_errors.delete();
         ahb_result_waits.delete();
         @(negedge bus.clk_fab);
         while (1) begin
+            // drive the address and write data phases
             if (data >= 0) stimulus.ahb_hwdata = ahb_requests[data].write ? ahb_requests[data].data : random_word();
             if (next < ahb_requests.size()) begin
                 stimulus.ahb_hsel = ahb_requests[next].select;
@@ -1070,13 +1074,23 @@ class efc_tb_env;
                 stimulus.ahb_haddr = 12'(random_word());
                 stimulus.ahb_hwrite = 1'b0;
             end
-            if (bus_hready() === 1'b1) begin
+
+            // Sample HREADY and the response as the slave presents them at the rising edge, before the edge's
+            // nonblocking updates. A fabric reset can pull ahb_hreadyout low after the falling edge, and the
+            // phases must then be held through it.
+            @(posedge bus.clk_fab);
+            ready = bus_hready();
+            response = bus.ahb_hresp;
+            read_data = bus.ahb_hrdata;
+
+            // end the phases or count a wait state
+            if (ready === 1'b1) begin
                 if (data >= 0) begin
-                    if (bus.ahb_hresp === 1'b1 && !error_first) fail("ERROR response without its first cycle");
-                    ahb_results.push_back(bus.ahb_hrdata);
-                    ahb_result_errors.push_back(bus.ahb_hresp === 1'b1);
+                    if (response === 1'b1 && !error_first) fail("ERROR response without its first cycle");
+                    ahb_results.push_back(read_data);
+                    ahb_result_errors.push_back(response === 1'b1);
                     ahb_result_waits.push_back(waits);
-                end else if (bus.ahb_hresp === 1'b1) begin
+                end else if (response === 1'b1) begin
                     ahb_unsolicited++;
                 end
                 error_first = 1'b0;
@@ -1089,7 +1103,7 @@ class efc_tb_env;
                 end
             end else begin
                 if (error_first && stimulus.rst_fab_n) fail("ERROR response longer than two cycles");
-                error_first = bus.ahb_hresp === 1'b1;
+                error_first = response === 1'b1;
                 waits++;
                 guard++;
                 if (guard > 3000) begin
@@ -1097,7 +1111,6 @@ class efc_tb_env;
                     break;
                 end
             end
-            @(posedge bus.clk_fab);
             if (data < 0 && next >= ahb_requests.size()) break;
             @(negedge bus.clk_fab);
         end

@@ -963,6 +963,7 @@ class efc_tb_tests extends efc_tb_env;
     task foreign_ready_access(bit write, logic [11:0] address, logic [31:0] data);
         int waits = 0;
         bit error_first = 1'b0;
+        logic ready;
         stimulus.hready_override = 1'b1;
         stimulus.hready_forced = 1'b1;
         @(negedge bus.clk_fab);
@@ -976,17 +977,20 @@ class efc_tb_tests extends efc_tb_env;
         stimulus.ahb_htrans = 2'b00;
         stimulus.ahb_hwdata = data;
         stimulus.hready_override = 1'b0;
-        while (bus.ahb_hreadyout !== 1'b1 && waits < 200) begin
+
+        // end the data phase at the first rising edge with HREADY high
+        while (1) begin
+            @(posedge bus.clk_fab);
+            ready = bus_hready();
+            ahb_last_error = bus.ahb_hresp === 1'b1;
+            ahb_last_data = bus.ahb_hrdata;
+            if (ready === 1'b1 || waits >= 200) break;
             if (error_first && stimulus.rst_fab_n) fail("ERROR response longer than two cycles");
-            error_first = bus.ahb_hresp === 1'b1;
+            error_first = ahb_last_error;
             waits++;
-            @(negedge bus.clk_fab);
         end
-        ahb_last_error = bus.ahb_hresp === 1'b1;
-        ahb_last_data = bus.ahb_hrdata;
-        if (waits >= 200) fail("transfer after a foreign HREADY never completes");
+        if (ready !== 1'b1) fail("transfer after a foreign HREADY never completes");
         if (ahb_last_error && !error_first) fail("ERROR response without its first cycle");
-        @(posedge bus.clk_fab);
     endtask
 
     task run_regs();
@@ -1548,6 +1552,7 @@ class efc_tb_tests extends efc_tb_env;
         logic [31:0] value;
         int first;
         int second;
+        int unsolicited;
         start_run();
 
         note("configuration handshake: core reset in each cycle");
@@ -1594,8 +1599,11 @@ class efc_tb_tests extends efc_tb_env;
         check_sweep("snapshot and core reset", first, second, "ERROR", "OKAY");
 
         note("status snapshot: fab reset in each cycle");
+        first = 0;
+        second = 0;
         frame_burst(1, 10, 60);
         for (int delay = 0; delay < 14; delay++) begin
+            unsolicited = ahb_unsolicited;
             fork
                 ahb_single(1'b0, ADDRESS_FRAMES);
                 begin
@@ -1604,10 +1612,18 @@ class efc_tb_tests extends efc_tb_env;
                     pulse_fab_reset();
                 end
             join
+            if (ahb_last_error) first++;
+            else second++;
             if (!ahb_last_error && ahb_last_data !== 32'h1)
                 fail($sformatf("snapshot cut by a fab reset returned %08h", ahb_last_data));
+
+            // An address phase held through the reset has not ended, so no ERROR may come before its own response
+            if (ahb_unsolicited != unsolicited)
+                fail($sformatf("ERROR response on the idle bus around a fab reset at step %0d of a read", delay));
+
             ahb_check(ADDRESS_FRAMES, 32'h1, "after the snapshot cut by a fab reset");
         end
+        check_sweep("snapshot and fab reset", first, second, "ERROR", "OKAY");
         settle();
 
         crossings_clear();
