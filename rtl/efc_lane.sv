@@ -35,7 +35,7 @@ module efc_lane
     output logic               order_error,
     output logic               overflow,
     output logic               discarded,
-    output logic               forced_close,
+    output logic [1:0]         forced_close,
     output logic               early_marker
 );
 
@@ -56,6 +56,7 @@ module efc_lane
         logic        forced;
         logic        early;
         logic [7:0]  errors;
+        logic        passed;
     } record_t;
 
     // Register the pins
@@ -129,6 +130,7 @@ module efc_lane
     logic        waiting;
     logic [15:0] grace_base;
     logic        force_before;
+    logic        force_next;
     logic        force_after;
     logic        open_before;
     logic        event_new;
@@ -162,6 +164,12 @@ module efc_lane
     assign force_before = waiting & ~marker & (grace_base == 16'd0);
     assign force_after = waiting & ~marker & ~force_before & arrival_ready & (grace_base == 16'd1);
 
+    // Close the frame that a forced close opens at the same edge, if its grace is zero and the strobe after it is
+    // taken. A frame whose grace ran out at opening was opened one edge earlier with at most two strobes ahead, so a
+    // third close never falls due at that edge.
+    assign force_next = lane_open & behind & ~marker & (grace_left == 16'd0) & (ahead[1] | strobe)
+                      & (cfg.lane_grace == 16'd0);
+
     // Decide the frame of an event
     assign open_before = (~lane_open & strobe) | force_before;
     assign event_new = event_in & open_before;
@@ -183,9 +191,10 @@ module efc_lane
     assign close_now = close_marker | close_forced;
     assign open_now = (~lane_open & strobe) | (close_now & waiting);
 
-    // A frame whose strobe came while the lane was behind takes the code kept at that strobe
-    assign next_frame = lane_open ? lane_frame + 16'd1 : strobe_frame;
-    assign next_code = behind ? frame_codes[next_frame[1:0]] : frame_code;
+    // A frame whose strobe came while the lane was behind takes the code kept at that strobe. A second close
+    // always ends on the frame of the last strobe, so that frame takes the strobe's number and code directly.
+    assign next_frame = (~lane_open | force_next) ? strobe_frame : lane_frame + 16'd1;
+    assign next_code = (behind & ~force_next) ? frame_codes[2'(lane_frame[1:0] + 2'd1)] : frame_code;
     assign lane_code = frame_codes[lane_frame[1:0]];
 
     assign count_after = frame_count + {8'd0, store_current};
@@ -197,6 +206,7 @@ module efc_lane
         closing.forced = close_forced;
         closing.early = frame_early;
         closing.errors = errors_after;
+        closing.passed = force_next;
     end
 
     // Keep the code of every strobe, since the lane may open its frame later
@@ -215,7 +225,7 @@ module efc_lane
         if (!rst_n) begin
             ahead <= '0;
         end else begin
-            ahead <= ahead + {1'b0, strobe} - {1'b0, open_now};
+            ahead <= ahead + {1'b0, strobe} - {1'b0, open_now} - {1'b0, force_next};
         end
     end
 
@@ -273,13 +283,13 @@ module efc_lane
             order_error <= 1'b0;
             overflow <= 1'b0;
             discarded <= 1'b0;
-            forced_close <= 1'b0;
+            forced_close <= 2'd0;
             early_marker <= 1'b0;
         end else begin
             order_error <= order_now;
             overflow <= overflow_now;
             discarded <= event_discard;
-            forced_close <= close_forced;
+            forced_close <= {force_next, close_forced & ~force_next};
             early_marker <= early_now;
         end
     end
@@ -345,17 +355,33 @@ module efc_lane
         end
     end
 
-    // Queue closed frames until their last word is written
+    // Queue closed frames until their last word is written. The second close of an edge is kept as the passed flag
+    // of the first one's entry and published after it, so four entries still hold every frame that can wait.
 
     record_t              record_entry [RECORDS];
+    record_t              record_stored;
     record_t              record_head;
     logic [1:0]           record_write;
     logic [1:0]           record_read;
     logic [2:0]           record_count;
     logic                 record_filled;
+    logic                 record_second;
+    logic                 record_done;
 
-    assign record_head = record_entry[record_read];
+    assign record_stored = record_entry[record_read];
     assign record_filled = (record_count != 3'd0);
+
+    // Present the passed frame as empty and closed by force
+    always_comb begin
+        record_head = record_stored;
+        if (record_second) begin
+            record_head.frame = record_stored.frame + 16'd1;
+            record_head.count = '0;
+            record_head.forced = 1'b1;
+            record_head.early = 1'b0;
+            record_head.errors = '0;
+        end
+    end
 
     // Write events into the bank of their frame
 
@@ -373,6 +399,7 @@ module efc_lane
     assign bank_busy = target_bank ? bank_status[1].closed : bank_status[0].closed;
     assign frame_complete = record_filled & (written == record_head.count);
     assign do_close = frame_complete & ~bank_busy;
+    assign record_done = do_close & (record_second | ~record_head.passed);
     assign do_write = length_valid & ~frame_complete & ~bank_busy;
     assign advance = ~length_valid | do_write;
     assign pop = advance & fifo_filled;
@@ -390,10 +417,19 @@ module efc_lane
                 record_entry[record_write] <= closing;
                 record_write <= record_write + 2'd1;
             end
-            if (do_close) begin
+            if (record_done) begin
                 record_read <= record_read + 2'd1;
             end
-            record_count <= record_count + {2'd0, close_now} - {2'd0, do_close};
+            record_count <= record_count + {2'd0, close_now} - {2'd0, record_done};
+        end
+    end
+
+    // Step to the passed frame after the first close of its entry
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            record_second <= 1'b0;
+        end else if (do_close) begin
+            record_second <= record_head.passed & ~record_second;
         end
     end
 

@@ -27,7 +27,7 @@ module efc_regs
     input  logic             uncorrectable,
     input  logic             dropped,
     input  logic             truncated,
-    input  logic [LANES-1:0] forced_close,
+    input  logic [LANES-1:0][1:0] forced_close,
     input  logic [LANES-1:0] early_marker,
     input  logic [LANES-1:0] order_error,
     input  logic [LANES-1:0] overflow,
@@ -411,6 +411,18 @@ module efc_regs
         end
     endfunction
 
+    // Widen the forced-close sum, since each lane can close two frames by force at one edge
+    logic [3:0]  forced_added;
+    logic [16:0] forced_sum;
+
+    always_comb begin
+        forced_added = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            forced_added = forced_added + {2'd0, forced_close[lane]};
+        end
+        forced_sum = {1'b0, forced_count} + {13'd0, forced_added};
+    end
+
     always_ff @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
             frames_count <= '0;
@@ -445,7 +457,8 @@ module efc_regs
                 truncated_count <= cleared_or_added(clear_now[CLEAR_LOSS], truncated_count, {2'd0, truncated});
             end
             if ((forced_close != '0) || clear_now[CLEAR_MARKERS]) begin
-                forced_count <= cleared_or_added(clear_now[CLEAR_MARKERS], forced_count, lanes_set(forced_close));
+                forced_count <= clear_now[CLEAR_MARKERS] ? {12'd0, forced_added}
+                              : forced_sum[16] ? 16'hFFFF : forced_sum[15:0];
             end
             if ((early_marker != '0) || clear_now[CLEAR_MARKERS]) begin
                 early_count <= cleared_or_added(clear_now[CLEAR_MARKERS], early_count, lanes_set(early_marker));

@@ -129,7 +129,7 @@ module gienah_efc #(
     logic [LANES-1:0]              order_error;
     logic [LANES-1:0]              overflow;
     logic [LANES-1:0]              discarded;
-    logic [LANES-1:0]              forced_close;
+    logic [LANES-1:0][1:0]         forced_close;
     logic [LANES-1:0]              early_marker;
 
     // drain start
