@@ -95,7 +95,7 @@ Every output is driven by a flop, except ``scan_out`` in shift. The block accept
 Event lanes
 -----------
 
-A transfer takes place at a rising edge of ``clk_core`` where ``laneK_valid`` and ``laneK_ready`` are both high. The source may raise valid at any time and must hold valid and data until the transfer. ``laneK_ready`` is low whenever the lane FIFO, with the transfers in flight, could fill: while the writer waits for a bank, and for a cycle after a forced close at full rate. It can fall without a transfer.
+A transfer takes place at a rising edge of ``clk_core`` where ``laneK_valid`` and ``laneK_ready`` are both high. The source may raise valid at any time and must hold valid and data until the transfer. ``laneK_ready`` is low whenever the lane FIFO, with the transfers in flight, could fill: while the writer waits for a bank, and for a cycle after each forced close at full rate. It can fall without a transfer.
 
 ``laneK_ready`` is low while the core is in reset. It is low at the first three rising ``clk_core`` edges after ``rst_core_n`` rises, so the first transfer can take place at the fourth.
 
@@ -103,7 +103,9 @@ The frame of a transfer is decided by the strobes taken at or before the edge at
 
 * a strobe taken at edge E (``tc_strobe`` sampled high at E and low at the edge before) opens the new frame for transfers accepted at E and later, in every lane that is closed;
 * a lane still open on the previous frame keeps it for ``LANE_GRACE`` ready-high edges counted from E, then closes it by force and opens the new frame;
-* a lane that closes frame n opens frame n+1 in the next cycle if strobe n+1 has been taken;
+* a lane that closes frame n opens frame n+1 at once if strobe n+1 has been taken, so the next transfer that the lane accepts belongs to frame n+1 unless the grace of frame n+1 has already run out;
+* a frame opened while catching up counts its grace from the first edge at which it is open, so with ``LANE_GRACE`` = 0 a lane two strobes behind closes two frames by force at one edge, both counted in ``MARKERS``, and a transfer at that edge belongs to the frame that stays open;
+* with ``LANE_GRACE`` = 0 a marker accepted at the strobe's edge, or at the first edge of a frame opened while catching up, still closes the open frame, which is not counted as forced;
 * a marker accepted at the same edge as a strobe closes the lane's open frame first, and the lane then opens the new frame;
 * a marker accepted at the strobe's edge by a closed lane is an early marker, and the lane opens the new frame;
 * events accepted while the lane is closed are discarded, and markers accepted then are early markers.

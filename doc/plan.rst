@@ -49,9 +49,9 @@ Frames are numbered by the frame strobe. A strobe is a rising edge of ``tc_strob
 Lane frames
 ~~~~~~~~~~~
 
-A lane is either open on one frame or closed. After a core reset every lane is closed. When a strobe is taken, every closed lane opens the new frame. A marker closes the open frame. After closing frame n, by marker or by force, a lane opens frame n+1 at once if strobe n+1 has already been taken, and otherwise waits closed for it. A lane that was held back therefore catches up one frame per marker and never files one frame's events into another.
+A lane is either open on one frame or closed. After a core reset every lane is closed. When a strobe is taken, every closed lane opens the new frame. A marker closes the open frame. After closing frame n, by marker or by force, a lane opens frame n+1 at once if strobe n+1 has already been taken, so the next transfer that the lane accepts belongs to frame n+1 unless the grace of frame n+1 has already run out (see below), and otherwise waits closed for it. A lane that was held back therefore catches up one frame per marker and never files one frame's events into another.
 
-A lane whose frame n is still open when strobe n+1 is taken stays open for a grace period of ``LANE_GRACE`` cycles in which its ``laneK_ready`` is high (default 64), so that a late marker still closes the right frame. The grace period counts from the edge of strobe n+1, or from the opening of frame n if the lane opened it after that strobe while catching up, and uses the ``LANE_GRACE`` value held when it starts. Transfers accepted within those cycles belong to frame n. If the marker has not arrived by then, frame n is closed by force, flagged and counted, and the lane opens frame n+1, so a transfer accepted at the next edge belongs to frame n+1. With ``LANE_GRACE`` = 0 the frame is closed by force at the strobe and a transfer at that edge belongs to frame n+1. With a grace period of one cycle or more, grace counts only cycles with ready high, so a lane whose writer is waiting for a bank is not closed by force, and its marker closes the frame when the detector can send it.
+A lane whose frame n is still open when strobe n+1 is taken stays open for a grace period of ``LANE_GRACE`` cycles in which its ``laneK_ready`` is high (default 64), so that a late marker still closes the right frame. The grace period counts from the edge of strobe n+1, or, if the lane opened frame n after that strobe while catching up, from the first edge at which frame n is open, and uses the ``LANE_GRACE`` value held when it starts. Transfers accepted within those cycles belong to frame n. If the marker has not arrived by then, frame n is closed by force, flagged and counted, and the lane opens frame n+1, so a transfer accepted at the next edge belongs to frame n+1. With ``LANE_GRACE`` = 0 the frame is closed by force at the strobe and a transfer at that edge belongs to frame n+1. A frame that the lane opens while catching up is then closed by force at its first edge, so a lane two strobes behind closes two frames by force at one edge, each flagged and counted, and a transfer at that edge belongs to the frame that stays open. With ``LANE_GRACE`` = 0 a marker accepted at that edge still closes the open frame, which is not counted as forced. With a grace period of one cycle or more, grace counts only cycles with ready high, so a lane whose writer is waiting for a bank is not closed by force, and its marker closes the frame when the detector can send it.
 
 A marker that arrives while the lane is closed is an early marker. It is dropped, counted and flagged in the trailer of the next frame that the lane opens. Events that arrive while the lane is closed are discarded and counted (``DISCARDED`` register). This is also how the lanes treat input between a core reset and the first strobe.
 
