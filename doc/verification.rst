@@ -26,7 +26,7 @@ The testbench drives the three clocks at unrelated phases and every input from i
    * - ``throttle``
      - spread and compact frames, the event budget, one crowded bin and strong events above it (DR2, RC1); one lane supplying a full frame (DR8)
    * - ``markers``
-     - lost, extra and stuck markers on each lane, a reset between lanes' markers, late markers, a marker and a strobe on one edge, the grace expiry edge at grace 0, 1 and 3, and a lane catching up (DR3, RC2, RV1, RV4)
+     - lost, extra and stuck markers on each lane, a reset between lanes' markers, late markers, a marker and a strobe on one edge, the grace expiry edge at grace 0, 1 and 3, a lane catching up (DR3, RC2, RV1, RV4), and a lane that catches up two frames at one edge after ``LANE_GRACE`` was set to 0
    * - ``timecode``
      - missing, doubled and long strobes, strobes running at start, core resets at each point of a frame, skipped strobes, and a dead lane with the downlink stalled (DR4, RC3, RV5)
    * - ``queue_reset``
@@ -34,9 +34,9 @@ The testbench drives the three clocks at unrelated phases and every input from i
    * - ``regs``
      - the register map, clamping, error responses, read after write, one-shot injection, four configuration writes on consecutive cycles, and resets around AHB accesses (DR6, DR10, RC5, RV10 to RV12)
    * - ``ecc``
-     - single errors in each of the 48 bits, double errors, uncorrectable first, last and only words and twelve drops (DR7), order errors and the 257th event
+     - single errors in each of the 48 bits, double errors, uncorrectable first, last and only words and twelve drops (DR7), order errors and the 257th event, an armed injection held by the core across a fab reset, and ``INJECT`` writes that arm nothing, with an injection armed and after it acted
    * - ``resets``
-     - each reset alone and together at 250 ns in mid-traffic from a random start, an access in the first cycle after each reset, and the resets with ``test_mode`` high
+     - each reset alone and together at 250 ns in mid-traffic from a random start, an access in the first cycle after each reset, the resets with ``test_mode`` high, a fab reset in an IDLE data phase and in a burst's BUSY data phase with the next address phase held by ``ahb_hreadyout``, and reads of ``DISCARDED`` and ``STATE`` whose address phase ends at the third or fourth ``clk_fab`` edge after the fab reset
    * - ``crossings``
      - core and fabric resets in each cycle of the configuration handshake and of the status snapshot
    * - ``regs`` (release 1.2)
@@ -66,6 +66,7 @@ Known weak points
 * Around a core reset, a closed frame may either be dropped or sent whole, so the testbench accepts both, and it does not predict which strobes are skipped but reads the ``FRAMES`` register after each strobe.
 * The injected bits are not visible at the ports, so only the corrected and uncorrectable outcomes and their counts are checked.
 * A configuration write within 2 us of a strobe lets that frame match either configuration.
+* The testbench's AHB master samples ``ahb_hreadyout`` at the falling edge of ``clk_fab``, so a fab reset that falls in the second half of a cycle is seen one cycle late. The fab reset cases therefore assert it a third of a cycle after the edge.
 * Scan shift is not run by the testbench. A separate script shifts through every chain of the netlist.
 * The truncation count never counts, so its clear is checked only from zero. Only ``DISCARDED`` is driven to saturation before a clear.
 * That a count lands exactly in the take cycle was confirmed for every counter but the truncation count with a probe inside the block that is not part of the testbench; the sweeps' ranges are fixed, so a large change of the handshake's latency stops the run rather than moving the sweep.

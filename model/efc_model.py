@@ -288,6 +288,7 @@ class LaneState:
     next_frame: int = 0
     early: bool = False
     grace: list = None
+    grace_limit: int = 0
 
 
 @dataclass
@@ -326,6 +327,7 @@ class EfcModel:
         self.configuration = Configuration()
         self.configuration_pending = False
         self.inject_armed = False
+        self.injection = (0, frozenset())
         self.frames = []
         self.lanes = [LaneState() for _ in range(LANES)]
         self.queued = [0] * LANES
@@ -341,11 +343,27 @@ class EfcModel:
         if address == ADDRESS_CLEAR:
             self.status.clear(data)
         elif self.configuration.write(address, data):
+            # Keep the lane and bits of the arming write until the injection acts
             self.inject_armed = True
+            self.injection = self.configuration.injection()
         self.configuration_pending = True
-        if self.configuration.grace != grace and any(state.grace is not None for state in self.lanes):
-            raise TimingDependent("LANE_GRACE changes while a lane is late")
+        return self._transfer(grace)
+
+    # A fabric reset returns the configuration to its defaults and sends it to the core. The core keeps an armed
+    # injection with its own lane and bits, and its counters and frames.
+    def fabric_reset(self):
+        grace = self.configuration.grace
+        self.configuration = Configuration()
+        self.configuration_pending = True
+        return self._transfer(grace)
+
+    # A grace period that starts while a new LANE_GRACE is on its way to the core can use either value
+    def _transfer(self, grace):
         self._elapse(0, CONFIG_CYCLES)
+        if self.configuration.grace != grace:
+            for lane, state in enumerate(self.lanes):
+                if state.grace is not None and state.grace[1] > state.grace_limit:
+                    raise TimingDependent(f"LANE_GRACE changes while the grace of lane {lane} may end")
         return self._settle()
 
     def read(self, address):
@@ -394,6 +412,7 @@ class EfcModel:
                 self._open(lane)
             elif state.grace is None:
                 state.grace = [0, 0]
+                state.grace_limit = self.configuration.grace
         return self._settle()
 
     # Lane transfers
@@ -450,10 +469,10 @@ class EfcModel:
                 state.grace[1] += high
 
     def _settle(self):
-        grace = self.configuration.grace
         for lane, state in enumerate(self.lanes):
-            while state.grace is not None and state.grace[0] >= 2 * grace:
+            while state.grace is not None and state.grace[0] >= 2 * state.grace_limit:
                 low, high = state.grace
+                grace = state.grace_limit
                 self._close(lane, forced=True)
                 if state.grace is not None:
                     state.grace = [low - grace, max(0, high - grace)]
@@ -462,7 +481,7 @@ class EfcModel:
 
     def _check_grace(self):
         for lane, state in enumerate(self.lanes):
-            if state.grace is not None and state.grace[1] > self.configuration.grace:
+            if state.grace is not None and state.grace[1] > state.grace_limit:
                 raise TimingDependent(f"lane {lane} grace may or may not have ended")
 
     # Lane frame state
@@ -475,6 +494,7 @@ class EfcModel:
             state.early = False
         state.frame = state.next_frame
         state.grace = [0, 0] if state.frame < len(self.frames) - 1 else None
+        state.grace_limit = self.configuration.grace
 
     def _close(self, lane, forced):
         state = self.lanes[lane]
@@ -521,7 +541,7 @@ class EfcModel:
 
         flipped = frozenset()
         if self.inject_armed:
-            inject_lane, inject_bits = self.configuration.injection()
+            inject_lane, inject_bits = self.injection
             if inject_lane == lane:
                 flipped = inject_bits
                 self.inject_armed = False

@@ -143,6 +143,34 @@ def test_double_flip_drops_one_event():
     assert frame.errors == 1
 
 
+def test_injection_keeps_the_fields_of_its_arming_write():
+    model = EfcModel()
+    model.write(ADDRESS_INJECT, (1 << 31) | (1 << 24) | (20 << 16) | (10 << 8) | 2)
+    model.write(ADDRESS_INJECT, (5 << 8) | 2)
+    results = run_frame(model, {2: 1})
+    assert results[0].uncorrectable == 1 and results[0].corrected == 0 and results[0].kept == []
+
+    # Check that a write that arms nothing arms no injection of its own
+    results = run_frame(model, {2: 2})
+    assert results[0].uncorrectable == 0 and results[0].corrected == 0
+    assert model.read(0x044) == 1 << 16
+
+
+@pytest.mark.parametrize("lane", [0, 2])
+def test_injection_held_across_a_fabric_reset(lane):
+    model = EfcModel()
+    model.write(ADDRESS_CODE, 0x0000_5302)
+    model.write(ADDRESS_INJECT, (1 << 31) | (1 << 24) | (20 << 16) | (10 << 8) | lane)
+    model.fabric_reset()
+    assert model.read(ADDRESS_CODE) == 0x4321 and model.read(ADDRESS_INJECT) == 0
+    results = run_frame(model, {lane: 1})
+    assert results[0].uncorrectable == 1 and results[0].kept == []
+    model.write(ADDRESS_INJECT, (5 << 8) | lane)
+    results = run_frame(model, {lane: 2})
+    assert results[0].uncorrectable == 0 and results[0].corrected == 0
+    assert model.read(0x044) == 1 << 16
+
+
 # Lane frames
 
 def send(model, lane, row, column=10, intensity=100):
@@ -243,9 +271,27 @@ def test_zero_grace():
     assert model.read(0x054) == 1 and model.read(0x04C) == (1 << 16) | 1
 
 
-def test_grace_change_while_late_is_refused():
+def test_grace_change_while_late_applies_to_later_grace_periods():
     model = EfcModel()
-    model.write(ADDRESS_GRACE, 0xFFFF)
+    model.write(ADDRESS_GRACE, 3000)
+    results = run_frame(model, {0: 100}, markers=(1, 2, 3))
+    for time_code in (1, 2, 3):
+        results += model.strobe(time_code)
+        for lane in (1, 2, 3):
+            results += mark(model, lane)
+    results += model.write(ADDRESS_GRACE, 0)
+    assert results == []
+
+    # Check that frames 1 and 2 open and close by force at the edge after the marker, with LANE_GRACE 0
+    results = mark(model, 0) + send(model, 0, 200, 10) + send(model, 0, 200, 11) + mark(model, 0)
+    assert [(result.number, result.forced, len(result.kept)) for result in results] == [
+        (0, 0, 1), (1, 1, 0), (2, 1, 0), (3, 0, 2)]
+    assert model.read(0x04C) == 2
+
+
+def test_grace_change_is_refused_while_a_grace_may_end():
+    model = EfcModel()
+    model.write(ADDRESS_GRACE, 800)
     run_frame(model, {0: 0}, markers=(1, 2, 3))
     model.strobe(1)
     model.write(ADDRESS_CODE, 0x1111)

@@ -26,9 +26,13 @@ class efc_frame_record;
     int drain_cycles;
     int observed_dropped;
     int observed_truncated;
+    int observed_kept;
+    logic [3:0] observed_forced;
 
     function new();
         drain_cycles = -1;
+        observed_kept = -1;
+        observed_forced = '0;
         for (int k = 0; k < LANES; k++) begin
             lane_count[k] = 0;
             lane_last_key[k] = '0;

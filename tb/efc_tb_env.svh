@@ -857,6 +857,8 @@ class efc_tb_env;
         truncated = int'(trailer1[31:24]);
         record.observed_dropped = dropped;
         record.observed_truncated = truncated;
+        record.observed_kept = kept;
+        record.observed_forced = trailer1[15:12];
 
         // parameters must be one whole configuration
         found = 1'b0;

@@ -265,6 +265,7 @@ package efc_tb_model;
 
     // environment and tests
     `include "efc_tb_env.svh"
+    `include "efc_tb_edge_cases.svh"
     `include "efc_tb_tests.svh"
 
 endpackage

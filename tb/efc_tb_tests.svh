@@ -1,6 +1,6 @@
 // Testbench tests
 
-class efc_tb_tests extends efc_tb_env;
+class efc_tb_tests extends efc_tb_edge_cases;
 
     function new(virtual efc_tb_if bus_handle);
         super.new(bus_handle);
@@ -658,6 +658,8 @@ class efc_tb_tests extends efc_tb_env;
         wait_frames();
         configure(32'h0000_4321, 1024, grace);
         check_status("catching up");
+
+        grace_zero_double_close();
     endtask
 
     // Time codes and frame numbers (DR4)
@@ -1409,6 +1411,8 @@ class efc_tb_tests extends efc_tb_env;
         wait_lanes_idle();
         wait_frames();
         check_status("overflow");
+
+        injection_across_fab_reset();
     endtask
 
     // Resets in mid-traffic and at the minimum length
@@ -1540,6 +1544,8 @@ class efc_tb_tests extends efc_tb_env;
         recover("first cycle after each reset");
 
         resets_clear();
+        fab_reset_in_idle_data_phase();
+        core_reads_after_fab_reset();
     endtask
 
     // Each cycle of the transfers between clocks

@@ -1,0 +1,290 @@
+// Testbench edge cases
+
+class efc_tb_edge_cases extends efc_tb_env;
+
+    localparam real FAB_RESET_NS = 300.0;
+
+    function new(virtual efc_tb_if bus_handle);
+        super.new(bus_handle);
+    endfunction
+
+    // Bus transfers held through a fab reset
+
+    // Run the queued requests and pulse rst_fab_n offset ns after the given clk_fab edge of the first request.
+    // The master judges HREADY at the falling edge, so the reset must fall in the first half of a cycle.
+    task requests_across_fab_reset(int reset_edge, real offset);
+        fork
+            ahb_execute();
+            begin
+                @(negedge bus.clk_fab);
+                repeat (reset_edge) @(posedge bus.clk_fab);
+                #(offset);
+                pulse_fab_reset(FAB_RESET_NS);
+            end
+        join
+    endtask
+
+    function void check_held_response(string name, int index, string kind, logic [31:0] expected, bit zero_wait);
+        if (index >= ahb_results.size()) begin
+            fail($sformatf("%s: no response to the %s", name, kind));
+            return;
+        end
+        if (ahb_result_errors[index])
+            fail($sformatf("%s: %s ended with ERROR after %0d wait states, expected OKAY", name, kind,
+                           ahb_result_waits[index]));
+        else if (zero_wait && ahb_result_waits[index] != 0)
+            fail($sformatf("%s: %s took %0d wait states, expected none", name, kind, ahb_result_waits[index]));
+        else if (zero_wait && ahb_results[index] !== expected)
+            fail($sformatf("%s: %s returned %08h, expected %08h", name, kind, ahb_results[index], expected));
+    endfunction
+
+    // Hold the next address phase through a fab reset that falls in this slave's IDLE or BUSY data phase
+    task fab_reset_in_idle_data_phase();
+        string name;
+        ahb_request_t request;
+
+        name = "IDLE data phase at a fab reset";
+        note(name);
+        stimulus.hready_override = 1'b0;
+        ahb_requests.push_back(ahb_request(1'b0, ADDRESS_ID, '0, 3'd2, 2'b00));
+        ahb_requests.push_back(ahb_request(1'b0, ADDRESS_ID, '0));
+        requests_across_fab_reset(1, FAB_PERIOD_NS / 3.0);
+        check_held_response(name, 0, "IDLE data phase", '0, 1'b0);
+        check_held_response(name, 1, "read of ID held through the reset", BLOCK_ID, 1'b1);
+
+        name = "BUSY data phase of a burst at a fab reset";
+        note(name);
+        request = ahb_request(1'b0, ADDRESS_ID, '0);
+        request.burst = 3'b001;
+        ahb_requests.push_back(request);
+        request = ahb_request(1'b0, ADDRESS_CODE, '0, 3'd2, 2'b01);
+        request.burst = 3'b001;
+        ahb_requests.push_back(request);
+        request = ahb_request(1'b0, ADDRESS_CODE, '0, 3'd2, 2'b11);
+        request.burst = 3'b001;
+        ahb_requests.push_back(request);
+        requests_across_fab_reset(2, FAB_PERIOD_NS / 3.0);
+        check_held_response(name, 0, "NONSEQ read of ID", BLOCK_ID, 1'b1);
+        check_held_response(name, 1, "BUSY data phase", '0, 1'b0);
+        check_held_response(name, 2, "SEQ read of CODE held through the reset", code_image(fab_settings), 1'b1);
+    endtask
+
+    // Core register reads just after a fab reset
+
+    // Release rst_fab_n 1 ns after a clk_fab edge, so that the next edge is E1
+    task aligned_fab_reset();
+        assert_fab_reset();
+        #(FAB_RESET_NS);
+        @(posedge bus.clk_fab);
+        #(1.0);
+        release_fab_reset();
+    endtask
+
+    // End a read's address phase at edge E<number> after rst_fab_n rose, with HREADY from another slave until
+    // then and from this slave in the data phase.
+    task read_at_release_edge(logic [11:0] address, int number);
+        int waits = 0;
+        bit error_first = 1'b0;
+        stimulus.hready_override = 1'b1;
+        stimulus.hready_forced = 1'b1;
+        repeat (number - 1) @(posedge bus.clk_fab);
+        @(negedge bus.clk_fab);
+        stimulus.ahb_hsel = 1'b1;
+        stimulus.ahb_haddr = address;
+        stimulus.ahb_htrans = 2'b10;
+        stimulus.ahb_hwrite = 1'b0;
+        stimulus.ahb_hsize = 3'd2;
+        @(negedge bus.clk_fab);
+        stimulus.ahb_hsel = 1'b0;
+        stimulus.ahb_htrans = 2'b00;
+        stimulus.hready_override = 1'b0;
+        while (bus.ahb_hreadyout !== 1'b1 && waits < 200) begin
+            if (error_first) fail("ERROR response longer than two cycles");
+            error_first = bus.ahb_hresp === 1'b1;
+            waits++;
+            @(negedge bus.clk_fab);
+        end
+        if (waits >= 200) fail($sformatf("read of %03h at E%0d after the fab reset never completes", address, number));
+        ahb_last_error = bus.ahb_hresp === 1'b1;
+        ahb_last_data = bus.ahb_hrdata;
+        ahb_last_waits = waits;
+        if (ahb_last_error && !error_first) fail("ERROR response without its first cycle");
+        @(posedge bus.clk_fab);
+    endtask
+
+    function void check_discarded_read(string name, logic [31:0] expected);
+        if (ahb_last_error)
+            fail($sformatf("%s: ERROR after %0d wait states, expected OKAY with %08h", name, ahb_last_waits, expected));
+        else if (ahb_last_data !== expected)
+            fail($sformatf("%s: DISCARDED reads %08h, expected %08h", name, ahb_last_data, expected));
+    endfunction
+
+    task core_reads_after_fab_reset();
+        string name;
+        logic [31:0] expected;
+
+        // count discarded events on the closed lanes
+        note("core register reads after a fab reset, core running");
+        for (int i = 0; i < 3; i++) push_event(2, 9, i, 4);
+        wait_lanes_idle();
+        wait_core(20);
+        expected = expected_pair(5);
+
+        for (int number = 3; number <= 4; number++) begin
+            name = $sformatf("read of DISCARDED ending at E%0d after a fab reset", number);
+            aligned_fab_reset();
+            read_at_release_edge(ADDRESS_DISCARDED, number);
+            check_discarded_read(name, expected);
+
+            name = $sformatf("read of STATE ending at E%0d after a fab reset", number);
+            aligned_fab_reset();
+            read_at_release_edge(ADDRESS_STATE, number);
+            if (ahb_last_error) fail($sformatf("%s: ERROR, expected OKAY", name));
+            else if (ahb_last_data[1] !== 1'b1)
+                fail($sformatf("%s: %08h, bit 1 clear with the core out of reset", name, ahb_last_data));
+        end
+
+        name = "read of DISCARDED held by this slave's HREADY from the first cycle after a fab reset";
+        aligned_fab_reset();
+        ahb_single(1'b0, ADDRESS_DISCARDED);
+        check_discarded_read(name, expected);
+        settle();
+        check_status("core register reads after a fab reset");
+    endtask
+
+    // Injection held by the core across a fab reset
+
+    task check_ecc_counts(string name, logic [31:0] earlier_counts, int corrected, int uncorrectable);
+        int corrected_seen;
+        int uncorrectable_seen;
+        ahb_read(ADDRESS_ECC);
+        if (ahb_last_error) return;
+        corrected_seen = int'(ahb_last_data[15:0]) - int'(earlier_counts[15:0]);
+        uncorrectable_seen = int'(ahb_last_data[31:16]) - int'(earlier_counts[31:16]);
+        if (corrected_seen != corrected || uncorrectable_seen != uncorrectable)
+            fail($sformatf("%s: ECC counts %0d corrected and %0d uncorrectable words, expected %0d and %0d", name,
+                           corrected_seen, uncorrectable_seen, corrected, uncorrectable));
+    endtask
+
+    // Send a frame with one event of one lane and check the number of events it keeps
+    task single_event_frame(string name, int lane, int row, int kept);
+        int index;
+        strobe_frame();
+        index = last_record;
+        push_event(lane, row, 100 + lane, 20);
+        push_markers();
+        wait_lanes_idle();
+        wait_frames();
+        if (!records[index].received) fail($sformatf("%s: frame did not leave", name));
+        else if (records[index].observed_kept != kept)
+            fail($sformatf("%s: frame keeps %0d events, expected %0d", name, records[index].observed_kept, kept));
+    endtask
+
+    task injection_across_fab_reset();
+        string name;
+        logic [31:0] earlier_counts;
+
+        name = "injection on lane 0 held across a fab reset";
+        note(name);
+        ahb_read(ADDRESS_ECC);
+        earlier_counts = ahb_last_data;
+        write_config(ADDRESS_INJECT, 32'h8114_0A00);
+        commit_config();
+        pulse_fab_reset(FAB_RESET_NS);
+        #(3000.0);
+        single_event_frame(name, 0, 40, 0);
+        check_ecc_counts(name, earlier_counts, 0, 1);
+
+        name = "injection on lane 2 held across a fab reset";
+        note(name);
+        ahb_read(ADDRESS_ECC);
+        earlier_counts = ahb_last_data;
+        write_config(ADDRESS_INJECT, 32'h8114_0A02);
+        commit_config();
+        pulse_fab_reset(FAB_RESET_NS);
+        #(3000.0);
+        single_event_frame(name, 2, 41, 0);
+        check_ecc_counts(name, earlier_counts, 0, 1);
+
+        name = "INJECT write that arms nothing after the injection acted";
+        note(name);
+        ahb_read(ADDRESS_ECC);
+        earlier_counts = ahb_last_data;
+        write_config(ADDRESS_INJECT, 32'h0000_0502);
+        commit_config();
+        single_event_frame(name, 2, 42, 1);
+        check_ecc_counts(name, earlier_counts, 0, 0);
+
+        name = "INJECT write that arms nothing while an injection is armed";
+        note(name);
+        ahb_read(ADDRESS_ECC);
+        earlier_counts = ahb_last_data;
+        write_config(ADDRESS_INJECT, 32'h8114_0A02);
+        commit_config();
+        write_config(ADDRESS_INJECT, 32'h0000_0502);
+        commit_config();
+        single_event_frame(name, 2, 43, 0);
+        check_ecc_counts(name, earlier_counts, 0, 1);
+        check_status("injections across a fab reset");
+    endtask
+
+    // Two frames closed at one catch-up edge with LANE_GRACE 0
+
+    task grace_zero_double_close();
+        string name = "lane catching up two frames at one edge with LANE_GRACE 0";
+        int first;
+        logic [31:0] earlier_counts;
+
+        // hold lane 0 on frame n through strobes n+1 to n+3
+        note(name);
+        configure(32'h0000_4321, 1024, 3000);
+        wait_frames();
+        ahb_read(ADDRESS_MARKERS);
+        earlier_counts = ahb_last_data;
+        strobe_frame();
+        first = last_record;
+        push_event(0, 100, 100, 20);
+        wait_lanes_idle();
+        for (int strobe = 0; strobe < 3; strobe++) begin
+            wait_core(17);
+            strobe_at_once();
+            for (int k = 1; k < LANES; k++) push_marker(k);
+        end
+        wait_lanes_idle();
+
+        // take LANE_GRACE 0 into the core, then send marker, event, event and marker on consecutive edges
+        write_config(ADDRESS_GRACE, 32'd0);
+        commit_config();
+        #(2000.0);
+        push_marker(0);
+        push_event(0, 200, 10, 20);
+        push_event(0, 200, 11, 20);
+        push_marker(0);
+        wait_lanes_idle();
+        for (int k = 1; k < LANES; k++) push_marker(k);
+        wait_lanes_idle();
+        wait_frames();
+
+        if (last_record != first + 3) begin
+            fail($sformatf("%s: %0d strobes taken, expected 4", name, last_record - first + 1));
+            return;
+        end
+        for (int i = 1; i <= 2; i++) begin
+            if (!records[first + i].received) fail($sformatf("%s: frame n+%0d did not leave", name, i));
+            else if (records[first + i].observed_forced !== 4'b0001 || records[first + i].observed_kept != 0)
+                fail($sformatf("%s: frame n+%0d keeps %0d events with forced lanes %04b, expected none and 0001", name, i,
+                               records[first + i].observed_kept, records[first + i].observed_forced));
+        end
+        if (!records[first + 3].received) fail($sformatf("%s: frame n+3 did not leave", name));
+        else if ((records[first + 3].observed_forced !== 4'b0000
+                                            || records[first + 3].observed_kept != 2))
+            fail($sformatf("%s: frame n+3 keeps %0d events with forced lanes %04b, expected 2 and 0000", name,
+                           records[first + 3].observed_kept, records[first + 3].observed_forced));
+        ahb_read(ADDRESS_MARKERS);
+        if (!ahb_last_error && int'(ahb_last_data[15:0]) - int'(earlier_counts[15:0]) != 2)
+            fail($sformatf("%s: MARKERS counts %0d forced closes, expected 2", name,
+                           int'(ahb_last_data[15:0]) - int'(earlier_counts[15:0])));
+        check_status(name);
+    endtask
+
+endclass
