@@ -66,7 +66,6 @@ Known weak points
 * Around a core reset, a closed frame may either be dropped or sent whole, so the testbench accepts both, and it does not predict which strobes are skipped but reads the ``FRAMES`` register after each strobe.
 * The injected bits are not visible at the ports, so only the corrected and uncorrectable outcomes and their counts are checked.
 * A configuration write within 2 us of a strobe lets that frame match either configuration.
-* The testbench's AHB master samples ``ahb_hreadyout`` at the falling edge of ``clk_fab``, so a fab reset that falls in the second half of a cycle is seen one cycle late. The fab reset cases therefore assert it a third of a cycle after the edge.
 * Scan shift is not run by the testbench. A separate script shifts through every chain of the netlist.
 * The truncation count never counts, so its clear is checked only from zero. Only ``DISCARDED`` is driven to saturation before a clear.
 * That a count lands exactly in the take cycle was confirmed for every counter but the truncation count with a probe inside the block that is not part of the testbench; the sweeps' ranges are fixed, so a large change of the handshake's latency stops the run rather than moving the sweep.

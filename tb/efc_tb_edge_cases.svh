@@ -10,8 +10,7 @@ class efc_tb_edge_cases extends efc_tb_env;
 
     // Bus transfers held through a fab reset
 
-    // Run the queued requests and pulse rst_fab_n offset ns after the given clk_fab edge of the first request.
-    // The master judges HREADY at the falling edge, so the reset must fall in the first half of a cycle.
+    // Run the queued requests and pulse rst_fab_n offset ns after the given clk_fab edge of the first request
     task requests_across_fab_reset(int reset_edge, real offset);
         fork
             ahb_execute();
@@ -63,7 +62,8 @@ class efc_tb_edge_cases extends efc_tb_env;
         request = ahb_request(1'b0, ADDRESS_CODE, '0, 3'd2, 2'b11);
         request.burst = 3'b001;
         ahb_requests.push_back(request);
-        requests_across_fab_reset(2, FAB_PERIOD_NS / 3.0);
+        // Drop the reset after the falling edge, so that the SEQ beat is on the bus when it falls.
+        requests_across_fab_reset(2, 2.0 * FAB_PERIOD_NS / 3.0);
         check_held_response(name, 0, "NONSEQ read of ID", BLOCK_ID, 1'b1);
         check_held_response(name, 1, "BUSY data phase", '0, 1'b0);
         check_held_response(name, 2, "SEQ read of CODE held through the reset", code_image(fab_settings), 1'b1);
@@ -85,6 +85,7 @@ class efc_tb_edge_cases extends efc_tb_env;
     task read_at_release_edge(logic [11:0] address, int number);
         int waits = 0;
         bit error_first = 1'b0;
+        logic ready;
         stimulus.hready_override = 1'b1;
         stimulus.hready_forced = 1'b1;
         repeat (number - 1) @(posedge bus.clk_fab);
@@ -98,18 +99,21 @@ class efc_tb_edge_cases extends efc_tb_env;
         stimulus.ahb_hsel = 1'b0;
         stimulus.ahb_htrans = 2'b00;
         stimulus.hready_override = 1'b0;
-        while (bus.ahb_hreadyout !== 1'b1 && waits < 200) begin
+
+        // end the data phase at the first rising edge with HREADY high
+        while (1) begin
+            @(posedge bus.clk_fab);
+            ready = bus.ahb_hreadyout;
+            ahb_last_error = bus.ahb_hresp === 1'b1;
+            ahb_last_data = bus.ahb_hrdata;
+            if (ready === 1'b1 || waits >= 200) break;
             if (error_first) fail("ERROR response longer than two cycles");
-            error_first = bus.ahb_hresp === 1'b1;
+            error_first = ahb_last_error;
             waits++;
-            @(negedge bus.clk_fab);
         end
-        if (waits >= 200) fail($sformatf("read of %03h at E%0d after the fab reset never completes", address, number));
-        ahb_last_error = bus.ahb_hresp === 1'b1;
-        ahb_last_data = bus.ahb_hrdata;
         ahb_last_waits = waits;
+        if (ready !== 1'b1) fail($sformatf("read of %03h at E%0d after the fab reset never completes", address, number));
         if (ahb_last_error && !error_first) fail("ERROR response without its first cycle");
-        @(posedge bus.clk_fab);
     endtask
 
     function void check_discarded_read(string name, logic [31:0] expected);
