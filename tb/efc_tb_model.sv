@@ -265,6 +265,7 @@ package efc_tb_model;
 
     // environment and tests
     `include "efc_tb_env.svh"
+    `include "efc_tb_mutant_checks.svh"
     `include "efc_tb_tests.svh"
 
 endpackage

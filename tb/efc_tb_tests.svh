@@ -1,6 +1,6 @@
 // Testbench tests
 
-class efc_tb_tests extends efc_tb_env;
+class efc_tb_tests extends efc_tb_mutant_checks;
 
     function new(virtual efc_tb_if bus_handle);
         super.new(bus_handle);
@@ -433,6 +433,8 @@ class efc_tb_tests extends efc_tb_env;
         if (records[index].drain_cycles < 0 || records[index].drain_cycles > DRAIN_GOAL)
             fail($sformatf("DR8: drain took %0d cycles, goal %0d", records[index].drain_cycles, DRAIN_GOAL));
         check_status("throttle");
+        throttle_full_bins();
+        throttle_exact_bit_limit();
     endtask
 
     // Markers and grace periods (DR3)
@@ -1409,6 +1411,8 @@ class efc_tb_tests extends efc_tb_env;
         wait_lanes_idle();
         wait_frames();
         check_status("overflow");
+        ecc_every_lane();
+        ecc_uncorrectable_under_stall();
     endtask
 
     // Resets in mid-traffic and at the minimum length
@@ -1540,6 +1544,7 @@ class efc_tb_tests extends efc_tb_env;
         recover("first cycle after each reset");
 
         resets_clear();
+        resets_downlink_bypass();
     endtask
 
     // Each cycle of the transfers between clocks
