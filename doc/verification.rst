@@ -56,7 +56,67 @@ All twelve runs together reach 99.2% of the RTL's lines and 98.0% of its branche
 Mutants
 -------
 
-The last mutant run caught 29 of 30 drawn mutants over all modules and 20 of 20 in control logic, with four more proved harmless. One survivor is known and left, because it cannot change what the block shows at its ports. It removes the reset of frame control's code snapshot, which is loaded in the same cycle as every strobe that the lanes read it with, so its reset value is never used.
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and the testbench must catch 26 and 14 of them. You can draw another set with ``--seed N``. The testbench is judged on the draw of the default seed and on the draw of seed 2, both on the RTL of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Not counted
+   * - default seed
+     - 29 of 30 caught
+     - 20 of 20 caught
+     - 4 proved equivalent
+   * - ``--seed 2``
+     - 29 of 30 caught
+     - 20 of 20 caught
+     - 1 proved equivalent, 2 set aside as RAM pins while idle
+
+One survivor is left in each draw. Neither can change the ports in a run of reasonable length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Place
+     - Change
+     - Why no test reaches it
+   * - default seed
+     - rtl/efc_frame.sv:60
+     - the code snapshot of frame control has no reset
+     - The snapshot is loaded in the cycle of every strobe that the lanes read it with, so its reset value never reaches an output.
+   * - ``--seed 2``
+     - rtl/efc_regs.sv:398
+     - bit 10 of the saturation value of ``forced_count`` inverted, so the counter would stop at 0xFBFF
+     - The counter must first reach 0xFFFF. That takes 65,535 forced closes, at most four per strobe, and every frame must leave the downlink before its slot takes a new strobe. The least is 16,384 frames of 6 words, about 2.5 ms of simulated time, which is more than all twelve runs take together.
+
+The seed-2 draw reaches logic that the traffic of the other checks leaves alone. These checks cover it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Check
+     - What it sees at the ports
+   * - ``throttle``
+     - two lanes of 256 events in one bin (15, then 14) against an ``EVENT_BUDGET`` of 300, for each lane pair and in both banks
+     - the threshold in H1 and 212 events dropped in T0, which a wrong bin count in any lane and bank changes
+   * - ``throttle``
+     - a frame in bin 15 whose length bounds add up to exactly 8,000 bits, with every lane's first event on row 0 and accepted at the strobe's edge
+     - a threshold of 0 in H1, where one bit more of bound, such as a wrong ``K_ROW`` for the first event, gives 16
+   * - ``ecc``
+     - a single error in each of the 48 bits, and a double error pairing each bit with each check bit, on every lane
+     - the corrected event or the dropped word in the frame, and the ``ECC`` counts
+   * - ``ecc``
+     - ten back-to-back frames of codes longer than a word, each with one uncorrectable word and one event more than the last, so that the code FIFO stalls the merge just after the end of some frame while the next frame starts its drain
+     - the error count in T1
+   * - ``resets``
+     - a downlink reset with a frame handed, in functional mode and with ``test_mode`` high
+     - ``dl_valid`` rising exactly two ``clk_dl`` cycles sooner with ``test_mode`` high, because the bypass skips the two-stage synchronizer
+
+Note that the ``ECC`` uncorrectable count trails a frame with many drops. The merge passes one count a cycle while four lanes can drop four words a cycle, so after the 768 drops of one frame the count lands up to about 600 ``clk_core`` cycles after the frame has left. The ``ecc`` run waits 1,200 cycles before it reads the status there.
 
 Known weak points
 -----------------
