@@ -1,6 +1,6 @@
 // Testbench tests
 
-class efc_tb_tests extends efc_tb_edge_cases;
+class efc_tb_tests extends efc_tb_mutant_checks;
 
     function new(virtual efc_tb_if bus_handle);
         super.new(bus_handle);
@@ -433,6 +433,8 @@ class efc_tb_tests extends efc_tb_edge_cases;
         if (records[index].drain_cycles < 0 || records[index].drain_cycles > DRAIN_GOAL)
             fail($sformatf("DR8: drain took %0d cycles, goal %0d", records[index].drain_cycles, DRAIN_GOAL));
         check_status("throttle");
+        throttle_full_bins();
+        throttle_exact_bit_limit();
     endtask
 
     // Markers and grace periods (DR3)
@@ -1415,6 +1417,8 @@ class efc_tb_tests extends efc_tb_edge_cases;
         wait_lanes_idle();
         wait_frames();
         check_status("overflow");
+        ecc_every_lane();
+        ecc_uncorrectable_under_stall();
 
         injection_across_fab_reset();
     endtask
@@ -1548,6 +1552,7 @@ class efc_tb_tests extends efc_tb_edge_cases;
         recover("first cycle after each reset");
 
         resets_clear();
+        resets_downlink_bypass();
         fab_reset_in_idle_data_phase();
         core_reads_after_fab_reset();
     endtask
