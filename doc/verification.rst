@@ -130,4 +130,9 @@ Known weak points
 * The truncation count never counts, so its clear is checked only from zero. Only ``DISCARDED`` is driven to saturation before a clear.
 * That a count lands exactly in the take cycle was confirmed for every counter but the truncation count with a probe inside the block that is not part of the testbench; the sweeps' ranges are fixed, so a large change of the handshake's latency stops the run rather than moving the sweep.
 * A fabric reset with the clear's request in flight was only seen to let the clear act, never to drop it, though the interface allows either.
-* A second mutant draw (``--seed 2``) on the release 1.2 RTL caught 24 of 30 and 19 of 20, below the bars. Its survivors lie in the older logic, and one in the saturation constant of ``forced_count``, which no run of reasonable length reaches. The draw that sign-off makes (the default seed) caught 29 of 30 and 20 of 20.
+* The bus master decides at the rising edge of ``clk_fab`` whether a phase ends, but the lane drivers and the downlink monitor still decide a transfer from ``laneK_ready`` and ``dl_valid`` at the falling edge. A reset that asserts between the two edges could let the testbench count a transfer that the design never took. No run has shown it.
+* Unsolicited ERROR responses are counted everywhere but checked only in ``regs``, ``resets`` and the fabric reset sweep of ``crossings``.
+* The read of ``DISCARDED`` that this slave holds through a fabric reset is checked for its outcome, not for the edge at which its address phase ends.
+* The case with two forced closes at one edge assumes that the lane's marker, two events and marker are accepted at consecutive edges, and the markers of the other lanes land one or two edges after each strobe. The prediction follows the edges that were taken.
+* The check of the uncorrectable error count under a code FIFO stall rests on the stall pattern of the present pipeline (two stall cycles in ten). It sweeps the frame length over one period, but a change of pipeline timing can make it miss.
+* The reference model's fabric reset is exercised only by its self-test, because the directed cases hold no reset.
