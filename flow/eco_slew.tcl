@@ -24,6 +24,19 @@ record_layout
 global_route -start_incremental
 repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
 
+# Give every buffer that the repair added a drive of 4
+# The repair judges the nets that it creates here on wire load models, because they have no extracted wire, and
+# picks the smallest buffer. One run left a buf_1 driving two bucket macro data pins at 0.649 ns against
+# their 0.595 ns, which only sign-off saw.
+set repair_buffer_cell sg13g2_buf_4
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $cells_before [$inst getName]] && [regexp {^sg13g2_buf_[12]$} $master]} {
+        $inst swapMaster [[ord::get_db] findMaster $repair_buffer_cell]
+        puts "sized [$inst getName] from $master to $repair_buffer_cell"
+    }
+}
+
 # Upsize cells on setup paths, on the extracted wires
 # Sizing alone leaves every wire as extracted. It comes after the slew repair, which stopped on the stale global
 # routes of the sized cells' nets when it came first (RSZ-0074).
