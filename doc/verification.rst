@@ -26,7 +26,7 @@ The testbench drives the three clocks at unrelated phases and every input from i
    * - ``throttle``
      - spread and compact frames, the event budget, one crowded bin and strong events above it (DR2, RC1); one lane supplying a full frame (DR8)
    * - ``markers``
-     - lost, extra and stuck markers on each lane, a reset between lanes' markers, late markers, a marker and a strobe on one edge, the grace expiry edge at grace 0, 1 and 3, a lane catching up (DR3, RC2, RV1, RV4), and a lane that catches up two frames at one edge after ``LANE_GRACE`` was set to 0
+     - lost, extra and stuck markers on each lane, a reset between lanes' markers, late markers, a marker and a strobe on one edge, the grace expiry edge at grace 0, 1 and 3, a lane catching up (DR3, RC2, RV1, RV4), and each lane in turn closing two frames by force at one edge after ``LANE_GRACE`` was set to 0, both on catching up and at the end of a longer grace
    * - ``timecode``
      - missing, doubled and long strobes, strobes running at start, core resets at each point of a frame, skipped strobes, and a dead lane with the downlink stalled (DR4, RC3, RV5)
    * - ``queue_reset``

@@ -232,63 +232,116 @@ class efc_tb_edge_cases extends efc_tb_env;
         check_status("injections across a fab reset");
     endtask
 
-    // Two frames closed at one catch-up edge with LANE_GRACE 0
+    // Two frames closed at one catch-up edge
 
-    task grace_zero_double_close();
-        string name = "lane catching up two frames at one edge with LANE_GRACE 0";
-        int first;
-        logic [31:0] earlier_counts;
+    // Check frames n to n+3 of a lane held on frame n, and the forced closes counted since earlier_counts
+    task check_catch_up(string name, int lane, int first, logic [31:0] earlier_counts, bit first_forced, int events,
+                        int closes);
+        logic [3:0] mask = 4'(1 << lane);
+        if (last_record != first + 3) begin
+            fail($sformatf("%s: %0d strobes taken, expected 4", name, last_record - first + 1));
+            return;
+        end
+        if (first_forced && records[first].received && records[first].observed_forced !== mask)
+            fail($sformatf("%s: frame n has forced lanes %04b, expected %04b", name, records[first].observed_forced, mask));
+        for (int i = 1; i <= 2; i++) begin
+            if (!records[first + i].received) fail($sformatf("%s: frame n+%0d did not leave", name, i));
+            else if (records[first + i].observed_forced !== mask || records[first + i].observed_kept != 0)
+                fail($sformatf("%s: frame n+%0d keeps %0d events with forced lanes %04b, expected none and %04b", name, i,
+                               records[first + i].observed_kept, records[first + i].observed_forced, mask));
+        end
+        if (!records[first + 3].received) fail($sformatf("%s: frame n+3 did not leave", name));
+        else if (records[first + 3].observed_forced !== 4'b0000 || records[first + 3].observed_kept < 1
+                 || records[first].observed_kept + records[first + 3].observed_kept != events)
+            fail($sformatf("%s: frames n and n+3 keep %0d and %0d events, n+3 with forced lanes %04b, expected %0d in all and 0000",
+                           name, records[first].observed_kept, records[first + 3].observed_kept,
+                           records[first + 3].observed_forced, events));
+        ahb_read(ADDRESS_MARKERS);
+        if (!ahb_last_error && int'(ahb_last_data[15:0]) - int'(earlier_counts[15:0]) != closes)
+            fail($sformatf("%s: MARKERS counts %0d forced closes, expected %0d", name,
+                           int'(ahb_last_data[15:0]) - int'(earlier_counts[15:0]), closes));
+        check_status(name);
+    endtask
 
-        // hold lane 0 on frame n through strobes n+1 to n+3
-        note(name);
-        configure(32'h0000_4321, 1024, 3000);
+    // Hold one lane on frame n through strobes n+1 to n+3 with the given grace
+    task hold_lane(int lane, int grace, output int first, output logic [31:0] earlier_counts);
+        configure(32'h0000_4321, 1024, grace);
         wait_frames();
         ahb_read(ADDRESS_MARKERS);
         earlier_counts = ahb_last_data;
         strobe_frame();
         first = last_record;
-        push_event(0, 100, 100, 20);
+        push_event(lane, 100, 100, 20);
         wait_lanes_idle();
         for (int strobe = 0; strobe < 3; strobe++) begin
             wait_core(17);
             strobe_at_once();
-            for (int k = 1; k < LANES; k++) push_marker(k);
+            for (int k = 0; k < LANES; k++) if (k != lane) push_marker(k);
         end
         wait_lanes_idle();
+    endtask
 
-        // take LANE_GRACE 0 into the core, then send marker, event, event and marker on consecutive edges
-        write_config(ADDRESS_GRACE, 32'd0);
-        commit_config();
-        #(2000.0);
-        push_marker(0);
-        push_event(0, 200, 10, 20);
-        push_event(0, 200, 11, 20);
-        push_marker(0);
-        wait_lanes_idle();
-        for (int k = 1; k < LANES; k++) push_marker(k);
+    task close_other_lanes(int lane);
+        for (int k = 0; k < LANES; k++) if (k != lane) push_marker(k);
         wait_lanes_idle();
         wait_frames();
+    endtask
 
-        if (last_record != first + 3) begin
-            fail($sformatf("%s: %0d strobes taken, expected 4", name, last_record - first + 1));
-            return;
+    task grace_zero_double_close();
+        string name;
+        int first;
+        logic [31:0] earlier_counts;
+
+        for (int lane = 0; lane < LANES; lane++) begin
+            name = $sformatf("lane %0d catching up two frames at one edge with LANE_GRACE 0", lane);
+            note(name);
+            hold_lane(lane, 3000, first, earlier_counts);
+
+            // take LANE_GRACE 0 into the core, then send marker, event, event and marker on consecutive edges
+            write_config(ADDRESS_GRACE, 32'd0);
+            commit_config();
+            #(2000.0);
+            push_marker(lane);
+            push_event(lane, 200, 10, 20);
+            push_event(lane, 200, 11, 20);
+            push_marker(lane);
+            wait_lanes_idle();
+            close_other_lanes(lane);
+            check_catch_up(name, lane, first, earlier_counts, 1'b0, 3, 2);
         end
-        for (int i = 1; i <= 2; i++) begin
-            if (!records[first + i].received) fail($sformatf("%s: frame n+%0d did not leave", name, i));
-            else if (records[first + i].observed_forced !== 4'b0001 || records[first + i].observed_kept != 0)
-                fail($sformatf("%s: frame n+%0d keeps %0d events with forced lanes %04b, expected none and 0001", name, i,
-                               records[first + i].observed_kept, records[first + i].observed_forced));
+    endtask
+
+    localparam int EXPIRY_GRACE = 400;
+    localparam int EXPIRY_EVENTS = 60;
+
+    task grace_expiry_double_close();
+        string name;
+        int first;
+        logic [31:0] earlier_counts;
+        longint expiry;
+
+        for (int lane = 0; lane < LANES; lane++) begin
+            name = $sformatf("lane %0d three strobes behind at the end of a grace of %0d after LANE_GRACE was set to 0",
+                             lane, EXPIRY_GRACE);
+            note(name);
+            hold_lane(lane, EXPIRY_GRACE, first, earlier_counts);
+            write_config(ADDRESS_GRACE, 32'd0);
+            commit_config();
+
+            // Stream events across the expiry edge, so that the edge after it shows which frame stays open.
+            expiry = records[first + 1].strobe_edge + EXPIRY_GRACE;
+            if (core_edges > expiry - EXPIRY_EVENTS / 2) begin
+                fail($sformatf("%s: LANE_GRACE 0 reached the core only %0d edges before the grace ran out", name,
+                               expiry - core_edges));
+                continue;
+            end
+            while (core_edges < expiry - EXPIRY_EVENTS / 2) @(negedge bus.clk_core);
+            for (int i = 0; i < EXPIRY_EVENTS; i++) push_event(lane, 300 + i / 500, 2 * (i % 500), 20);
+            push_marker(lane);
+            wait_lanes_idle();
+            close_other_lanes(lane);
+            check_catch_up(name, lane, first, earlier_counts, 1'b1, 1 + EXPIRY_EVENTS, 3);
         end
-        if (!records[first + 3].received) fail($sformatf("%s: frame n+3 did not leave", name));
-        else if ((records[first + 3].observed_forced !== 4'b0000
-                                            || records[first + 3].observed_kept != 2))
-            fail($sformatf("%s: frame n+3 keeps %0d events with forced lanes %04b, expected 2 and 0000", name,
-                           records[first + 3].observed_kept, records[first + 3].observed_forced));
-        ahb_read(ADDRESS_MARKERS);
-        if (!ahb_last_error && int'(ahb_last_data[15:0]) - int'(earlier_counts[15:0]) != 2)
-            fail($sformatf("%s: MARKERS counts %0d forced closes, expected 2", name,
-                           int'(ahb_last_data[15:0]) - int'(earlier_counts[15:0])));
-        check_status(name);
     endtask
 
 endclass

@@ -662,6 +662,7 @@ class efc_tb_tests extends efc_tb_mutant_checks;
         check_status("catching up");
 
         grace_zero_double_close();
+        grace_expiry_double_close();
     endtask
 
     // Time codes and frame numbers (DR4)
