@@ -56,7 +56,7 @@ All twelve runs together reach 99.2% of the RTL's lines and 98.0% of its branche
 Mutants
 -------
 
-Sign-off draws 30 mutants over all modules and 20 more in control logic, and the testbench must catch 26 and 14 of them. You can draw another set with ``--seed N``. The testbench is judged on the draw of the default seed and on the draw of seed 2, both on the RTL of release 1.2.
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and the testbench must catch 26 and 14 of them. You can draw another set with ``--seed N``. The testbench is judged on the draw of the default seed, which sign-off makes, and on the draw of seed 2, both on the RTL of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -70,11 +70,11 @@ Sign-off draws 30 mutants over all modules and 20 more in control logic, and the
      - 20 of 20 caught
      - 4 proved equivalent
    * - ``--seed 2``
-     - 29 of 30 caught
+     - 30 of 30 caught
      - 20 of 20 caught
      - 1 proved equivalent, 2 set aside as RAM pins while idle
 
-One survivor is left in each draw. Neither can change the ports in a run of reasonable length.
+The default draw is that of run release_2_0's sign-off, and the seed-2 draw was run on the same RTL and testbench (commit cad95c0). One survivor is left in the default draw, and it cannot change the ports. On the RTL of release 1.2 the seed-2 draw also left the saturation value of ``forced_count`` (bit 10 inverted), which no run of reasonable length reaches: the counter must first count 65,535 forced closes, at least 16,384 frames of 6 words or about 2.5 ms of simulated time, more than all twelve runs take together. Release 2.0 computes that saturation anew, and the draw no longer picks it.
 
 .. list-table::
    :header-rows: 1
@@ -87,10 +87,6 @@ One survivor is left in each draw. Neither can change the ports in a run of reas
      - rtl/efc_frame.sv:60
      - the code snapshot of frame control has no reset
      - The snapshot is loaded in the cycle of every strobe that the lanes read it with, so its reset value never reaches an output.
-   * - ``--seed 2``
-     - rtl/efc_regs.sv:398
-     - bit 10 of the saturation value of ``forced_count`` inverted, so the counter would stop at 0xFBFF
-     - The counter must first reach 0xFFFF. That takes 65,535 forced closes, at most four per strobe, and every frame must leave the downlink before its slot takes a new strobe. The least is 16,384 frames of 6 words, about 2.5 ms of simulated time, which is more than all twelve runs take together.
 
 The seed-2 draw reaches logic that the traffic of the other checks leaves alone. These checks cover it:
 
