@@ -1,15 +1,15 @@
 name,figure,value
 gienah_efc,bench_drain_cycles,1073
-gienah_efc,cell_area_um2,1.34784e+06
+gienah_efc,cell_area_um2,1.37096e+06
 gienah_efc,core_area_um2,3.75378e+06
 gienah_efc,die_area_um2,3.85979e+06
-gienah_efc,excepted_endpoints,606
+gienah_efc,excepted_endpoints,1354
 gienah_efc,exceptions,26
-gienah_efc,hold_slack_ns,0.060368
+gienah_efc,hold_slack_ns,0.058934
 gienah_efc,max_delays_ns,7.142
 gienah_efc,period_ns,7.142
-gienah_efc,power_mw,34.4064
-gienah_efc,setup_slack_ns,0.288156
-gienah_efc,synth_cells,48818
-gienah_efc,timed_endpoints,80791
-gienah_efc,wire_length_um,3.69496e+06
+gienah_efc,power_mw,34.7336
+gienah_efc,setup_slack_ns,0.136464
+gienah_efc,synth_cells,49161
+gienah_efc,timed_endpoints,80963
+gienah_efc,wire_length_um,3.77432e+06
