@@ -35,3 +35,4 @@ leaf_sides_tree,2026-12-28,ea515e5 (tree stage alone),clock tree of release_1_2'
 trial_2_0,2026-12-28,5dbf544,global route (make hold from an empty build folder),-0.114,-1.766,0.047,0,,1365868,"spares: 78 clusters, 1,397 cells (2.9% of placed cells), 69 flops, placement 53.6%; no register across a macro from its leaf; typical clock-pin slew at most 111 ps on the global routes; hold stage 179 hold buffers, hold -0.337/-0.137 to +0.059/+0.047 ns; spare check passed (53 of 69 flops with an ungated leaf within 100 um); utilization 56.6%"
 full_2_0,2026-12-28,5dbf544,"sign-off without DRC, coverage and mutants (make finish gds on trial_2_0's build; own checks)",0.144,0.000,0.060,0,,1370356,"SIGNOFF FAIL: electrical (a tap buffer driving 9 leaves after the split at macros, fixed in the tree stage since); 25 groups passed, goals with typical clock-pin slew 79.6 ps against 147 ps in release 1.2; setup +0.144 ns against the +0.15 ns aim (one path whose last net detours round a macro); hold buffers 111 at global route, 179 in the hold stage, 203 in the routed repair; utilization 56.7%; every own check passed, spare check among them; not a release"
 full_2_0_signoff,2026-12-28,5dbf544,whole sign-off run on full_2_0's layout,0.144,0.000,0.060,0,0,1370356,"SIGNOFF FAIL: 28 passed with DRC (kit's extra rules, 4,888 s), LVS, coverage and mutants; failed electrical (one clock net over the fanout limit) and record (runs/signoff.csv still release 1.1's)"
+release_2_0,2026-12-29,8aeb924,"GDS and whole sign-off (make signoff from a clean clone, 8 threads)",0.136,0.000,0.059,0,0,1370955,"SIGNOFF PASS, 30 groups, every own check passed, signoff run --release passed; the layout of commit 1642e72 first failed electrical (two bucket macro data pins at 0.649 ns against 0.595 ns, a buf_1 added blind by the slew pass's repair), mended in 5f7c693 and rebuilt from the slew pass; setup +0.136 ns against the +0.15 ns aim; typical clock-pin slew 83.6 ps; utilization 56.8%; 1,402 spares (2.5%); hold buffers 82, 114, 149 and 12"
