@@ -656,13 +656,18 @@ module efc_lane
     // Arm an injection at each change of the toggle after the first value
     logic        inject_started;
     logic        inject_toggle;
+    logic        inject_change;
     logic        inject_armed;
     logic        inject_now;
     logic [47:0] inject_first;
     logic [47:0] inject_second;
     logic [47:0] inject_mask;
 
-    assign inject_now = inject_armed & (cfg.inject_lane == 2'(INDEX));
+    // Take a new arming in the cycle in which its fields arrive
+    // The core loads the fields at the edge at which it flips the toggle, so the lane takes the arming in that same
+    // cycle and every bucket write applies the bits of the arming that it acts for.
+    assign inject_change = inject_started & (cfg.inject_toggle != inject_toggle);
+    assign inject_now = inject_change ? (cfg.inject_lane == 2'(INDEX)) : inject_armed;
     assign inject_first = 48'd1 << cfg.inject_bit_a;
     assign inject_second = cfg.inject_two ? 48'd1 << cfg.inject_bit_b : 48'd0;
     assign inject_mask = inject_now ? inject_first | inject_second : 48'd0;
@@ -675,11 +680,7 @@ module efc_lane
         end else begin
             inject_started <= 1'b1;
             inject_toggle <= cfg.inject_toggle;
-            if (inject_started & (cfg.inject_toggle != inject_toggle)) begin
-                inject_armed <= (cfg.inject_lane == 2'(INDEX));
-            end else if (do_write & inject_now) begin
-                inject_armed <= 1'b0;
-            end
+            inject_armed <= inject_now & !do_write;
         end
     end
 
