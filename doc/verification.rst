@@ -34,7 +34,7 @@ The testbench drives the three clocks at unrelated phases and every input from i
    * - ``regs``
      - the register map, clamping, error responses, read after write, one-shot injection, four configuration writes on consecutive cycles, and resets around AHB accesses (DR6, DR10, RC5, RV10 to RV12)
    * - ``ecc``
-     - single errors in each of the 48 bits, double errors, uncorrectable first, last and only words and twelve drops (DR7), order errors and the 257th event, an armed injection held by the core across a fab reset, and ``INJECT`` writes that arm nothing, with an injection armed and after it acted
+     - single errors in each of the 48 bits, double errors, uncorrectable first, last and only words and twelve drops (DR7), order errors and the 257th event, an armed injection held by the core across a fab reset, and ``INJECT`` writes that arm nothing, with an injection armed and after it acted. An ``INJECT`` write that arms lane 0 again while its injection is armed is swept over 29 ``clk_core`` offsets of a four-event burst on that lane, once after an arming that flips nothing and once after an arming of bit 10 with a double flip written over it
    * - ``resets``
      - each reset alone and together at 250 ns in mid-traffic from a random start, an access in the first cycle after each reset, the resets with ``test_mode`` high, a fab reset in an IDLE data phase and in a burst's BUSY data phase with the next address phase held by ``ahb_hreadyout``, and reads of ``DISCARDED`` and ``STATE`` whose address phase ends at the third or fourth ``clk_fab`` edge after the fab reset
    * - ``crossings``
@@ -132,3 +132,4 @@ Known weak points
 * The case with two forced closes at one edge assumes that the lane's marker, two events and marker are accepted at consecutive edges, and the markers of the other lanes land one or two edges after each strobe. The prediction follows the edges that were taken.
 * The check of the uncorrectable error count under a code FIFO stall rests on the stall pattern of the present pipeline (two stall cycles in ten). It sweeps the frame length over one period, but a change of pipeline timing can make it miss.
 * The reference model's fabric reset is exercised only by its self-test, because the directed cases hold no reset.
+* The event that an arming hits when it is written during a burst on the armed lane is left to timing, because the interface gives no latency from a transfer to its bucket write. The testbench accepts any event of the burst for the new arming, with the earlier arming acting on the first event only when the new one hits a later event, and it checks the ``ECC`` counts and the frame against that outcome. The write's data phase ends a quarter to half a ``clk_core`` period after a core edge, so that every offset meets the handshake at the same core edge. A data phase that ends later than about seven eighths of a period moves the critical offset by one.

@@ -29,6 +29,11 @@ class efc_frame_record;
     int observed_kept;
     logic [3:0] observed_forced;
 
+    // events of one lane, exactly one of them uncorrectable, which one left to timing
+    int choice_lane = -1;
+    int choice_events[$];
+    int choice_taken = -1;
+
     function new();
         drain_cycles = -1;
         observed_kept = -1;
@@ -44,6 +49,12 @@ class efc_frame_record;
             by_marker[k] = 1'b0;
             marker_edge[k] = 0;
         end
+    endfunction
+
+    // mark the chosen candidate as the uncorrectable event
+    function void choose(int choice);
+        foreach (choice_events[i]) lane_events[choice_lane][choice_events[i]].uncorrectable = i == choice;
+        choice_taken = choice;
     endfunction
 
     function logic [3:0] forced_mask();

@@ -232,6 +232,124 @@ class efc_tb_edge_cases extends efc_tb_env;
         check_status("injections across a fab reset");
     endtask
 
+    // Injection armed again during a burst on the armed lane
+
+    localparam int REARM_LEAD = 10;
+    localparam int REARM_OFFSETS = 29;
+    localparam int REARM_FIRST_OFFSET = -14;
+    localparam int REARM_GAP = 600;
+    localparam real REARM_PHASE_LOW = 0.25;
+    localparam real REARM_PHASE_HIGH = 0.5;
+
+    // Write INJECT with four lane 0 events on consecutive edges, the first offset edges after the last clk_core
+    // edge before the data phase ends
+    task rearm_burst(logic [31:0] value, int offset, int row);
+        real core_rise;
+        real data_end;
+        real phase;
+        real last_rise;
+        real first_push;
+        int queued;
+
+        // End the data phase between a quarter and half a clk_core period after a core edge. The handshake then
+        // reaches the core at the same edge for every offset, which it does not for a phase near a full period.
+        @(posedge bus.clk_core);
+        core_rise = $realtime;
+        do begin
+            @(negedge bus.clk_fab);
+            data_end = $realtime + (REARM_LEAD + 2.5) * FAB_PERIOD_NS;
+            phase = data_end - core_rise - $floor((data_end - core_rise) / core_period_ns) * core_period_ns;
+        end while (phase < REARM_PHASE_LOW * core_period_ns || phase > REARM_PHASE_HIGH * core_period_ns);
+        last_rise = data_end - phase;
+        first_push = last_rise + (offset - 1) * core_period_ns;
+        if (first_push < $realtime) fail($sformatf("burst at offset %0d starts before the write", offset));
+
+        fork
+            begin
+                wait_fab(REARM_LEAD);
+                write_config(ADDRESS_INJECT, value);
+            end
+            begin
+                // queue the burst at the edge before its first transfer
+                while ($realtime < first_push - 0.01) @(posedge bus.clk_core);
+                for (int i = 0; i < 4; i++) push_event(0, row + i, 10 + i, 20);
+                push_gap(0, REARM_GAP - 1);
+                push_event(0, row + 4, 14, 20);
+                push_markers();
+                queued = lane_queue[0].size();
+                repeat (4) @(posedge bus.clk_core);
+                if (lane_queue[0].size() != queued - 4)
+                    fail($sformatf("burst at offset %0d not taken at four consecutive edges", offset));
+            end
+        join
+    endtask
+
+    task injection_rearmed_in_burst();
+        logic [31:0] first_values [2] = '{32'h803F_3200, 32'h803F_0A00};
+        logic [31:0] second_values [2] = '{32'h803F_0500, 32'h811E_0500};
+        string name;
+        string outcome;
+        logic [31:0] earlier_counts;
+        int index;
+        int offset;
+        int corrected;
+        int uncorrectable;
+        int corrected_seen;
+        int uncorrectable_seen;
+
+        for (int variant = 0; variant < 2; variant++) begin
+            note($sformatf("INJECT %08h armed on lane 0, then %08h written during a burst on lane 0, %0d offsets",
+                           first_values[variant], second_values[variant], REARM_OFFSETS));
+            for (int step = 0; step < REARM_OFFSETS; step++) begin
+                offset = REARM_FIRST_OFFSET + step;
+                name = $sformatf("INJECT %08h written during a burst at offset %0d", second_values[variant], offset);
+                ahb_read(ADDRESS_ECC);
+                earlier_counts = ahb_last_data;
+                write_config(ADDRESS_INJECT, first_values[variant]);
+                commit_config();
+                strobe_frame();
+                index = last_record;
+
+                // Predict the injections here rather than in the lane model, because the event that the second
+                // arming hits depends on when the transfer reaches the core.
+                inject_armed = 1'b0;
+                if (variant == 1) begin
+                    records[index].choice_lane = 0;
+                    for (int i = 0; i < 5; i++) records[index].choice_events.push_back(i);
+                end
+                rearm_burst(second_values[variant], offset, 20);
+                inject_pending = 1'b0;
+                wait_lanes_idle();
+                wait_frames();
+
+                // count the earlier arming only where it hit the burst's first event
+                corrected = 1;
+                uncorrectable = 0;
+                if (variant == 1) begin
+                    corrected = records[index].choice_taken > 0;
+                    uncorrectable = 1;
+                end
+                status_corrected += corrected;
+                status_uncorrectable += uncorrectable;
+
+                ahb_read(ADDRESS_ECC);
+                corrected_seen = int'(ahb_last_data[15:0]) - int'(earlier_counts[15:0]);
+                uncorrectable_seen = int'(ahb_last_data[31:16]) - int'(earlier_counts[31:16]);
+                outcome = "";
+                if (variant == 1 && records[index].choice_taken >= 0)
+                    outcome = $sformatf(", event %0d dropped", records[index].choice_taken + 1);
+                else if (variant == 1)
+                    outcome = ", frame matches no single dropped event";
+                note($sformatf("offset %0d: %0d corrected and %0d uncorrectable words%s", offset, corrected_seen,
+                               uncorrectable_seen, outcome));
+                if (corrected_seen != corrected || uncorrectable_seen != uncorrectable)
+                    fail($sformatf("%s: ECC counts %0d corrected and %0d uncorrectable words, expected %0d and %0d",
+                                   name, corrected_seen, uncorrectable_seen, corrected, uncorrectable));
+            end
+            check_status("INJECT written again during a burst");
+        end
+    endtask
+
     // Two frames closed at one catch-up edge
 
     // Check frames n to n+3 of a lane held on frame n, and the forced closes counted since earlier_counts

@@ -816,6 +816,27 @@ class efc_tb_env;
         check_content(record, words, number, valid_edges);
     endfunction
 
+    function bit same_words(logic [31:0] first [$], logic [31:0] second [$]);
+        if (first.size() != second.size()) return 1'b0;
+        foreach (first[i]) if (first[i] !== second[i]) return 1'b0;
+        return 1'b1;
+    endfunction
+
+    // Take the candidate whose prediction matches the frame. With none, the first one is reported against and
+    // choice_taken is -1.
+    function void resolve_choice(efc_frame_record record, logic [31:0] words [$], int number);
+        efc_prediction prediction;
+        foreach (record.choice_events[choice]) begin
+            record.choose(choice);
+            foreach (record.options[i]) begin
+                prediction = new(record, record.options[i], number);
+                if (same_words(prediction.words, words)) return;
+            end
+        end
+        record.choose(0);
+        record.choice_taken = -1;
+    endfunction
+
     function void check_content(efc_frame_record record, logic [31:0] words [$], int number, longint valid_edges);
         int count = words.size();
         logic [31:0] header = words[1];
@@ -846,6 +867,7 @@ class efc_tb_env;
         string name;
 
         name = $sformatf("frame %0d", number);
+        if (record.choice_lane >= 0) resolve_choice(record, words, number);
         coded = record.options[0];
         coded.k_rice = header[15:12];
         coded.k_row = header[11:9];

@@ -1422,6 +1422,7 @@ class efc_tb_tests extends efc_tb_mutant_checks;
         ecc_uncorrectable_under_stall();
 
         injection_across_fab_reset();
+        injection_rearmed_in_burst();
     endtask
 
     // Resets in mid-traffic and at the minimum length
