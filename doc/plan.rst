@@ -498,6 +498,10 @@ When a change is laid out as an ECO on a release's routed database, no stage bef
      - release 1.2's RTL with its patch folded in, and four mends: the register file records an address phase only at an edge with ``ahb_hready`` high; the fabric side's synchronizers of the core's levels (configuration acknowledge and valid, core out of reset, snapshot acknowledge) have no fabric reset; the core loads the injection fields only from a copy that arms an injection; a lane closes at one edge every frame whose grace has run out, two at most
      - failing tests on the RTL of release 1.2: an IDLE or BUSY data phase held through a fabric reset got the two-cycle ERROR; a core register read in the first cycles after a fabric reset got ERROR while the core ran; the default configuration after a fabric reset changed the lane and bits of an armed injection; with ``LANE_GRACE`` = 0 the second frame due at one catch-up edge closed an edge late and took a transfer of the next frame
      - the base-layer respin with spare cells (see `Release 2.0`_), laid out afresh from this RTL by the flow of release 1.1 from synthesis, with the spare cells and the hold stage
+   * - 2.1
+     - a lane takes a new arming of an injection in the cycle in which the core loads the injection fields, so that every bucket write applies the lane and bits of the arming that it acts for
+     - failing test on the RTL of release 2.0: an ``INJECT`` write that armed lane 0 again while its injection was armed, reaching the core one cycle before a bucket write of that lane, flipped the new bits under the earlier arming and then armed the lane again, so two events were injected
+     - laid out afresh from this RTL by the flow of release 2.0, from synthesis
 
 Counter clear
 -------------
@@ -565,3 +569,8 @@ Second, the clock-pin slew at the typical corner was 147 ps against sign-off's 1
      - 1,073 cycles, as release 1.2
    * - Spare cells
      - about 2% of the placed cells, every spare flop with a leaf of its domain with room within 100 um, and the routed utilization inside the check's 57%
+
+Release 2.1
+-----------
+
+Release 2.1 carries release 2.0's function with the mend of the injection arming listed under `RTL freeze`_. The mend changes a few gates in each lane and adds no register. It is laid out afresh from synthesis by the flow of release 2.0, with new spare cells, rather than as a metal-only change on release 2.0's routed database, so every mask changes. It is signed off as the level ``gienah_efc`` under the same locked limits and outline, and the targets of release 2.0 apply to it.
