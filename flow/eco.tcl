@@ -32,8 +32,23 @@ foreach clock {clk_core clk_fab clk_dl} {
 }
 clock_figures ${reports}_clocks.txt
 
-# Repair slew, fanout, setup and hold
-repair_all $eco_setup_margin $eco_hold_margin
+# Repair slew, fanout, setup and hold, removing no buffer
+# Removing a buffer makes the global router merge the routes of its two nets, and on a net whose route comes from
+# the detailed wires it can find no segment at the buffer's pin and stops the stage (GRT-0703).
+set limits [list -max_buffer_percent $repair_max_buffer_percent -max_utilization $repair_max_utilization]
+repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal {*}$limits
+slack_summary "after setup"
+repair_timing -hold -hold_margin $eco_hold_margin {*}$limits
+slack_summary "after hold"
+
+# Repair the scan paths with the test pins free
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}$limits
+read_constraints_once constraints/gienah_efc_func.sdc
+slack_summary "after shift"
+repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
 
 # Repair hold again against the clocks as balanced
 # The input delays follow each clock's mean arrival, which the leaf balancing above moved after the constraints
