@@ -3,7 +3,7 @@ Gienah-EFC integration notes
 
 Gienah-EFC is delivered to the processing ASIC's top level as one hard block, ``gienah_efc``, in IHP SG13G2. It contains ten SRAM macros, runs on three asynchronous clocks and is powered through TopMetal1 stripes that your TopMetal2 grid joins from above. These notes give what you need to place, power, clock and time it, and its register map. The function is given in the Gienah-EFC specification, and the ports and registers in the Gienah-EFC interface description (sections Ports and Registers).
 
-Release 1.2 added the register ``CLEAR`` (see Registers) by an ECO on the routed layout of release 1.1, with the same ports and outline. Release 2.0 keeps release 1.2's ports, registers and outline, mends four corner cases of the register file and the lanes (the Gienah-EFC specification, section RTL freeze), and lays the block out afresh with spare cells for later metal-only changes (see Spare cells). The figures of the layout below come from run release_2_0, the ``make signoff`` run of a clean checkout of commit 8aeb924 that made release 2.0, where they name no other run.
+Release 1.2 added the register ``CLEAR`` (see Registers) by an ECO on the routed layout of release 1.1, with the same ports and outline. Release 2.0 keeps release 1.2's ports, registers and outline, mends four corner cases of the register file and the lanes (the Gienah-EFC specification, section RTL freeze), and lays the block out afresh with spare cells for later metal-only changes (see Spare cells). Release 2.1 keeps release 2.0's ports, registers and outline, mends the arming of an injection in the lanes (the same section), and is laid out afresh. The figures of the layout below come from run release_2_1, the ``make signoff`` run of a clean checkout of commit 24a3ae4 that made release 2.1, where they name no other run.
 
 Views
 -----
@@ -38,16 +38,16 @@ Views
    * - ``MANIFEST.txt``
      - every file with the commit and run that made it
 
-The timing models leave out the drivers that the constraints put on the ports, because your timer adds your own driver's delay at each pin and would count it twice. On a clock port that delay would enter every arc, and hold at the chip would read better than it is. Each input arc is a single value, taken with an ideal edge at the pin, so that with a driver's slow edge at the pin the block's first stages take a little longer than the model says. At the slow corner this reads an input's setup up to 0.03 ns smaller and its hold up to 0.02 ns larger than the block's own timing with an ``sg13g2_buf_4`` driver (run release_2_0, scripts/liberty_compare.tcl).
+The timing models leave out the drivers that the constraints put on the ports, because your timer adds your own driver's delay at each pin and would count it twice. On a clock port that delay would enter every arc, and hold at the chip would read better than it is. Each input arc is a single value, taken with an ideal edge at the pin, so that with a driver's slow edge at the pin the block's first stages take a little longer than the model says. At the slow corner this reads an input's setup up to 0.03 ns smaller and its hold up to 0.02 ns larger than the block's own timing with an ``sg13g2_buf_4`` driver (run release_2_1, scripts/liberty_compare.tcl).
 
 The clock-to-output arcs carry no derate, and your timer derates them as cell delays. The clock tree arcs give the insertion delay without derate, and the derated figures are in the table under Clocks. The inputs' setup and hold arcs are checks, which a timer does not derate, so they already hold the block's derates (1.10 and 0.95 on cells, 1.05 and 0.95 on nets). Do not put a check derate on the block's cell. Without this the slow model read an input's setup up to 0.41 ns and its hold up to 0.23 ns smaller than the block's own timing (runs/liberty_views.rst). Each output has one arc from the clock, written from its latest launch path. The supply pins are pg_pin groups, VDD as primary power at the corner's supply in the voltage map (1.08 V slow, 1.32 V fast) and VSS as primary ground at 0 V, and every signal pin and bus names VDD as its related power pin and VSS as its related ground pin. The views of release 1.0 have the supply pins as plain pins.
 
-Each mode's constraints name one reference register for each clock's port budgets, the one nearest the mean arrival at both corners. Sign-off chooses it at each corner alone, so the view's constraints can differ from sign-off's by a few ps at a port. In release 1.0 the worst input hold at the fast corner read 0.032 ns in the view's report against 0.034 ns in sign-off. In releases 1.1 and 1.2 the worst hold at the fast corner lies between two registers and reads +0.060 ns in both. In release 2.0 it is +0.059 ns in sign-off, from ``lane0_data[22]`` to its port register.
+Each mode's constraints name one reference register for each clock's port budgets, the one nearest the mean arrival at both corners. Sign-off chooses it at each corner alone, so the view's constraints can differ from sign-off's by a few ps at a port. In release 1.0 the worst input hold at the fast corner read 0.032 ns in the view's report against 0.034 ns in sign-off. In releases 1.1 and 1.2 the worst hold at the fast corner lies between two registers and reads +0.060 ns in both. In release 2.0 it was +0.059 ns in sign-off, from ``lane0_data[22]`` to its port register, and in release 2.1 it is +0.060 ns, between two registers.
 
 Outline and pins
 ----------------
 
-The block is 1,668.48 um wide and 2,313.36 um tall (3.860 mm2), with its origin at the lower-left corner. The core is inset by 14.88 um east and west and by 11.34 um north and south. Signal wires are on Metal2 to Metal5. The abstract obstructs Metal1 to TopMetal1 over the whole outline and has no shape on TopMetal2, so you can route over the block on TopMetal2 only. The GDS of run release_2_0 holds no shape on TopMetal2 or TopVia2.
+The block is 1,668.48 um wide and 2,313.36 um tall (3.860 mm2), with its origin at the lower-left corner. The core is inset by 14.88 um east and west and by 11.34 um north and south. Signal wires are on Metal2 to Metal5. The abstract obstructs Metal1 to TopMetal1 over the whole outline and has no shape on TopMetal2, so you can route over the block on TopMetal2 only. The GDS of run release_2_1 holds no shape on TopMetal2 or TopVia2.
 
 .. list-table::
    :header-rows: 1
@@ -113,12 +113,12 @@ The supply pins are TopMetal1 stripes, 3.2 um wide, that run from south to north
 
 Join them from your TopMetal2 grid with straps that run east and west across the stripes, and place TopVia2 at every crossing of a strap with a stripe of its own net. TopVia2 is 0.90 um square at a spacing of 1.06 um, with 0.50 um of TopMetal1 and of TopMetal2 around it (SG13G2 Open Source Layout Rules, Rev. 0.4, section 5.24 TopVia2), so a 3.2 um stripe takes one column of vias at each crossing. Where a TopMetal2 line wider than 5.0 um runs beside another for more than 50 um, keep the two at least 5.0 um apart (rule TM2.bR, section 5.25 TopMetal2 of the same document). Elsewhere the minimum space is 2.0 um (TM2.b). TM2.bR is one of the kit's recommended rules. Its KLayout DRC deck checks it by default, but not with the recommended rules switched off and not in its precheck run.
 
-The specification allows the block a static drop of 2% of the supply on each rail, counted from its TopMetal1 pins to its cells. Your grid's drop down to those pins comes on top. In run release_2_0 the sign-off IR analysis took the cell powers of the ``workload`` simulation, 34.7 mW in all (about 28.9 mA at 1.2 V), with ideal supplies on every TopMetal1 pin shape. It found a worst drop of 0.355% (4.26 mV) on VSS and 0.081% (0.98 mV) on VDD, so the block takes 0.36% of your budget against its limit of 2%. These figures are estimates, because the power was computed at the typical corner (1.20 V, 25 C) only.
+The specification allows the block a static drop of 2% of the supply on each rail, counted from its TopMetal1 pins to its cells. Your grid's drop down to those pins comes on top. In run release_2_1 the sign-off IR analysis took the cell powers of the ``workload`` simulation, 34.3 mW in all (about 28.6 mA at 1.2 V), with ideal supplies on every TopMetal1 pin shape. It found a worst drop of 0.407% (4.88 mV) on VSS and 0.074% (0.88 mV) on VDD, so the block takes 0.41% of your budget against its limit of 2%. These figures are estimates, because the power was computed at the typical corner (1.20 V, 25 C) only.
 
 Clocks
 ------
 
-``clk_core`` runs at 140 MHz (7.142 ns), ``clk_fab`` at 66 MHz (15.151 ns) and ``clk_dl`` at 40 MHz (25.0 ns). The three are asynchronous to each other, and the block synchronizes every crossing between them. Each clock has its own tree inside the block, with an insertion delay of at most 3.0 ns and a skew of at most 0.6 ns in the specification. The table gives the insertion delay of each tree for your clock balancing, from the project's clock tree reports of run release_2_0 in mode func.
+``clk_core`` runs at 140 MHz (7.142 ns), ``clk_fab`` at 66 MHz (15.151 ns) and ``clk_dl`` at 40 MHz (25.0 ns). The three are asynchronous to each other, and the block synchronizes every crossing between them. Each clock has its own tree inside the block, with an insertion delay of at most 3.0 ns and a skew of at most 0.6 ns in the specification. The table gives the insertion delay of each tree for your clock balancing, from the project's clock tree reports of run release_2_1 in mode func.
 
 .. list-table::
    :header-rows: 1
@@ -133,28 +133,28 @@ Clocks
      - Fast max (ns)
    * - ``clk_core``
      - 12,905 (10 macro pins)
-     - 1.758
-     - 1.982
-     - 2.140
-     - 0.774
-     - 0.866
-     - 0.943
+     - 1.756
+     - 1.997
+     - 2.231
+     - 0.750
+     - 0.869
+     - 0.995
    * - ``clk_fab``
      - 183
-     - 1.055
-     - 1.118
-     - 1.180
-     - 0.456
-     - 0.483
-     - 0.510
+     - 1.076
+     - 1.124
+     - 1.178
+     - 0.462
+     - 0.486
+     - 0.511
    * - ``clk_dl``
      - 99 (2 macro pins)
-     - 0.800
-     - 1.059
-     - 1.116
-     - 0.337
-     - 0.451
-     - 0.474
+     - 0.828
+     - 1.068
+     - 1.180
+     - 0.346
+     - 0.453
+     - 0.503
 
 The figures are the latest rising arrivals at every flop and macro clock pin, counted from the clock edge at the clock port. They carry the late derate (1.10 on cells and 1.05 on nets) and the extracted parasitics of each corner. They also include the delay of the ``sg13g2_buf_8`` that the constraints put on each clock port. A timing session on release 1.2's final database without that driver gave arrivals about 0.09 ns earlier for ``clk_core`` and 0.03 ns earlier for the other two at the slow corner, and 0.02 and 0.01 ns earlier at the fast corner. Mode shift has the same trees and gives the same arrivals.
 
@@ -207,7 +207,7 @@ The port budgets count from the mean clock arrival at the block's registers, not
      - 0.0 (see Timing exceptions)
      -
 
-In run release_2_0 the mean arrival that the budgets count from was 1.852 ns for ``clk_core``, 1.043 ns for ``clk_fab`` and 0.992 ns for ``clk_dl`` at the slow corner, and 0.811, 0.451 and 0.423 ns at the fast corner, counted like the insertion delays from the edge at the clock port. At the slow corner the registers at the data ports lie within 0.15 ns of that mean for ``clk_core``, 0.06 ns for ``clk_fab`` and 0.05 ns for ``clk_dl``. The figures are the sign-off command's mean clock arrivals and port skews of that run (group clocks). The macro clock pins arrive earlier than the registers (Gienah-EFC specification, section Macro clocks), so the earliest ``clk_core`` and ``clk_dl`` arrivals in the table are macro pins.
+In run release_2_1 the mean arrival that the budgets count from was 1.866 ns for ``clk_core``, 1.048 ns for ``clk_fab`` and 1.001 ns for ``clk_dl`` at the slow corner, and 0.813, 0.453 and 0.425 ns at the fast corner, counted like the insertion delays from the edge at the clock port. At the slow corner the registers at the data ports lie within 0.18 ns of that mean for ``clk_core``, 0.05 ns for ``clk_fab`` and 0.09 ns for ``clk_dl``. The figures are the sign-off command's mean clock arrivals and port skews of that run (group clocks). The macro clock pins arrive earlier than the registers (Gienah-EFC specification, section Macro clocks), so the earliest ``clk_core`` and ``clk_dl`` arrivals in the table are macro pins.
 
 The constraints assume that an ``sg13g2_buf_4`` drives every input other than the clocks, that an ``sg13g2_buf_8`` drives every clock port and that every output drives 20 fF. The setup uncertainty is 3% of each period (0.215, 0.455 and 0.75 ns) and the hold uncertainty is 0.05 ns. Cell delays are derated by 1.10 late and 0.95 early, and net delays by 1.05 and 0.95, at both corners and in both modes, because an aged die must also meet hold.
 
@@ -218,7 +218,7 @@ Each domain has its own active-low reset (``rst_core_n``, ``rst_fab_n``, ``rst_d
 
 While a domain is in reset, its ports accept nothing. ``laneK_ready`` and ``dl_valid`` are low, and ``ahb_hreadyout`` is low, so no bus transfer completes. ``laneK_ready`` is low at the first three rising ``clk_core`` edges after ``rst_core_n`` rises (see the interface description, section Event lanes). An AHB-Lite access whose address phase ends while ``rst_fab_n`` is low or in the two ``clk_fab`` cycles after it rises gets an ERROR response. The core takes no frame strobe until it holds a configuration, at most 2 us after the last reset ends while ``clk_fab`` runs. The effects of one domain's reset on the others are given in the specification, section Resets, and the bus responses in the interface description, section Responses.
 
-In run release_2_0 the project's reset check simulated the RTL of release 2.0 in four states with every clock running and a 300 ns reset, and found ``laneK_ready``, ``dl_valid``, ``dl_last``, ``ahb_hreadyout`` and ``ahb_hresp`` known at every rising edge of their clocks from 250 ns on (3,950 samples). The final netlist was not simulated for this.
+In run release_2_1 the project's reset check simulated the RTL of release 2.1 in four states with every clock running and a 300 ns reset, and found ``laneK_ready``, ``dl_valid``, ``dl_last``, ``ahb_hreadyout`` and ``ahb_hresp`` known at every rising edge of their clocks from 250 ns on (3,950 samples). The final netlist was not simulated for this.
 
 Registers
 ---------
@@ -297,7 +297,7 @@ Spare cells
 
 From release 2.0 the block carries spare cells for later changes in the metal layers alone. They stand in clusters on a grid of about 200 um, each with a mux-D scan flop with reset (four in the register file's area), two 2-input muxes, two nand2, two nor2, an and-or-invert and an or-and-invert gate, an xor2, two inverters, a buffer of drive 2, an antenna diode and its own tie cells, and in a small cluster of gates at the middle of each macro pin channel. Every spare input is tied low and every output left open. A spare flop's scan enable and reset are on their trees, its clock pin is tied low, and it is in no scan chain, so the scan chain view lists no spare. Their names begin with ``spare_`` and give the cluster's grid column and row or its channel (for example ``spare_c03_r07_nand_1``), and the build folder's spares.json maps every cluster and cell. The Gienah-EFC specification, section Spare cells, says how a change uses them.
 
-In run release_2_0 there are 78 clusters with 1,402 cells and 73 flops (60 on ``clk_core``, 12 on ``clk_fab`` and 1 on ``clk_dl``), 2.5% of the 55,097 placed cells. 55 of the 73 flops have a clock leaf without a clock gate within 100 um. The spares do not change the function, the ports or the timing at the ports.
+In run release_2_1 there are 78 clusters with 1,403 cells and 74 flops (61 on ``clk_core``, 12 on ``clk_fab`` and 1 on ``clk_dl``), 2.5% of the 55,724 placed cells. 50 of the 74 flops have a clock leaf without a clock gate within 100 um. Release 2.1 was laid out afresh, so its spares are new cells and none of release 2.0's was used. The spares do not change the function, the ports or the timing at the ports.
 
 Timing exceptions
 -----------------
@@ -383,4 +383,4 @@ The constraints hold no ``set_clock_groups`` and no ``set_disable_timing``. Ever
      - ``u_out_queue.u_held_sync.stage1*``
      - held levels of the queue banks into their core synchronizers
 
-In run release_2_0 sign-off found a written reason and at least one path for each of the 26 exception commands in the table (a case analysis counted once for each port). It found every path between the clocks timed or bounded in both modes, and every one of the 437 crossings of mode func listed with its synchronizing scheme (235 in release 1.1, because from release 1.2 the clear bits of the held configuration copy reach the counters that they clear, each a crossing qualified by the configuration handshake). The output queue macros are written on ``clk_core`` and read on ``clk_dl``, so that crossing lies inside the macros, where no timing check looks, and the handshake of the output queue keeps a bank's writes and reads apart.
+In run release_2_1 sign-off found a written reason and at least one path for each of the 26 exception commands in the table (a case analysis counted once for each port). It found every path between the clocks timed or bounded in both modes, and every one of the 437 crossings of mode func listed with its synchronizing scheme (235 in release 1.1, because from release 1.2 the clear bits of the held configuration copy reach the counters that they clear, each a crossing qualified by the configuration handshake). The output queue macros are written on ``clk_core`` and read on ``clk_dl``, so that crossing lies inside the macros, where no timing check looks, and the handshake of the output queue keeps a bank's writes and reads apart.

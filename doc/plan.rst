@@ -472,7 +472,7 @@ Every cell of a cluster is named under the prefix ``spare_`` with its cluster's 
 Using a spare flop
 ~~~~~~~~~~~~~~~~~~
 
-A metal-only change that needs a flop takes the spare of its domain nearest to the logic, cuts its ties to D and SCD and connects the new logic, and moves its clock pin from the tie to a clock leaf of the same domain. Every leaf is built with at most 7 sinks, one under the fanout limit, so every leaf has room for one more. The leaf must lie within the tree's stray distance of 100 um of the flop and on its side of every macro, and must be ungated for a free-running register or behind the matching clock gate for one that follows an enable. Only about one leaf in ten is ungated, so some spare flops have no ungated leaf within 100 um (18 of 73 in run release_2_0). Such a flop can serve a register that follows the enable of a nearby gate, and a free-running register there needs a longer clock wire, whose slew and skew must then be timed. The spare check reports the nearest ungated leaf of every flop. The flop's scan input stays tied, so the new flop shifts nothing, and the scan shift simulation of the changed design must still pass. Its reset and scan enable need no change.
+A metal-only change that needs a flop takes the spare of its domain nearest to the logic, cuts its ties to D and SCD and connects the new logic, and moves its clock pin from the tie to a clock leaf of the same domain. Every leaf is built with at most 7 sinks, one under the fanout limit, so every leaf has room for one more. The leaf must lie within the tree's stray distance of 100 um of the flop and on its side of every macro, and must be ungated for a free-running register or behind the matching clock gate for one that follows an enable. Only about one leaf in ten is ungated, so some spare flops have no ungated leaf within 100 um (24 of 74 in run release_2_1). Such a flop can serve a register that follows the enable of a nearby gate, and a free-running register there needs a longer clock wire, whose slew and skew must then be timed. The spare check reports the nearest ungated leaf of every flop. The flop's scan input stays tied, so the new flop shifts nothing, and the scan shift simulation of the changed design must still pass. Its reset and scan enable need no change.
 
 The spare check on the final database lists every cluster and its cells, and fails where a spare was removed, sized, moved or connected beyond its ties and trees. For each spare flop it names the nearest leaf of its domain with room, gated or ungated, and the nearest ungated one, and estimates the flop's clock-pin slew at the typical corner on that leaf, from placement wires, against sign-off's 150 ps. It fails where a flop has no leaf of its domain with room within 100 um, or where the estimate is over the limit.
 

@@ -56,7 +56,7 @@ All twelve runs together reach 99.2% of the RTL's lines and 98.0% of its branche
 Mutants
 -------
 
-Sign-off draws 30 mutants over all modules and 20 more in control logic, and the testbench must catch 26 and 14 of them. You can draw another set with ``--seed N``. The testbench is judged on the draw of the default seed, which sign-off makes, and on the draw of seed 2, both on the RTL of release 2.0.
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and the testbench must catch 26 and 14 of them. You can draw another set with ``--seed N``. The testbench is judged on the draw of the default seed, which sign-off makes, and on the draw of seed 2, both on the RTL of release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -66,27 +66,15 @@ Sign-off draws 30 mutants over all modules and 20 more in control logic, and the
      - Control logic
      - Not counted
    * - default seed
-     - 29 of 30 caught
+     - 30 of 30 caught
      - 20 of 20 caught
-     - 4 proved equivalent
+     - 5 proved equivalent
    * - ``--seed 2``
      - 30 of 30 caught
      - 20 of 20 caught
      - 1 proved equivalent, 2 set aside as RAM pins while idle
 
-The default draw is that of run release_2_0's sign-off, and the seed-2 draw was run on the same RTL and testbench (commit cad95c0). One survivor is left in the default draw, and it cannot change the ports. On the RTL of release 1.2 the seed-2 draw also left the saturation value of ``forced_count`` (bit 10 inverted), which no run of reasonable length reaches: the counter must first count 65,535 forced closes, at least 16,384 frames of 6 words or about 2.5 ms of simulated time, more than all twelve runs take together. Release 2.0 computes that saturation anew, and the draw no longer picks it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Draw
-     - Place
-     - Change
-     - Why no test reaches it
-   * - default seed
-     - rtl/efc_frame.sv:60
-     - the code snapshot of frame control has no reset
-     - The snapshot is loaded in the cycle of every strobe that the lanes read it with, so its reset value never reaches an output.
+The default draw is that of run release_2_1's sign-off, and the seed-2 draw was run on the same RTL and testbench (commit 3a4bf46). The default draw leaves no survivor. Its mutant that removes the reset of frame control's code snapshot (rtl/efc_frame.sv:60), a survivor in release 2.0's draw, is now proved equivalent: the snapshot is loaded in the cycle of every strobe that the lanes read it with, so its reset value never reaches an output. On the RTL of release 1.2 the seed-2 draw also left the saturation value of ``forced_count`` (bit 10 inverted), which no run of reasonable length reaches: the counter must first count 65,535 forced closes, at least 16,384 frames of 6 words or about 2.5 ms of simulated time, more than all twelve runs take together. Release 2.0 computes that saturation anew, and the draw no longer picks it.
 
 The seed-2 draw reaches logic that the traffic of the other checks leaves alone. These checks cover it:
 

@@ -36,3 +36,4 @@ trial_2_0,2026-12-28,5dbf544,global route (make hold from an empty build folder)
 full_2_0,2026-12-28,5dbf544,"sign-off without DRC, coverage and mutants (make finish gds on trial_2_0's build; own checks)",0.144,0.000,0.060,0,,1370356,"SIGNOFF FAIL: electrical (a tap buffer driving 9 leaves after the split at macros, fixed in the tree stage since); 25 groups passed, goals with typical clock-pin slew 79.6 ps against 147 ps in release 1.2; setup +0.144 ns against the +0.15 ns aim (one path whose last net detours round a macro); hold buffers 111 at global route, 179 in the hold stage, 203 in the routed repair; utilization 56.7%; every own check passed, spare check among them; not a release"
 full_2_0_signoff,2026-12-28,5dbf544,whole sign-off run on full_2_0's layout,0.144,0.000,0.060,0,0,1370356,"SIGNOFF FAIL: 28 passed with DRC (kit's extra rules, 4,888 s), LVS, coverage and mutants; failed electrical (one clock net over the fanout limit) and record (runs/signoff.csv still release 1.1's)"
 release_2_0,2026-12-29,8aeb924,"GDS and whole sign-off (make signoff from a clean clone, 8 threads)",0.136,0.000,0.059,0,0,1370955,"SIGNOFF PASS, 30 groups, every own check passed, signoff run --release passed; the layout of commit 1642e72 first failed electrical (two bucket macro data pins at 0.649 ns against 0.595 ns, a buf_1 added blind by the slew pass's repair), mended in 5f7c693 and rebuilt from the slew pass; setup +0.136 ns against the +0.15 ns aim; typical clock-pin slew 83.6 ps; utilization 56.8%; 1,402 spares (2.5%); hold buffers 82, 114, 149 and 12"
+release_2_1,2026-12-30,24a3ae4,"GDS and whole sign-off (make signoff from a clean clone, 8 threads)",0.267,0.000,0.060,0,0,1377130,"SIGNOFF PASS, 30 groups, every own check passed; the layout of commit 53b8fce first stopped in the routed repair on GRT-0703 (a buffer removal merging routes from the detailed wires), mended in 3670e8c and rebuilt from the routed repair; setup +0.267 ns, the +0.15 ns aim met; typical clock-pin slew 99.9 ps; utilization 56.9%; 1,403 spares (2.5%); hold buffers 133, 143, 168 and 6"
